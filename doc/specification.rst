@@ -1,0 +1,619 @@
+.. =============================================================================
+.. specification.rst : chip specification, floorplan and clocking
+.. =============================================================================
+
+==========================
+Nufenen-L1DC specification
+==========================
+
+1 Design
+========
+
+Nufenen-L1DC is a triggered readout compressor that sits beside one pixel and
+strip front-end pair on a tracker module hybrid. It keeps every 25 ns bunch
+crossing for the trigger latency (12.5 us by default). For each L1 trigger it
+clusters the hits of the crossing one latency back and of its two neighbours,
+and sends the result out as one event. The chip is a standalone IHP SG13G2 die
+in a 71-pad ring. It is implemented flat as the single sign-off level
+``nufenen``, whose top module ``nufenen`` holds the pads and the core instance
+``u_core`` (module ``nufenen_core``).
+
+A crossing arrives as an 80-bit frame on 40 front-end lanes clocked at 80 MHz,
+with the L1 trigger and the crossing-number reset on a 41st lane. The
+front-end receiver deserializes the frame, finds the crossing phase, numbers
+the crossing and pushes it with its trigger bits into the crossing FIFO. In
+the core clock domain every crossing is SEC-DED encoded and written into the
+latency buffer, and a crossing that carries L1A is queued as a trigger. For
+each trigger three crossings are read back, decoded into a window and ORed
+into a pixel image and a strip image. The row extraction units split the
+images into clusters, and the event builder merges them in row-major order,
+applies the caps, forms the header and writes the event into the
+derandomizer. The output serializer sends events on four lanes with a
+forwarded clock. SPI on its own clock configures the chip and reads counters,
+and a memory BIST controller tests all six SRAM macros.
+
+The pixel record is one 4x4 pixel region with a 16-bit hit map, the region
+shape recommended in "Pixel Region optimization for CMS pixel phase2"
+(section "Conclusion"). The ten overflow flags per frame report the front-end
+buffer overflows whose probability that document estimates in section "Number
+of required buffers". The data-buffering note "Data buffering" (section
+"Buffering requirements") accepts a small loss of hits but no loss of event
+synchronization. The chip therefore writes at least a header for an event
+that does not fit, and an event that must be discarded leaves a gap in the
+trigger count of the next header.
+
+The ports, formats and registers seen from outside are specified in the
+interface specification (``interface.rst``).
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The chip has three input clocks, asynchronous to each other, and one
+forwarded output clock. The SDC clock names in the table below are fixed by
+the sign-off limits.
+
+=============  ============  ===========  ========  ==================================================
+SDC clock      Port          Frequency    Period    Domain
+=============  ============  ===========  ========  ==================================================
+``clk_core``   ``clk``       117.5 MHz    8.51 ns   latency buffer, engine, builder, output, status, BIST
+``clk_fe``     ``fe_clk``    80 MHz       12.5 ns   lane capture, crossing number, FIFO write side
+``clk_spi``    ``spi_sclk``  10 MHz max   100 ns    SPI shifter and configuration registers
+``clk_out``    ``out_clk``   58.75 MHz    17.02 ns  generated from ``clk_core``, output lanes
+=============  ============  ===========  ========  ==================================================
+
+2.2 Output clock
+----------------
+
+The output clock has no divided clock tree. The lane registers are rising-edge
+core registers enabled in every second core cycle, and ``out_clk`` is driven
+by a falling-edge core register that copies the enable phase register. The
+lanes therefore change on core rising edges, and ``out_clk`` rises 1.5 core
+cycles (12.77 ns) after each lane change and 0.5 core cycle (4.26 ns) before
+the next one. Against the 8.5 ns output delay this leaves 4.27 ns of setup
+margin and 4.26 ns of hold margin with ideal clocks.
+
+The SDC gives the lane paths to ``clk_out`` a multicycle of 2 for setup and 1
+for hold, both ``-start``, because the lane registers load only in enabled
+cycles. The falling-edge register is listed as a half-cycle timing offset.
+Note that the multicycle check is valid only for the phase above. With the
+opposite phase the real setup margin would be 4.24 ns negative while the
+report stayed clean, so the testbench asserts both the enable rule and the
+``out_clk`` phase in every run.
+
+2.3 Modes
+---------
+
+The chip is signed off in three modes, set by the two test pins as shown
+below.
+
+=========  =============  ===========  ==========================================================
+Mode       ``test_mode``  ``scan_en``  Clocking
+=========  =============  ===========  ==========================================================
+``func``   0              0            all clocks as in section 2.1
+``shift``  1              1            every domain from the ``clk`` pad at 50 ns (20 MHz)
+``bist``   0              0            as ``func``, macros' ``A_BIST_EN`` held at 1 by case analysis
+=========  =============  ===========  ==========================================================
+
+In ``shift`` the front-end and SPI clock roots are taken from ``clk`` through
+``clock_mux`` cells. The implementation flow uses one SDC with ``scan_en`` and
+``test_mode`` left free, so shift paths also get hold repair, and each
+sign-off mode fixes the two pins by case analysis.
+
+2.4 Resets
+----------
+
+``rst_n`` is asynchronous and active low. The core and front-end domains each
+release through a ``reset_sync`` (asynchronous assertion, release on the
+second rising edge of the domain clock). The SPI domain is released by
+``rst_n`` directly, because ``spi_sclk`` is stopped while ``spi_cs_n`` is high
+and a synchronizer would swallow the first two bits of the first frame. For
+this reason the interface specification sets a minimum time from ``rst_n``
+rising to the first frame. In ``test_mode`` the synchronizers are bypassed
+and ``rst_n`` drives every reset directly.
+
+Two bits of the CONTROL register each hold one domain's datapath in reset
+while the rest of the chip runs on. The table below lists what each reset
+covers.
+
+========================  ======================================================  ============================================
+Reset                     Covers                                                  Leaves alone
+========================  ======================================================  ============================================
+``rst_n`` low             the whole chip                                          nothing
+``core_reset`` or BIST    ``lb_ctrl``, window, image, row units, builder,         configuration copies, command receivers,
+                          derandomizer pointers, serializer, trigger count,       counters and monitors, ``mbist``, ``fe_rx``
+                          crossing FIFO (both sides)
+``fe_reset``              ``fe_rx``, crossing FIFO (both sides), fill count       the core domain apart from the fill count
+``spi_cs_n`` high         SPI shifter (returns to idle)                           all registers
+========================  ======================================================  ============================================
+
+The core datapath reset is active while ``core_reset`` is set or BIST runs,
+including the idle cycle after ``A_BIST_EN`` falls. Configuration copies,
+command receivers, counters and ``mbist`` stay on ``rst_n`` alone, so a soft
+reset neither loses configuration nor replays a command. Each side of the
+crossing FIFO is held in reset while the other side is, and the front-end
+side drops crossings while the core datapath is in reset, so no port accepts a
+transfer while the logic behind it is in reset.
+
+**Front-end domain alone.** While ``fe_reset`` is set the receiver loses
+alignment and discards the lanes, the crossing FIFO is empty, and the core
+holds the latency-buffer fill count at 0. The core keeps running. Triggers
+already queued finish, their events are built with the stale flags recorded
+when their crossings were written, and the derandomizer drains to idle words.
+After release the receiver waits for a BCR on ``fe_trig`` before it delivers
+crossings. Windows that reach back before the release are marked stale until
+the buffer has refilled.
+
+**Core domain alone.** While ``core_reset`` is set the queued triggers, the
+window, the image, any event in progress and the events held in the
+derandomizer are lost without being counted. ``out_clk`` is held low and
+``out_data`` at 0, which can cut a word short. ``fe_rx`` keeps its alignment
+and its crossing number, and the FIFO drops crossings. After release the
+trigger count restarts at 0, the fill count starts from 0, and the serializer
+starts on a word boundary with an idle word. Crossing numbers stay in step
+with BCR because they are counted in the front-end domain.
+
+**SPI domain.** The SPI domain has no soft reset. Only ``rst_n`` resets it,
+and raising ``spi_cs_n`` returns the shifter to idle without changing any
+register.
+
+3 Ports and pads
+================
+
+3.1 Pad ring
+------------
+
+The top module has 55 signal ports, each through an IHP I/O cell
+(``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs). Sixteen
+supply pads (five VDD, five VSS, three IOVDD, three IOVSS) and four
+``sg13g2_Corner`` cells complete the ring, 71 pads in all. The signal ports
+keep the pinout of the previous part, with the front-end lanes on the west,
+south and north edges and the output, SPI, reset, test and core clock pads on
+the east edge.
+
+The port count per group is given below.
+
+=======================================  =====  =========================
+Group                                    Pads   Edge
+=======================================  =====  =========================
+``fe_data``, ``fe_clk``, ``fe_trig``     42     west, south, north
+``out_data``, ``out_clk``                5      east
+SPI                                      4      east
+``rst_n``, ``scan_en``, ``test_mode``    3      east
+``clk``                                  1      east, north end
+core supply (VDD, VSS)                   10     all edges, two pairs west
+I/O supply (IOVDD, IOVSS)                6      north, south, east
+=======================================  =====  =========================
+
+3.2 Pad map
+-----------
+
+The pad order on every edge is listed below. West and east edges run from
+south to north, south and north edges from west to east. The second core pair
+on the west edge sits beside the south latency-buffer row, and ``fe_clk``
+sits at the north end of the west edge next to the receiver.
+
+=====  ==========================================================================  =====
+Edge   Pads in order                                                               Count
+=====  ==========================================================================  =====
+West   VSS, VDD, ``fe_data[14]`` to ``fe_data[19]``, VDD, VSS,                     18
+       ``fe_data[20]`` to ``fe_data[25]``, ``fe_trig``, ``fe_clk``
+South  ``fe_data[0]`` to ``fe_data[6]``, VDD, VSS, IOVDD, IOVSS,                   18
+       ``fe_data[7]`` to ``fe_data[13]``
+North  ``fe_data[26]`` to ``fe_data[32]``, VDD, VSS, IOVDD, IOVSS,                 18
+       ``fe_data[33]`` to ``fe_data[39]``
+East   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,          17
+       ``test_mode``, ``scan_en``, VDD, VSS, ``out_data[0]`` to ``out_data[3]``,
+       ``out_clk``, IOVDD, IOVSS, ``clk``
+=====  ==========================================================================  =====
+
+4 Units
+=======
+
+The core contains the units below. Each is one module in one file, and SRAMs,
+clock gates, clock multiplexers and synchronizers are instantiated only
+through the wrappers ``sram_512x32``, ``clock_gate``, ``clock_mux``,
+``sync_2ff`` and ``reset_sync``. Flop and cell counts are estimates until the
+first synthesis replaces them (cells exclude flops).
+
+=============================  ========  ==============================================================  =====  =====
+Unit                           Clock     Function                                                        Flops  Cells
+=============================  ========  ==============================================================  =====  =====
+``fe_rx``                      fe        41 lane deserializers, crossing phase, crossing number          260    700
+``cross_fifo``                 fe, core  asynchronous FIFO, 4 entries of 94 bits, Gray pointers          400    600
+``lb_ctrl``, ``secded32``      core      write pointer, fill count, four (32,26) encoders and            440    1,600
+                                         decoders, error injection, trigger queue, read scheduler,
+                                         grant, read capture
+``clu_window``                 core      two window sets of three 92-bit crossing records                560    600
+``clu_image``                  core      16 x 120 pixel image, 120-strip image, masks, one-cycle load    2,040  9,000
+``row_unit``                   core      ``ROW_UNITS`` pixel units and one strip unit                    1,250  6,000
+``evt_build``                  core      row-major merge, caps, header, packing, derandomizer writes     400    1,500
+``derand``, ``out_ser``        core      derandomizer pointers and reads, four-lane serializer, idle     250    800
+                                         words, output clock
+``status``, ``core_cfg``       core      counters, performance monitors, snapshot, configuration         350    900
+                                         copies, command receivers, datapath reset
+``spi_regs``                   spi       SPI slave and configuration registers                           250    500
+``mbist``                      core      March C- on all six macros in parallel                          80     600
+=============================  ========  ==============================================================  =====  =====
+
+The total is about 6,300 flops and 22,800 other cells, some 29,000 cells at
+synthesis with ``ROW_UNITS`` = 4. Clock tree, repair and hold buffers are
+expected to bring the placed count near the 31,000 instances of the
+requirements, and ``ROW_UNITS`` is then set between 2 and 8 to come nearest
+that figure.
+
+5 Memories and protection
+=========================
+
+Six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` single-port macros (416.64 x 191.34 um)
+are used, with ``A_DLY`` tied to 1. Their roles are listed below.
+
+=================================  ==========================  ===================================
+Instances                          Array                       Word
+=================================  ==========================  ===================================
+``u_lb_sram0`` to ``u_lb_sram3``   latency buffer, 512 x 128   macro k holds code word k
+``u_dr_sram0``                     derandomizer, 512 x 64      bits 63:32 of the event word
+``u_dr_sram1``                     derandomizer, 512 x 64      bits 31:0 of the event word
+=================================  ==========================  ===================================
+
+A latency-buffer word holds 92 payload bits, the 12-bit crossing number and
+the 80-bit frame. The payload is split 23 bits to a macro, and each macro
+stores one extended Hamming (32,26) code word whose three spare data bits are
+written as 0. Decoding is done per macro, so each decoder sits beside its
+macro's pins. A single-bit error in a macro word is corrected and counted. A
+double-bit error in any macro word makes the whole crossing uncorrectable, so
+its records are dropped and the event's ``ecc`` flag is set. An SPI
+error-injection control inverts chosen stored bits of one crossing, so the
+decoders can be tested from the pins.
+
+At the slow corner the macro clock-to-output time is 6.4 ns of the 8.51 ns
+period. ``A_DOUT`` therefore feeds a capture register placed at the macro pins
+with no logic in between, and decoding happens in the next stage. Address,
+data and enables come from registers one cycle ahead of the macros (the grant
+stage). The address inputs have hold times up to 0.85 ns at the slow corner,
+so hold repair is expected at the macro inputs.
+
+6 Pipeline, throughput and latency
+==================================
+
+6.1 Buffer write and trigger
+----------------------------
+
+The core pops one FIFO entry per crossing, on average once every 2.94 core
+cycles, and writes it at the write pointer, which advances by one per write
+modulo 512. A fill count (0 to 512, saturating) counts the writes since the
+last clear. A crossing that carries L1A is a trigger at crossing n. It enters
+a 4-entry trigger queue, and the crossings n-L-1, n-L and n-L+1 are read back
+as window records 0, 1 and 2, where L is the trigger latency in crossings. A
+window crossing d crossings behind the trigger crossing is stale when d is at
+least the fill count at the write of crossing n, that count including crossing
+n itself. A stale record adds no hits and sets the event's ``stale`` flag.
+
+The buffer has a single port. A crossing write always wins, trigger reads use
+the free cycles, and the three reads of one event are issued in order 0, 1
+and 2.
+
+6.2 Trigger latency range
+-------------------------
+
+The buffer holds 512 crossings, so the slot of crossing m is rewritten by
+crossing m+512. The oldest window crossing of a trigger at n is n-L-1, and its
+slot is rewritten by crossing n+511-L. A read margin of six crossings is kept
+between the trigger crossing and that rewrite, which gives 511-L >= 6, so L is
+at most 505. At L = 505 the rewrite comes 150 ns (17.6 core cycles) after the
+trigger crossing, while the three reads are granted by cycle 5 of the latency
+budget in section 6.3. With triggers at least four crossings apart the reads
+of one trigger never wait behind the previous one, so about 12 cycles of the
+margin are spare.
+
+At the lower end, L = 2 places the newest window crossing (n-1) one crossing
+before the trigger crossing, so every window crossing is in the buffer before
+its trigger is captured. The latency therefore ranges from 2 to 505 crossings
+(50 ns to 12.625 us) and resets to 500 (12.5 us).
+
+6.3 Trigger latency budget
+--------------------------
+
+The budget from trigger capture (the cycle the trigger is written into the
+trigger queue) to header write (the cycle the header word's write enable is
+presented at the derandomizer), without contention, is shown below.
+
+=========  ================================================================
+Cycle      Step
+=========  ================================================================
+0          trigger written into the trigger queue
+1          queue head read, three read addresses formed
+2 to 5     grant stage and three macro reads, one slot lost to a write
+4 to 7     ``A_DOUT`` in the read capture registers
+5 to 8     decoded records written into a free window set
+9          image loaded from the complete window in one cycle
+10 to 18   extraction, at most eight clusters and one closing cycle
+19 to 20   header formed and its word written
+=========  ================================================================
+
+The header write enable is presented in cycle 20. The budget is therefore 21
+cycles counted inclusively, or a difference of 20 cycles as PERF_LATENCY_MAX
+counts it, against the limit of 24. The remaining cycles leave room for a
+register stage where timing needs one.
+
+6.4 Engine throughput
+---------------------
+
+The window sets are double-buffered, so the reads for the next event overlap
+extraction of the current one, and the image is loaded from a complete set in
+one cycle. Pixel unit u owns rows u, u+N, u+2N and so on (N = ``ROW_UNITS``),
+holds the next cluster of its current row ready, and prefetches its next
+non-empty row in every cycle. The builder takes one cluster per cycle from the
+unit holding the lowest unfinished row while the others hold. Every cluster
+taken is then among the first eight in row-major order, and a unit that
+supplies consecutive clusters from several rows changes row without losing a
+cycle. The strip unit runs in parallel.
+
+Extraction therefore takes at most eight cycles for any hit pattern and any
+``ROW_UNITS`` from 2 to 8. With the load cycle and one closing cycle the engine
+is busy at most 10 cycles per event, against the required 11 and the minimum
+trigger spacing of four crossings (100 ns, 11.75 core cycles).
+
+6.5 Output bandwidth and derandomizer
+-------------------------------------
+
+A full event has eight pixel and eight strip clusters, 32 + 8 x 14 + 8 x 10 =
+224 bits, which fill four 64-bit words. The four lanes carry 4 bits per
+``out_clk`` period, 235 Mb/s, and one word takes 16 periods (32 core cycles,
+272 ns). At the 750 kHz average trigger rate full events need
+750 kHz x 256 bits = 192 Mb/s, a lane load of 82%.
+
+The derandomizer holds 512 words, that is 128 full events. Triggers at the
+minimum spacing add four words every 11.75 cycles while the lanes remove
+11.75 / 32 = 0.37 words, so an empty derandomizer fills after about
+512 / 3.63 = 141 such events. When only one to three words are free an event
+is written as its header alone with ``truncated`` set, and when no word is
+free it is discarded and counted. Idle words are sent whenever no complete
+event is held.
+
+7 Clock-domain crossings
+========================
+
+Every crossing between domains is listed below. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of 8.51 ns with
+``set_false_path -hold``.
+
+===========  ===============================================  ==========================================================
+Direction    Signals                                          Scheme
+===========  ===============================================  ==========================================================
+fe to core   FIFO write pointer                               Gray code through ``sync_2ff``
+fe to core   FIFO entries (94 bits)                           held in the entry, qualified by the synchronized pointer
+fe to core   front-end side in reset                          ``sync_2ff``, clears the fill count
+core to fe   FIFO read pointer                                Gray code through ``sync_2ff``
+core to fe   core datapath in reset                           ``sync_2ff``, drops crossings
+spi to core  configuration bus                                held, captured on the synchronized ``cfg_toggle``
+spi to core  ``core_reset``                                   level through ``sync_2ff``
+spi to fe    ``fe_reset``                                     level through ``sync_2ff``
+spi to core  BIST start, counter clear, injection arm         toggle through ``sync_2ff``
+spi to core  snapshot request                                 toggle at the first ``spi_sclk`` edge of every frame
+core to spi  snapshot acknowledge and data                    toggle through ``sync_2ff`` by edge 3, data held by the core
+pad to core  ``rst_n``                                        ``reset_sync``
+pad to fe    ``rst_n``                                        ``reset_sync``
+pad to spi   ``rst_n``                                        released directly, ``spi_sclk`` is stopped
+===========  ===============================================  ==========================================================
+
+No scan chain ends on the first stage of a synchronizer.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop is the scan flop ``sg13g2_sdfrbpq_1``, stitched in placement order
+into four chains of about 1,600 flops each (estimate). With ``test_mode`` = 1
+the chains use the front-end and output lane pads as listed below.
+
+=====  ===============  ================  =========================
+Chain  Scan input       Scan output       Length (estimate)
+=====  ===============  ================  =========================
+0      ``fe_data[0]``   ``out_data[0]``   about 1,600
+1      ``fe_data[13]``  ``out_data[1]``   about 1,600
+2      ``fe_data[26]``  ``out_data[2]``   about 1,600
+3      ``fe_data[39]``  ``out_data[3]``   about 1,600
+=====  ===============  ================  =========================
+
+Shift runs at 20 MHz from ``clk``. ``test_mode`` switches the front-end and
+SPI clock roots to ``clk`` and bypasses the reset synchronizers.
+
+8.2 Clock gating
+----------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
+with the test enable driven by ``scan_en`` so that every flop shifts. The
+image, the window sets, the FIFO entries, the row units, the derandomizer
+registers, the BIST controller and the configuration copies are gated.
+
+8.3 Memory BIST
+---------------
+
+``mbist`` drives the ``A_BIST_*`` pins of all six macros and runs March C- with
+a solid (all 0) and a checkerboard background on all of them in parallel. It
+keeps one idle cycle (``MEN`` = 0) on each side of every ``A_BIST_EN`` change,
+as the macro datasheet requires. A run takes about 20,500 core cycles
+(about 175 us). A start is accepted only while ``core_reset`` is set, so no
+functional access can reach a macro under test, and the datapath stays in
+reset until BIST is done and ``core_reset`` is cleared. Results are reported
+per macro with the first failing macro and address. BIST leaves the macro
+contents undefined and the fill count cleared.
+
+9 Floorplan
+===========
+
+All sizes in this section are estimates from the unit table and are replaced
+by the figures of the first synthesis and placement. Coordinates are in um
+from the lower left corner of the core.
+
+9.1 Core and die
+----------------
+
+Starting utilization counts the synthesized cells, with flops already
+replaced by scan flops, and the macros, over the core area. The core side
+follows from the areas below.
+
+===========================================================  ==============
+Item                                                         Area
+===========================================================  ==============
+6,300 scan flops at 63.5 um2 (16.8 x 3.78 um)                400,000 um2
+22,800 other cells                                           240,000 um2
+six macros at 416.64 x 191.34 um                             478,000 um2
+total                                                        1,118,000 um2
+core at 52% utilization                                      2,150,000 um2
+===========================================================  ==============
+
+A square core of 2,150,000 um2 has a side of 1,467 um, rounded up to about
+1,475 um. The pad ring takes 320 um on each side (180 um I/O cell, 70 um bond
+pad and a 70 um seal-ring offset), which sets the die to at least 2,115 um. A
+die of about 2,150 um leaves 1,510 um of pad row on each edge between the
+corners, enough for 18 pads of 80 um (1,440 um).
+
+9.2 Macro placement
+-------------------
+
+The latency buffer and the pixel image sit toward the southwest, as on the
+previous part. The macro positions are given below. An MX macro has its pins
+facing north and an R0 macro facing south.
+
+==============  ===========  ==================  ================
+Instance        Orientation  Lower left (x, y)   Pins face
+==============  ===========  ==================  ================
+``u_lb_sram0``  MX           40, 40              north, the band
+``u_lb_sram1``  MX           496.64, 40          north, the band
+``u_lb_sram2``  R0           40, 1,011           south, the band
+``u_lb_sram3``  R0           496.64, 1,011       south, the band
+``u_dr_sram0``  MX           953, 390            north, the pair
+``u_dr_sram1``  R0           953, 661.34         south, the pair
+==============  ===========  ==================  ================
+
+The two latency-buffer rows span x = 40 to 913 um with a 40 um gap between
+the macros of a row. The south row ends at y = 231 um and the north row runs
+from y = 1,011 to 1,202 um. The two derandomizer macros face each other across
+an 80 um channel. The pair spans y = 390 to 853 um (two macros and the
+channel, 463 um), sits 40 um clear of both rows and is centred on the band.
+It ends at x = 1,370 um, which leaves a column of about 105 um for the
+serializer between the pair and the east edge of the core.
+
+9.3 Regions and channels
+------------------------
+
+The regions between the macros are used as shown below.
+
+=======================  ==============================  ================================================================
+Region                   Extent                          Contents
+=======================  ==============================  ================================================================
+band                     x 40 to 913, y 231 to 1,011     read capture registers, decoders, window, image, row units
+northwest strip          x 0 to 913, y 1,202 to 1,475    ``fe_rx``, crossing FIFO, write pointer, encoders
+east column              x 953 to 1,475                  builder above and below the pair, serializer between pair and
+                                                         pads, SPI, configuration, status, reset synchronizers, ``mbist``
+=======================  ==============================  ================================================================
+
+The band is 873 by 780 um, 681,000 um2. It takes about 362,000 um2 of cells
+(3,978 scan flops and 15,600 other cells), 53% raw and about 60% once the
+keep-outs along both macro rows are deducted. This is the congestion centre,
+because the 128-bit read path fans out through the decoders into the
+1,920-bit image and from there into the row units.
+
+The channels carry the wires below. Vertical tracks are counted on Metal2 and
+Metal4 together (0.48 um pitch), horizontal tracks on Metal3 and Metal5
+(0.42 um pitch).
+
+=========================================  =====  ===========  ======================================================
+Channel                                    Width  Tracks       Use
+=========================================  =====  ===========  ======================================================
+west edge to the rows (x 0 to 40)          40 um  about 166    14 south lanes up to the receiver
+gap in the north row (x 457 to 497)        40 um  about 166    write data and address for the south row into the band
+east of the rows (x 913 to 953)            40 um  about 166    write data round the north row, band to builder
+between the derandomizer macros            80 um  about 380    derandomizer data, address and enables at the pins
+=========================================  =====  ===========  ======================================================
+
+9.4 Clock tree
+--------------
+
+The ``clk`` pad is at the north end of the east edge, while the macros and
+the image sit toward the southwest. A buffered trunk on Metal4 and Metal5 with
+double width and double spacing runs about 1.9 mm from the pad to a root near
+the band centre (about x = 475, y = 620 um), and the tree below it is
+balanced. The insertion delay from the pad must stay within 3.5 ns (about
+3.1 ns estimated, which is tight) and the skew within 0.6 ns, macro clock pins
+included. The front-end tree starts at ``fe_clk`` beside the northwest strip
+and the SPI tree at the east edge, so both are short.
+
+9.5 Spare cells, decap and fill
+-------------------------------
+
+Spare groups of two NAND2, two NOR2, two INV, one MUX2, one BUF and two scan
+flops, inputs tied, are reserved as placement blockages on a 220 um grid. A
+grid point inside a macro or its keep-out moves to the nearest free site.
+Every standard cell must lie within 250 um of a group (about 198 um at most
+estimated). Spare cells, decap in at least half of the empty sites after
+routing, and filler go in after timing closure and must leave it intact. The
+seal ring and density fill are added to the GDS.
+
+10 Power grid and IR budget
+===========================
+
+The core ring is fed from the ten core supply pads alone (five VDD, five
+VSS), and the I/O pairs supply only the pad ring. TopMetal1 and TopMetal2
+carry the core straps. Over the macros the grid drops to Metal5 straps that
+cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and
+signals route on Metal1 to Metal5.
+
+The requirement limits static IR drop to 2% per rail at 1.25 times the power
+of the peak workload (back-to-back triggers at the minimum spacing, full
+frames, all macros active). Static drop is proportional to current, so the
+limit at the workload's own power is 2% / 1.25 = 1.6%. The resulting budget
+is summarized below.
+
+=====================================  =========================
+Quantity                               Value
+=====================================  =========================
+VDD nominal                            1.2 V
+limit at 1.25 x peak workload power    2% (24 mV) per rail
+limit at peak workload power           1.6% (19.2 mV) per rail
+feeds                                  5 VDD and 5 VSS pads
+=====================================  =========================
+
+The chip is one flat level, so the whole budget belongs to it. The power comes
+from the activity of the testbench's sustained workload run.
+
+11 Sign-off
+===========
+
+The level ``nufenen`` is signed off with ``signoff/nufenen.toml``, which
+includes the locked ``signoff/nufenen.limits.toml``. The limits are
+summarized below. Port budgets are those of the interface specification.
+
+=====================================  =========================================================================
+Item                                   Limit
+=====================================  =========================================================================
+corners                                slow 1.08 V 125 C (max RC), typical 1.20 V 25 C, fast 1.32 V -40 C (min RC)
+checks                                 setup at the slow corner, hold at slow and fast, 5% OCV
+setup uncertainty                      0.26 ns on ``clk_core``, ``clk_spi`` and ``clk_out``, 0.38 ns on ``clk_fe``
+hold uncertainty                       0.05 ns
+clock-domain crossings                 8.51 ns
+static IR drop                         1.6% at the workload's power
+routing                                Metal5 top signal layer, TopMetal2 top supply layer
+size                                   62,000 instances at most (31,000 planned)
+goal ``bench_event_cycles``            at most 11
+goal ``bench_trigger_latency_cycles``  at most 24
+=====================================  =========================================================================
+
+The testbench prints both goals from the workload run as ``FIGURE
+event_cycles`` and ``FIGURE trigger_latency_cycles``. It reads them from
+PERF_ENGINE_MAX and PERF_LATENCY_MAX over SPI and cross-checks them against
+its own timing at the ports.
+
+The project's own scripts cover what the sign-off command does not measure:
+utilization, clock insertion delay from the ``clk`` pad and skew, scan shift
+through every chain on the final netlist, a four-state reset simulation, the
+decap share, the spare-cell distance, the IR drop fed from the ten core pads
+alone, and a CI check of the placed design against the floorplan and scan
+targets (utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers).
