@@ -1,0 +1,62 @@
+# ==============================================================================
+# setup.tcl : shared queries for the flow hooks
+# ==============================================================================
+
+namespace eval ::nufenen {}
+
+proc ::nufenen::block {} {
+  return [ord::get_db_block]
+}
+
+proc ::nufenen::um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc ::nufenen::dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Core lower left and upper right in microns
+proc ::nufenen::core_box {} {
+  set box [[block] getCoreArea]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Instances of a master, sorted by name
+proc ::nufenen::instances_of {master} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  set names [lsort -dictionary [lmap inst $found {$inst getName}]]
+  return [lmap name $names {[block] findInst $name}]
+}
+
+# The pad whose pin 'pad' lies on the port's net
+proc ::nufenen::pad_of_port {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match PAD* [$master getType]] && [[$iterm getMTerm] getName] eq "pad"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad on port $port"
+}
+
+proc ::nufenen::pads_of_ports {ports} {
+  return [lmap port $ports {[pad_of_port $port] getName}]
+}
+
+proc ::nufenen::bus {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}

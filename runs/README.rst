@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each run that decided something about the flow or the floorplan has a record
+in this folder. The table below gives the figures after the last stage each
+run reached. Slack is read at the slow corner for setup and at the fast
+corner for hold, with ideal clocks, since no run has built a clock tree yet.
+WNS and TNS are those of ``clk_core``. Overflow is the congested gcells and
+total overflow of a global route on the placed database. Area is the placed
+standard-cell area, macros and pads left out.
+
+=====  ==================  =========  ==========  =========  ==============  ========  ============
+Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC       Area (um2)
+=====  ==================  =========  ==========  =========  ==============  ========  ============
+00     floorplan           n/a        n/a         n/a        not run         not run   35,700
+01     detailed placement  -3.82      -4,732      -0.25      94 / 110        not run   879,206
+02     detailed placement  -1.23      -13.3       -0.23      not finished    not run   856,858
+03     detailed placement  -1.52      -252.7      -0.24      2,709 / 3,331   not run   829,310
+04     detailed placement  -2.86      -187.1      -0.24      3,287 / 3,772   not run   842,800
+=====  ==================  =========  ==========  =========  ==============  ========  ============
+
+Run 00 was built on a scratch top before the chip RTL existed. The TNS of
+run 01 includes the -36.7 ns paths of a flow-constraint fault that run 02
+removed. Runs 03 and 04 limited the router to ten rip-up rounds, so their
+overflow cannot be compared with run 01. Run 04 was taken back. The picture
+``nufenen_placed.png`` shows run 03 after detailed placement.
