@@ -65,3 +65,43 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan
 $(RESULTS)/3_place.odb: $(KEYS)/place
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_6_report
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/nufenen.toml
+FLOW_LOGS      := $(BUILD)/logs/ihp-sg13g2/nufenen/$(VARIANT)
+OPENROAD       := openroad -exit -no_splash
+CHECK_FLOORPLAN = FLOW_CONFIG=$(CONFIG) $(OPENROAD) tests/check_floorplan.tcl
+
+.PHONY: bench early check-constraints check-floorplan ci
+
+# Testbench, design description and lock; mutants are judged with them.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+
+# A constraint that matches nothing is only a warning in the flow's own log.
+check-constraints: $(RESULTS)/2_floorplan.odb
+	@if grep -E "STA-[0-9]+.*(not found|matches nothing)" $(FLOW_LOGS)/2_1_floorplan.log; then \
+	  echo "FAIL  constraints name objects that do not exist"; exit 1; \
+	else \
+	  echo "PASS  constraints: every name matched"; \
+	fi
+
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# The damaged run must fail, or the check proves nothing.
+check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/2_floorplan.odb STAGE=floorplan $(CHECK_FLOORPLAN)
+	ODB=$(RESULTS)/3_place.odb STAGE=placed $(CHECK_FLOORPLAN)
+	@if ODB=$(RESULTS)/3_place.odb STAGE=placed DAMAGE=tests/cases/floorplan_damage.tcl \
+	    $(CHECK_FLOORPLAN) > build/check_floorplan_damaged.log 2>&1; then \
+	  echo "FAIL  floorplan check passed a damaged placement"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/check_floorplan_damaged.log; \
+	  echo "PASS  floorplan check fails on a damaged placement"; \
+	fi
+
+ci: bench place check-constraints early check-floorplan
