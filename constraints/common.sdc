@@ -52,8 +52,9 @@ set_multicycle_path -hold  1 -start -to [get_ports {out_data[*]}]
 # SPI (clk_spi)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_spi -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay  -clock clk_spi -min 0.0  [get_ports {spi_mosi spi_cs_n}]
+# A mode-0 master changes MOSI and CS_N on the falling edge of spi_sclk.
+set_input_delay  -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock clk_spi -clock_fall -min 0.0  [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso]
 

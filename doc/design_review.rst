@@ -13,10 +13,10 @@ The plan was checked against the requirements by working concrete cases
 through it step by step: area and pad counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case were recorded.
-DR-01 to DR-12 were found in the first plan and DR-13 to DR-18 in the revised
-plan. Every fix is part of the specification. The table gives each case, its
-severity, the fix, and the testbench run (by its ``+test`` name) or the flow
-step that covers it.
+DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
+plan, and DR-19 and DR-20 in the implementation. The fixes of DR-01 to DR-18
+are part of the specification. The table below gives each case, its severity, the fix, and
+the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ step that covers it.
      - high
      - The builder takes one cluster per cycle from the unit with the lowest
        unfinished row while the others hold. The bound stays at eight cycles.
-     - ``+test=caps_masks``, this pattern and dense random patterns against
-       the model
+     - ``+test=caps``, this pattern against the model, then full frames
+       under several caps
    * - DR-02
      - ``rst_n`` rises while ``spi_sclk`` is stopped. A synchronized SPI
        reset would release on the first two edges of the first frame, which
@@ -44,8 +44,8 @@ step that covers it.
      - high
      - The SPI domain is released by ``rst_n`` directly, with at least 200 ns
        from ``rst_n`` rising to ``spi_cs_n`` falling.
-     - ``+test=resets``, a write in the first frame after each reset, read
-       back
+     - ``+test=resets``, a write in the first frame 200 ns after each
+       ``rst_n``, read back
    * - DR-03
      - With ``out_clk`` and the lanes both launched by rising-edge registers,
        the lanes change 0 or 8.51 ns from an ``out_clk`` edge. Setup then
@@ -55,8 +55,9 @@ step that covers it.
      - ``out_clk`` comes from a falling-edge register. The lane paths get a
        two-cycle multicycle, justified by the alternate-cycle enable, and the
        testbench asserts that the lanes change only in enabled cycles.
-     - Output timing at the slow and fast corners in every sign-off run, and
-       the assertion in every bench run
+     - Output timing at the slow and fast corners at sign-off. The output
+       monitor of every bench run checks that the lanes change only on core
+       rising edges and at most once per ``out_clk`` period
    * - DR-04
      - The snapshot acknowledge reached the SPI side after edges 9 and 10,
        while data bits 31 and 30 were already shifting out. A counter passing
@@ -64,7 +65,9 @@ step that covers it.
      - medium
      - The snapshot is requested at the first ``spi_sclk`` edge of every
        frame and acknowledged by the third.
-     - ``+test=workload``, counter reads while counting
+     - ``+test=spi``, three CNT_CROSSINGS reads with a carry into bit 8
+       inside the frame, each between the counts at edges 1 and 3. A carry
+       into bit 30 cannot be reached in simulation
    * - DR-05
      - Triggers at the minimum spacing fill the derandomizer after about 141
        events. Once header-only events have used the last words, the builder
@@ -72,7 +75,9 @@ step that covers it.
      - medium
      - An event that finds no free word is discarded and counted, and the
        trigger count of the next header shows the gap.
-     - ``+test=overflow``, discard count and header gaps against the model
+     - ``+test=overflow``, events (whole or truncated, trigger counts
+       included) against the model, discards and losses against the
+       triggers without an event, and each decision against the words held
    * - DR-06
      - BIST is started, caps and masks are written, then ``core_reset`` is
        pulsed. Core-side configuration copies and command receivers return to
@@ -81,8 +86,10 @@ step that covers it.
      - high
      - Configuration copies, command receivers, counters and ``mbist`` are
        reset by ``rst_n`` alone. Soft resets cover only the datapath.
-     - ``+test=resets``, each soft reset alone in mid-traffic, configuration
-       checked afterwards
+     - ``+test=resets``, a refused BIST start and a counter clear not
+       replayed by a later ``core_reset``, configuration read back and events
+       checked against the model after it. ``+test=bist``, a ``core_reset``
+       after BIST does not start it again
    * - DR-07
      - A crossing write falls in every three consecutive core cycles, so
        switching ``A_BIST_EN`` breaks the macro's idle-cycle rule. BIST also
@@ -90,8 +97,8 @@ step that covers it.
      - high
      - BIST starts only while ``core_reset`` holds the datapath, with one
        idle cycle on each side of every ``A_BIST_EN`` change.
-     - ``+test=bist``, a start in mid-traffic (refused) and under
-       ``core_reset`` (passes), and BIST on the final netlist
+     - ``+test=bist``, a start in mid-traffic is refused and traffic goes
+       on, a start under ``core_reset`` runs and passes
    * - DR-08
      - ``fe_reset`` held for 2.4 us loses about 96 crossings while the write
        pointer stops. A trigger at L = 500 then reads a crossing 596 back
@@ -99,14 +106,16 @@ step that covers it.
      - medium
      - The fill count is cleared by the soft resets and BIST, and locations
        not written since read as stale.
-     - ``+test=resets``, ``fe_reset`` in mid-traffic, events stale until the
-       buffer refills
+     - ``+test=resets``, ``fe_reset`` in mid-traffic and stale events after
+       it. ``+test=latency``, stale records after ``fe_reset`` at L = 2 and
+       L = 505
    * - DR-09
      - The 873 by 520 um band was to hold about 362,000 um2 of cells, 80% raw
        and 94% inside the macro keep-outs.
      - high
      - The band is raised to about 780 um, for about 60% local density.
-     - First placement, band density and congestion map recorded in runs/
+     - Placement runs, congestion after global routing recorded in
+       ``runs/``
    * - DR-10
      - The derandomizer pair (463 um tall) could not sit beside the output
        pads without overlapping the north latency-buffer row, and left a
@@ -114,22 +123,23 @@ step that covers it.
      - high
      - The pair is placed east of the band, 40 um clear of both rows, with
        the serializer between the pair and the pads.
-     - Floorplan check in CI (macro overlap, keep-outs, pin sides)
+     - Floorplan check in CI (macro orientation and clearance, keep-outs)
    * - DR-11
      - The pad ring takes 320 um on each side, so a 1,900 um die fits 15
        pads per edge instead of 18. The 6,300 scan flops alone take
        400,000 um2, so the cell area was underestimated.
      - medium
-     - The core is about 1,475 um and the die about 2,150 um, with
-       utilization counted on scan flops.
-     - First synthesis and floorplan, utilization and die size recorded in
-       runs/
+     - The core is sized for 52% starting utilization counted on scan
+       flops, 1,512 um in the flow, with a die of 2,190 um.
+     - Starting utilization in the floorplan check in CI, figures recorded
+       in ``runs/``
    * - DR-12
      - The two macro rows cover every y value modulo 300 um, so a 300 um
        spare-cell grid leaves cells up to 297 um from a group.
      - low
      - A 220 um grid, with blocked points moved to the nearest free site.
-     - Spare-distance script on the placed and final layouts
+     - Not yet checked. The flow reserves the spare sites, and no script
+       measures the distance yet
    * - DR-13
      - Nothing told the receiver which of the two bits starts a crossing.
        If ``fe_reset`` ends one ``fe_clk`` edge off, every frame mixes two
@@ -137,7 +147,8 @@ step that covers it.
      - high
      - The receiver takes its phase from the first 1 on ``fe_trig`` after
        each reset, which the front end sends as a BCR.
-     - ``+test=phase``, both starting phases
+     - ``+test=phase``, both starting phases after ``rst_n``, and two
+       ``fe_reset`` with the crossing grid moved by one bit
    * - DR-14
      - The output clock phase was stated in two contradictory ways, and the
        multicycle path would hide the wrong one. With the wrong phase setup
@@ -146,8 +157,8 @@ step that covers it.
      - ``out_clk`` rises 12.77 ns after each lane change and 4.26 ns before
        the next. The multicycle is 2 for setup and 1 for hold, both
        ``-start``, and the testbench asserts the phase.
-     - The assertion in every bench run, and output timing in every sign-off
-       run
+     - The output monitor of every bench run checks that ``out_clk`` rises
+       1.5 core cycles after each lane change. Output timing at sign-off
    * - DR-15
      - With four units, two clusters in each of rows 0, 4, 8 and 12 all come
        from one unit, which loses a cycle at every row change. The engine is
@@ -155,15 +166,17 @@ step that covers it.
        overwritten crossings without a flag.
      - high
      - Every unit prefetches its next non-empty row in each cycle.
-     - ``+test=caps_masks``, sustained triggers with this pattern, and
-       PERF_ENGINE_MAX in ``+test=workload``
+     - ``+test=caps``, this pattern at the minimum spacing against the
+       model, PERF_ENGINE_MAX at most 11. ``+test=workload``, PERF_ENGINE_MAX
+       9 to 11 after full events at the minimum spacing
    * - DR-16
      - Clearing ``core_reset`` while BIST ran let the datapath use macros
        under test.
      - high
      - The datapath is held in reset while ``core_reset`` is set or BIST
        runs, including the idle cycle after ``A_BIST_EN`` falls.
-     - ``+test=bist``, ``core_reset`` cleared in mid-run
+     - ``+test=bist``, ``core_reset`` cleared in mid-run, output held until
+       BIST ends, then released without a further write
    * - DR-17
      - The output receiver could neither find word boundaries nor tell idle
        words from events.
@@ -171,17 +184,39 @@ step that covers it.
      - An idle word with the illegal pixel count 15 that differs from all its
        nibble rotations. The serializer starts on a word boundary with an
        idle word after every reset, and receivers align on it.
-     - ``+test=phase``, with a receiver that starts late
+     - ``+test=phase``, a second receiver that starts late aligns on an idle
+       word and matches the first
    * - DR-18
      - ``core_reset`` restarted the core's crossing counter out of step with
        BCR, so headers carried wrong crossing numbers until the next BCR.
      - medium
      - The crossing number is counted in the front-end domain and travels
        with each crossing through the FIFO.
-     - ``+test=resets``, header crossing numbers after ``core_reset``
+     - ``+test=resets``, events after a ``core_reset`` in mid-traffic,
+       crossing numbers included, against the model
+   * - DR-19
+     - In the overflow run at seed 1, the truncated header of trigger count
+       21 carried ``strip_cap`` = 1, although its window held exactly eight
+       strip clusters.
+     - medium
+     - Under repair in ``evt_build`` and ``evt_pack``.
+     - ``+test=overflow``
+   * - DR-20
+     - ``fe_reset`` clears the crossing FIFO while the core reads it. The core
+       can then write one all-zero crossing into the latency buffer, counted
+       in CNT_CROSSINGS, and an L1A in that crossing is lost. The crossing is
+       written before the fill count is cleared, so it is stale in every
+       later window.
+     - low
+     - None. Removing it would need a reset crossing from the core into
+       front-end flops.
+     - ``+test=resets``, ``fe_reset`` in mid-traffic. Triggers pause around
+       the reset, so the lost L1A is not exercised
 
 The latency budget of the first plan also counted cycle 9 twice. The
-corrected budget is 21 cycles against the limit of 24.
+implemented pipeline writes the header at most 20 cycles after trigger
+capture (specification, section 6.3), against the limit of 24, and the
+workload run (``+test=workload``) measured 20.
 
 2 Checked without a finding
 ===========================

@@ -124,8 +124,8 @@ time, and each read returns the value at the start of its frame.
 6 BIST procedure
 ================
 
-BIST is accepted only while ``core_reset`` is set, and it runs for about
-20,500 core cycles (about 175 us). The procedure is as follows.
+BIST is accepted only while ``core_reset`` is set, and it runs for 10,244
+core cycles (about 87 us). The procedure is as follows.
 
 1. Write CONTROL = 0x2 (or 0x3 to hold the front end as well).
 2. Wait at least 1 us.

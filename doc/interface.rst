@@ -48,10 +48,11 @@ Ports                         Reference edge            Requirement
                                                         edge
 ``out_data``                  rising ``out_clk``        valid 8.5 ns before the edge and held 0 ns after it, 5 pF load
 ``out_clk``                                             5 pF load
-``spi_mosi``, ``spi_cs_n``    falling ``spi_sclk``      change 0 to 40 ns after the edge, sampled at the next rising
-                                                        edge
-``spi_miso``                  rising ``spi_sclk``       valid 40 ns before the edge at which the master samples it,
-                                                        held 0 ns after it, 5 pF load
+``spi_mosi``, ``spi_cs_n``    falling ``spi_sclk``      changed by the master 0 to 40 ns after the edge, sampled at
+                                                        the next rising edge
+``spi_miso``                  falling ``spi_sclk``      launched on the edge, valid 40 ns before the next rising edge,
+                                                        at which the master samples it, held 0 ns after that edge,
+                                                        5 pF load
 ============================  ========================  ============================================================
 
 2 Front-end link
@@ -99,15 +100,25 @@ Bit 0 of ``fe_trig`` is the L1 trigger (L1A) and bit 1 the crossing-number
 reset (BCR).
 
 After ``rst_n`` or ``fe_reset`` the receiver is not aligned and discards
-everything. The front end must keep ``fe_trig`` at 0 until the receiver has
-left reset and then send a BCR, without L1A, as the first 1 on ``fe_trig``.
+everything. It leaves reset on the third rising ``fe_clk`` edge after ``rst_n``
+rises (the fourth when ``rst_n`` rises close to an edge), and at most 100 ns
+after the 40th rising ``spi_sclk`` edge of the write that clears
+CONTROL.fe_reset. The front end must keep ``fe_trig`` at 0 until then and
+send a BCR, without L1A, as the first 1 on ``fe_trig``.
+
 The receiver takes the first 1 it samples on ``fe_trig`` as bit 1 of a
 crossing. That crossing, made of the bit-0 samples of the edge before and the
-bit-1 samples of this edge, is the first crossing delivered, and the
-receiver stays aligned until the next reset. Later BCRs only clear the
-crossing number. STATUS.fe_aligned shows the state. The receiver leaves reset
-within 1 us of ``rst_n`` rising or of the write that clears
-CONTROL.fe_reset.
+bit-1 samples of this edge, is the first crossing delivered, and the receiver
+stays aligned until the next reset. Later BCRs only clear the crossing number.
+STATUS.fe_aligned shows the state. The bit-1 sample of the first BCR must
+fall on the second rising ``fe_clk`` edge after the receiver leaves reset or
+later. On the first edge the bit-0 half of the BCR crossing would be taken as
+zeros.
+
+The crossing FIFO accepts crossings once both of its sides are out of reset,
+16 ``fe_clk`` periods after the receiver leaves reset and at most 300 ns after
+``rst_n`` rises. Crossings before that are numbered but dropped, so an early
+BCR still sets crossing number 0 but its own crossing is not written.
 
 The crossing number is 12 bits wide and is counted in the front-end domain.
 The crossing that carries BCR has number 0, each following crossing one more,
@@ -137,10 +148,10 @@ saturating. It is cleared by ``rst_n``, ``core_reset`` and BIST, and held at 0
 while the front-end side is in reset. The window record of crossing m, at
 distance d = n - m behind the trigger crossing (d = L+1, L or L-1), is stale
 if d is at least the fill count at the write of crossing n, that count
-including crossing n. A
-window record is uncorrectable when any of its four code words holds a
-double-bit error (section 11). A record that is neither stale nor
-uncorrectable is valid.
+including crossing n. A window record that is not stale is uncorrectable when
+any of its four code words holds a double-bit error (section 11). A stale
+record is not decoded, so it sets no ``ecc`` flag and adds to neither ECC
+counter. A record that is neither stale nor uncorrectable is valid.
 
 3.2 Image
 ---------
@@ -223,9 +234,9 @@ rotations, so a receiver can find the word boundary from a run of idle words.
 ==============
 
 Events are stored in a derandomizer of 512 64-bit words. The free count is
-512 minus the words held, and a word is freed when the serializer fetches it.
-At the header write the builder compares the free count with the words the
-event needs and acts as shown below.
+512 minus the words held, and a word counts as free once its read toward the
+serializer is issued. At the header write the builder compares the free count
+with the words the event needs and acts as shown below.
 
 ==========================  ===================================================  ============================
 Free words                  Written                                              Counted in
@@ -256,7 +267,9 @@ the setup and hold times of section 1.
 
 While the core datapath is in reset, ``out_clk`` is held low and ``out_data``
 at 0. On leaving reset the serializer starts on a word boundary and sends at
-least one idle word before any event word.
+least one idle word before any event word. ``out_clk`` stays low until the
+lanes carry the first nibble, so its first rising edge never samples the
+lanes' reset value.
 
 7 SPI
 =====
@@ -292,6 +305,12 @@ At the first rising ``spi_sclk`` edge of every frame the SPI side requests a
 snapshot of all counters, monitors and status bits. The core takes it and
 acknowledges it before the 3rd rising edge at 10 MHz. Every read of a counter
 therefore returns one consistent value taken at the start of its frame.
+
+The snapshot data is used only once the acknowledge has arrived. A register
+taken from the snapshot (STATUS, BIST_RESULT, ERR_INJ.arm, the counters and
+the monitors) reads 0 if the acknowledge has not arrived by the 8th rising
+edge, when its data is loaded for shifting. An ``spi_sclk`` of 10 MHz or less
+cannot cause this, but a faster one can.
 
 7.3 Timing
 ----------
@@ -361,9 +380,10 @@ STATUS         [3]       bist_done            BIST finished
 STATUS         [4]       bist_pass            BIST finished without a failure
 STATUS         [5]       bist_refused         last start refused, until the next accepted start
 STATUS         [6]       err_inj_pending      error injection armed
-LATENCY        [8:0]     L                    written values are clamped to 2 to 505
-CAPS           [3:0]     pixel_cap            values 9 to 15 are stored as 8
-CAPS           [11:8]    strip_cap            values 9 to 15 are stored as 8
+LATENCY        [8:0]     L                    bits 8:0 of the written value, clamped to 2 to 505
+                                              (writing 512 gives 2)
+CAPS           [3:0]     pixel_cap            values 9 to 15 read back and act as 8
+CAPS           [11:8]    strip_cap            values 9 to 15 read back and act as 8
 ERR_INJ        [6:0]     bit_a                first bit position, 0 to 127
 ERR_INJ        [7]       enable_a             invert bit_a
 ERR_INJ        [14:8]    bit_b                second bit position, 0 to 127
@@ -402,16 +422,24 @@ The soft resets leave the configuration, the counters, the monitors and the
 BIST result unchanged. ``core_reset`` leaves the receiver's alignment and
 crossing number alone, so crossing numbers stay in step with BCR across it.
 
+When ``fe_reset`` clears the crossing FIFO, the core can still read one entry
+that has just been cleared and write it into the latency buffer as an
+all-zero crossing, which is counted in CNT_CROSSINGS. That write comes before
+the fill count is cleared, so the crossing is stale in every later window. An
+L1A in that crossing is lost.
+
 10 BIST
 =======
 
 COMMAND.bist_start is accepted only while CONTROL.core_reset is 1. Otherwise
 it is refused and STATUS.bist_refused stays 1 until the next accepted start.
-An accepted start sets bist_busy and runs March C- with a solid and a
-checkerboard background on all six macros in parallel, for about 20,500 core
-cycles. At the end bist_busy falls, bist_done is set, bist_pass is set when no
-macro failed, and BIST_RESULT holds the failing macros and the first failing
-macro and address. While BIST runs the datapath stays in reset even if
+An accepted start clears the previous results, sets bist_busy and runs March
+C- with a solid and a checkerboard background on all six macros in parallel,
+for 10,244 core cycles (about 87 us). A start while BIST runs is ignored. At
+the end bist_busy falls, bist_done is set, bist_pass is set when no macro
+failed, and BIST_RESULT holds the failing macros and the first failing macro
+and address. When several macros fail first in the same cycle, the lowest
+macro index is reported. While BIST runs the datapath stays in reset even if
 ``core_reset`` is cleared, and it is released only once BIST is done and
 ``core_reset`` is 0. BIST leaves the macro contents undefined and the fill
 count cleared, so events are stale until the buffer has refilled.
@@ -421,10 +449,10 @@ count cleared, so events are stale until the buffer has refilled.
 
 ERR_INJ names up to two stored bits and a crossing number. A bit position is
 32 x macro + code-word bit (0 to 127), and the code layout within a word is
-that of the ``secded32`` unit. Writing 1 to ERR_INJ.arm arms the injection.
-The first buffer write after that whose crossing number equals
-ERR_INJ.crossing has the enabled bits inverted, and the injection then
-disarms.
+that of ``secded32_enc``. Writing 1 to ERR_INJ.arm arms the injection. The
+first buffer write after that whose crossing number equals ERR_INJ.crossing
+has the enabled bits inverted, and the injection then disarms. When bit_a
+equals bit_b and both are enabled, that bit is inverted once.
 
 When that crossing is read as a window record, a single inverted bit in a
 macro word is corrected and CNT_ECC_CORRECTED rises by one for each corrected
@@ -448,7 +476,10 @@ difference between the two, in core cycles, over all events with a header
 write. It must stay within 24 without contention. The engine cycles of an
 event run from the image load of the event until the image is free for the
 next load, counted including the load cycle. PERF_ENGINE_MAX holds their
-largest value. It must stay within 11, and the design gives at most 10.
+largest value over every event the engine processes, discarded events
+included. It must stay within 11, and the design gives at most 10. An
+event without clusters still counts 3 cycles, and a short event can count one
+cycle more while the packer is still writing the words of the event before.
 
 With no trigger in flight and no ``core_reset`` or BIST since the last clear,
 CNT_TRIGGERS equals CNT_EVENTS + CNT_DISCARDED + CNT_TRIG_LOST.
@@ -490,7 +521,8 @@ free.
    * - ``rst_n`` during BIST
      - BIST stops and the whole chip is reset.
    * - BIST start while bist_busy = 1
-     - Not allowed. The outcome is not specified.
+     - Ignored, and BIST goes on. If ``core_reset`` has been cleared in the
+       meantime, the start is also reported as refused.
    * - Counter clear while counting
      - Counts in the 1 us before the clear takes effect may or may not
        survive it. Counting then continues from 0.

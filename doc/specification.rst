@@ -107,12 +107,13 @@ sign-off mode fixes the two pins by case analysis.
 
 ``rst_n`` is asynchronous and active low. The core and front-end domains each
 release through a ``reset_sync`` (asynchronous assertion, release on the
-second rising edge of the domain clock). The SPI domain is released by
-``rst_n`` directly, because ``spi_sclk`` is stopped while ``spi_cs_n`` is high
-and a synchronizer would swallow the first two bits of the first frame. For
-this reason the interface specification sets a minimum time from ``rst_n``
-rising to the first frame. In ``test_mode`` the synchronizers are bypassed
-and ``rst_n`` drives every reset directly.
+second rising edge of the domain clock), and each datapath reset follows one
+edge later from a register that also takes the soft reset. The SPI domain is
+released by ``rst_n`` directly, because ``spi_sclk`` is stopped while
+``spi_cs_n`` is high and a synchronizer would swallow the first two bits of
+the first frame. For this reason the interface specification sets a minimum
+time from ``rst_n`` rising to the first frame. In ``test_mode`` the
+synchronizers are bypassed and ``rst_n`` drives every reset directly.
 
 Two bits of the CONTROL register each hold one domain's datapath in reset
 while the rest of the chip runs on. The table below lists what each reset
@@ -190,18 +191,19 @@ I/O supply (IOVDD, IOVSS)                6      north, south, east
 3.2 Pad map
 -----------
 
-The pad order on every edge is listed below. West and east edges run from
-south to north, south and north edges from west to east. The second core pair
-on the west edge sits beside the south latency-buffer row, and ``fe_clk``
-sits at the north end of the west edge next to the receiver.
+The pad order on every edge, as placed by the flow, is listed below. West and
+east edges run from south to north, south and north edges from west to east.
+One core pair sits at the south end of the west edge and the other between
+``fe_data[5]`` and ``fe_data[6]``. ``fe_clk`` is at the north end of the west
+edge, next to the receiver.
 
 =====  ==========================================================================  =====
 Edge   Pads in order                                                               Count
 =====  ==========================================================================  =====
-West   VSS, VDD, ``fe_data[14]`` to ``fe_data[19]``, VDD, VSS,                     18
-       ``fe_data[20]`` to ``fe_data[25]``, ``fe_trig``, ``fe_clk``
-South  ``fe_data[0]`` to ``fe_data[6]``, VDD, VSS, IOVDD, IOVSS,                   18
-       ``fe_data[7]`` to ``fe_data[13]``
+West   VDD, VSS, ``fe_data[0]`` to ``fe_data[5]``, VDD, VSS,                       18
+       ``fe_data[6]`` to ``fe_data[11]``, ``fe_trig``, ``fe_clk``
+South  ``fe_data[12]`` to ``fe_data[18]``, VDD, VSS, IOVDD, IOVSS,                 18
+       ``fe_data[19]`` to ``fe_data[25]``
 North  ``fe_data[26]`` to ``fe_data[32]``, VDD, VSS, IOVDD, IOVSS,                 18
        ``fe_data[33]`` to ``fe_data[39]``
 East   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,          17
@@ -215,34 +217,39 @@ East   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,       
 The core contains the units below. Each is one module in one file, and SRAMs,
 clock gates, clock multiplexers and synchronizers are instantiated only
 through the wrappers ``sram_512x32``, ``clock_gate``, ``clock_mux``,
-``sync_2ff`` and ``reset_sync``. Flop and cell counts are estimates until the
-first synthesis replaces them (cells exclude flops).
+``sync_2ff`` and ``reset_sync``. ``clu_engine`` joins the window, the image,
+the row units, the builder and the packer. The flop and cell figures are
+planning estimates made for four row units (cells exclude flops). The counts
+measured after synthesis and placement are recorded in ``runs/``.
 
-=============================  ========  ==============================================================  =====  =====
-Unit                           Clock     Function                                                        Flops  Cells
-=============================  ========  ==============================================================  =====  =====
-``fe_rx``                      fe        41 lane deserializers, crossing phase, crossing number          260    700
-``cross_fifo``                 fe, core  asynchronous FIFO, 4 entries of 94 bits, Gray pointers          400    600
-``lb_ctrl``, ``secded32``      core      write pointer, fill count, four (32,26) encoders and            440    1,600
-                                         decoders, error injection, trigger queue, read scheduler,
-                                         grant, read capture
-``clu_window``                 core      two window sets of three 92-bit crossing records                560    600
-``clu_image``                  core      16 x 120 pixel image, 120-strip image, masks, one-cycle load    2,040  9,000
-``row_unit``                   core      ``ROW_UNITS`` pixel units and one strip unit                    1,250  6,000
-``evt_build``                  core      row-major merge, caps, header, packing, derandomizer writes     400    1,500
-``derand``, ``out_ser``        core      derandomizer pointers and reads, four-lane serializer, idle     250    800
-                                         words, output clock
-``status``, ``core_cfg``       core      counters, performance monitors, snapshot, configuration         350    900
-                                         copies, command receivers, datapath reset
-``spi_regs``                   spi       SPI slave and configuration registers                           250    500
-``mbist``                      core      March C- on all six macros in parallel                          80     600
-=============================  ========  ==============================================================  =====  =====
+===================================  ========  ========================================================  =====  =====
+Unit                                 Clock     Function                                                  Flops  Cells
+===================================  ========  ========================================================  =====  =====
+``fe_rx``                            fe        41 lane deserializers, crossing phase, crossing number    260    700
+``cross_fifo``                       fe, core  asynchronous FIFO, 4 entries of 94 bits, Gray pointers    400    600
+``lb_ctrl``, ``secded32_enc``,       core      write pointer, fill count, four (32,26) encoders and      440    1,600
+``secded32_dec``                               decoders, error injection, trigger queue, read
+                                               scheduler, grant, read capture
+``clu_window``                       core      two window sets of three 92-bit crossing records          560    600
+``clu_image``                        core      16 x 120 pixel image, 120-strip image, masks, one-cycle   2,040  9,000
+                                               load
+``row_unit``                         core      ``ROW_UNITS`` pixel units and one strip unit              1,250  6,000
+``evt_build``, ``evt_pack``          core      row-major merge, caps, header, packing, derandomizer      400    1,500
+                                               writes
+``derand``, ``out_ser``              core      derandomizer pointers and reads, four-lane serializer,    250    800
+                                               idle words, output clock
+``status``, ``core_cfg``             core      counters, performance monitors, snapshot, configuration   350    900
+                                               copies, command receivers, datapath reset
+``spi_regs``                         spi       SPI slave and configuration registers                     250    500
+``mbist``                            core      March C- on all six macros in parallel                    80     600
+===================================  ========  ========================================================  =====  =====
 
-The total is about 6,300 flops and 22,800 other cells, some 29,000 cells at
-synthesis with ``ROW_UNITS`` = 4. Clock tree, repair and hold buffers are
-expected to bring the placed count near the 31,000 instances of the
-requirements, and ``ROW_UNITS`` is then set between 2 and 8 to come nearest
-that figure.
+The estimates add up to about 6,300 flops and 22,800 other cells.
+``ROW_UNITS`` is 2. With four units the first full synthesis gave 35,228 cells
+once the ABC buffers were removed, before clock tree and hold repair, which is
+already above the 31,000 placed instances planned. The engine meets its
+10-cycle bound for any ``ROW_UNITS`` from 2 to 8 (section 6.4), so two units
+are enough.
 
 5 Memories and protection
 =========================
@@ -264,9 +271,11 @@ stores one extended Hamming (32,26) code word whose three spare data bits are
 written as 0. Decoding is done per macro, so each decoder sits beside its
 macro's pins. A single-bit error in a macro word is corrected and counted. A
 double-bit error in any macro word makes the whole crossing uncorrectable, so
-its records are dropped and the event's ``ecc`` flag is set. An SPI
-error-injection control inverts chosen stored bits of one crossing, so the
-decoders can be tested from the pins.
+its records are dropped and the event's ``ecc`` flag is set. A stale location
+may hold anything, so the decoder results of a stale record are not used. It
+sets no ``ecc`` flag and adds to neither ECC counter. An SPI error-injection
+control inverts chosen stored bits of one crossing, so the decoders can be
+tested from the pins.
 
 At the slow corner the macro clock-to-output time is 6.4 ns of the 8.51 ns
 period. ``A_DOUT`` therefore feeds a capture register placed at the macro pins
@@ -303,58 +312,70 @@ crossing m+512. The oldest window crossing of a trigger at n is n-L-1, and its
 slot is rewritten by crossing n+511-L. A read margin of six crossings is kept
 between the trigger crossing and that rewrite, which gives 511-L >= 6, so L is
 at most 505. At L = 505 the rewrite comes 150 ns (17.6 core cycles) after the
-trigger crossing, while the three reads are granted by cycle 5 of the latency
-budget in section 6.3. With triggers at least four crossings apart the reads
-of one trigger never wait behind the previous one, so about 12 cycles of the
-margin are spare.
+trigger crossing, while the three reads are granted by cycle 4 of the pipeline
+in section 6.3. With triggers at least four crossings apart the reads of one
+trigger never wait behind the previous one, so about 13 cycles of the margin
+are spare.
 
 At the lower end, L = 2 places the newest window crossing (n-1) one crossing
 before the trigger crossing, so every window crossing is in the buffer before
 its trigger is captured. The latency therefore ranges from 2 to 505 crossings
 (50 ns to 12.625 us) and resets to 500 (12.5 us).
 
-6.3 Trigger latency budget
---------------------------
+6.3 Trigger latency
+-------------------
 
-The budget from trigger capture (the cycle the trigger is written into the
-trigger queue) to header write (the cycle the header word's write enable is
-presented at the derandomizer), without contention, is shown below.
+Trigger capture is the cycle in which the trigger is written into the trigger
+queue, and header write the cycle in which the header word's write enable is
+presented at the derandomizer. The pipeline between the two is shown below
+for an event that finds the engine free. Cycle 0 is the capture cycle, and L
+is the cycle in which the image is loaded.
 
-=========  ================================================================
-Cycle      Step
-=========  ================================================================
-0          trigger written into the trigger queue
-1          queue head read, three read addresses formed
-2 to 5     grant stage and three macro reads, one slot lost to a write
-4 to 7     ``A_DOUT`` in the read capture registers
-5 to 8     decoded records written into a free window set
-9          image loaded from the complete window in one cycle
-10 to 18   extraction, at most eight clusters and one closing cycle
-19 to 20   header formed and its word written
-=========  ================================================================
+==============  =====================================================================
+Cycle           Step
+==============  =====================================================================
+0               trigger queued, its crossing granted the port
+1               crossing written, read 0 granted
+2               read 0 at the macros, read 1 granted
+3               read 0 captured, read 1 at the macros, read 2 granted
+4               read 0 decoded, read 1 captured, read 2 at the macros
+5               record 0 presented to the window
+6               record 1 presented
+7               record 2 presented (8 if one crossing write falls between the reads)
+L = 8 (or 9)    image loaded from the complete window set
+L+1             row units fetch their first non-empty rows
+L+2             first cluster of every unit ready
+L+3 to L+10     one cluster of each kind taken per cycle, image released by L+10
+L+11            header word written
+==============  =====================================================================
 
-The header write enable is presented in cycle 20. The budget is therefore 21
-cycles counted inclusively, or a difference of 20 cycles as PERF_LATENCY_MAX
-counts it, against the limit of 24. The remaining cycles leave room for a
-register stage where timing needs one.
+Crossing writes come two or three cycles apart, so at most one of them falls
+between the three reads. The header is therefore written in cycle 20 at the
+latest, against the limit of 24. PERF_LATENCY_MAX counts the difference
+between the header-write and capture cycles. The four spare cycles leave room
+for a register stage where timing needs one.
 
 6.4 Engine throughput
 ---------------------
 
 The window sets are double-buffered, so the reads for the next event overlap
 extraction of the current one, and the image is loaded from a complete set in
-one cycle. Pixel unit u owns rows u, u+N, u+2N and so on (N = ``ROW_UNITS``),
-holds the next cluster of its current row ready, and prefetches its next
-non-empty row in every cycle. The builder takes one cluster per cycle from the
-unit holding the lowest unfinished row while the others hold. Every cluster
-taken is then among the first eight in row-major order, and a unit that
-supplies consecutive clusters from several rows changes row without losing a
-cycle. The strip unit runs in parallel.
+one cycle. Pixel unit u owns rows u, u+N, u+2N and so on (N = ``ROW_UNITS``).
+After the load every unit fetches its first non-empty row and then holds the
+next cluster of its current row ready, prefetching its next non-empty row in
+every cycle. The builder takes one cluster per cycle from the unit holding the
+lowest unfinished row while the others hold. Every cluster taken is then among
+the first eight in row-major order, and a unit that supplies consecutive
+clusters from several rows changes row without losing a cycle. The strip unit
+runs in parallel.
 
-Extraction therefore takes at most eight cycles for any hit pattern and any
-``ROW_UNITS`` from 2 to 8. With the load cycle and one closing cycle the engine
-is busy at most 10 cycles per event, against the required 11 and the minimum
-trigger spacing of four crossings (100 ns, 11.75 core cycles).
+At most eight clusters of each kind are taken, in cycles L+3 to L+10. The
+take that reaches a cap releases the image in the same cycle, and an event
+with fewer clusters than its caps is released in the cycle after its last
+take. The image is therefore free for the next load by L+10 for any hit
+pattern and any ``ROW_UNITS`` from 2 to 8. Counted from the load cycle, the
+engine is busy at most 10 cycles per event, against the required 11 and the
+minimum trigger spacing of four crossings (100 ns, 11.75 core cycles).
 
 6.5 Output bandwidth and derandomizer
 -------------------------------------
@@ -368,10 +389,10 @@ A full event has eight pixel and eight strip clusters, 32 + 8 x 14 + 8 x 10 =
 The derandomizer holds 512 words, that is 128 full events. Triggers at the
 minimum spacing add four words every 11.75 cycles while the lanes remove
 11.75 / 32 = 0.37 words, so an empty derandomizer fills after about
-512 / 3.63 = 141 such events. When only one to three words are free an event
-is written as its header alone with ``truncated`` set, and when no word is
-free it is discarded and counted. Idle words are sent whenever no complete
-event is held.
+512 / 3.63 = 141 such events. An event that finds fewer free words than it
+needs, but at least one, is written as its header alone with ``truncated``
+set, and when no word is free it is discarded and counted. Idle words are
+sent whenever no complete event is held.
 
 7 Clock-domain crossings
 ========================
@@ -380,24 +401,30 @@ Every crossing between domains is listed below. Each is bounded by
 ``set_max_delay -ignore_clock_latency`` of 8.51 ns with
 ``set_false_path -hold``.
 
-===========  ===============================================  ==========================================================
-Direction    Signals                                          Scheme
-===========  ===============================================  ==========================================================
-fe to core   FIFO write pointer                               Gray code through ``sync_2ff``
-fe to core   FIFO entries (94 bits)                           held in the entry, qualified by the synchronized pointer
-fe to core   front-end side in reset                          ``sync_2ff``, clears the fill count
-core to fe   FIFO read pointer                                Gray code through ``sync_2ff``
-core to fe   core datapath in reset                           ``sync_2ff``, drops crossings
-spi to core  configuration bus                                held, captured on the synchronized ``cfg_toggle``
-spi to core  ``core_reset``                                   level through ``sync_2ff``
-spi to fe    ``fe_reset``                                     level through ``sync_2ff``
-spi to core  BIST start, counter clear, injection arm         toggle through ``sync_2ff``
-spi to core  snapshot request                                 toggle at the first ``spi_sclk`` edge of every frame
-core to spi  snapshot acknowledge and data                    toggle through ``sync_2ff`` by edge 3, data held by the core
-pad to core  ``rst_n``                                        ``reset_sync``
-pad to fe    ``rst_n``                                        ``reset_sync``
-pad to spi   ``rst_n``                                        released directly, ``spi_sclk`` is stopped
-===========  ===============================================  ==========================================================
+===========  ==============================================  ============================================================
+Direction    Signals                                         Scheme
+===========  ==============================================  ============================================================
+fe to core   FIFO write pointer                              Gray code through ``sync_2ff`` and one more register
+fe to core   FIFO entries (94 bits)                          held in the entry, qualified by the synchronized pointer
+fe to core   FIFO write side alive                           ``sync_2ff``, stops reads and clears the fill count
+fe to core   ``fe_aligned``                                  ``sync_2ff`` into the status word
+core to fe   FIFO read pointer                               Gray code through ``sync_2ff``
+core to fe   FIFO read side alive                            ``sync_2ff``, drops crossings
+spi to core  configuration bus                               held, captured on the synchronized ``cfg_toggle``
+spi to core  ``core_reset``, ``fe_reset``                    levels through ``sync_2ff``
+core to fe   ``fe_reset``                                    the core's synchronized level through a second ``sync_2ff``
+spi to core  BIST start, counter clear, injection arm        toggle through ``sync_2ff``
+spi to core  snapshot request                                toggle at the first ``spi_sclk`` edge of every frame
+core to spi  snapshot acknowledge and data                   toggle through ``sync_2ff`` by edge 3, data held by the core
+pad to core  ``rst_n``                                       ``reset_sync``
+pad to fe    ``rst_n``                                       ``reset_sync``
+pad to spi   ``rst_n``                                       released directly, ``spi_sclk`` is stopped
+===========  ==============================================  ============================================================
+
+Each side of the crossing FIFO holds its alive level low for 16 of its own
+clock cycles after its reset ends. The other side then sees even a short
+reset pulse, and its pointer is cleared and resynchronized before traffic
+resumes.
 
 No scan chain ends on the first stage of a synchronizer.
 
@@ -437,8 +464,10 @@ registers, the BIST controller and the configuration copies are gated.
 ``mbist`` drives the ``A_BIST_*`` pins of all six macros and runs March C- with
 a solid (all 0) and a checkerboard background on all of them in parallel. It
 keeps one idle cycle (``MEN`` = 0) on each side of every ``A_BIST_EN`` change,
-as the macro datasheet requires. A run takes about 20,500 core cycles
-(about 175 us). A start is accepted only while ``core_reset`` is set, so no
+as the macro datasheet requires. March C- makes ten operations per address,
+so the two backgrounds at one operation per cycle take 2 x 10 x 512 = 10,240
+cycles, and with the idle cycles a run takes 10,244 core cycles (about
+87 us). A start is accepted only while ``core_reset`` is set, so no
 functional access can reach a macro under test, and the datapath stays in
 reset until BIST is done and ``core_reset`` is cleared. Results are reported
 per macro with the first failing macro and address. BIST leaves the macro
@@ -447,9 +476,9 @@ contents undefined and the fill count cleared.
 9 Floorplan
 ===========
 
-All sizes in this section are estimates from the unit table and are replaced
-by the figures of the first synthesis and placement. Coordinates are in um
-from the lower left corner of the core.
+The areas in this section are planning estimates from the unit table. The
+core and die sides and the macro positions are those set in the flow.
+Coordinates are in um from the lower left corner of the core.
 
 9.1 Core and die
 ----------------
@@ -468,10 +497,13 @@ total                                                        1,118,000 um2
 core at 52% utilization                                      2,150,000 um2
 ===========================================================  ==============
 
-A square core of 2,150,000 um2 has a side of 1,467 um, rounded up to about
-1,475 um. The pad ring takes 320 um on each side (180 um I/O cell, 70 um bond
-pad and a 70 um seal-ring offset), which sets the die to at least 2,115 um. A
-die of about 2,150 um leaves 1,510 um of pad row on each edge between the
+A square core of 2,150,000 um2 has a side of 1,467 um. The flow sets the side
+from the synthesized area at the same 52% and rounds it to a whole number of
+30.24 um steps, the shortest length that holds whole sites (0.48 um) and whole
+rows (3.78 um), so the core stays square. The core is 50 steps, 1,512 um. The
+supply ring (at least 17.5 um) and the pad ring (180 um I/O cell, 70 um bond
+pad and a 70 um seal-ring offset) add about 340 um on each side, which gives a
+die of 2,190 um. That leaves 1,550 um of pad row on each edge between the
 corners, enough for 18 pads of 80 um (1,440 um).
 
 9.2 Macro placement
@@ -497,7 +529,7 @@ the macros of a row. The south row ends at y = 231 um and the north row runs
 from y = 1,011 to 1,202 um. The two derandomizer macros face each other across
 an 80 um channel. The pair spans y = 390 to 853 um (two macros and the
 channel, 463 um), sits 40 um clear of both rows and is centred on the band.
-It ends at x = 1,370 um, which leaves a column of about 105 um for the
+It ends at x = 1,370 um, which leaves a column of about 142 um for the
 serializer between the pair and the east edge of the core.
 
 9.3 Regions and channels
@@ -509,8 +541,8 @@ The regions between the macros are used as shown below.
 Region                   Extent                          Contents
 =======================  ==============================  ================================================================
 band                     x 40 to 913, y 231 to 1,011     read capture registers, decoders, window, image, row units
-northwest strip          x 0 to 913, y 1,202 to 1,475    ``fe_rx``, crossing FIFO, write pointer, encoders
-east column              x 953 to 1,475                  builder above and below the pair, serializer between pair and
+northwest strip          x 0 to 913, y 1,202 to 1,512    ``fe_rx``, crossing FIFO, write pointer, encoders
+east column              x 953 to 1,512                  builder above and below the pair, serializer between pair and
                                                          pads, SPI, configuration, status, reset synchronizers, ``mbist``
 =======================  ==============================  ================================================================
 
@@ -581,7 +613,8 @@ feeds                                  5 VDD and 5 VSS pads
 =====================================  =========================
 
 The chip is one flat level, so the whole budget belongs to it. The power comes
-from the activity of the testbench's sustained workload run.
+from the activity of the testbench's sustained workload run
+(``+test=workload``).
 
 11 Sign-off
 ===========
@@ -605,15 +638,17 @@ goal ``bench_event_cycles``            at most 11
 goal ``bench_trigger_latency_cycles``  at most 24
 =====================================  =========================================================================
 
-The testbench prints both goals from the workload run as ``FIGURE
+The testbench prints both goals from ``+test=workload`` as ``FIGURE
 event_cycles`` and ``FIGURE trigger_latency_cycles``. It reads them from
 PERF_ENGINE_MAX and PERF_LATENCY_MAX over SPI and cross-checks them against
 its own timing at the ports.
 
-The project's own scripts cover what the sign-off command does not measure:
-utilization, clock insertion delay from the ``clk`` pad and skew, scan shift
-through every chain on the final netlist, a four-state reset simulation, the
-decap share, the spare-cell distance, the IR drop fed from the ten core pads
-alone, and a CI check of the placed design against the floorplan and scan
-targets (utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers).
+The project's own scripts must cover what the sign-off command does not
+measure: utilization, clock insertion delay from the ``clk`` pad and skew,
+scan shift through every chain on the final netlist, a four-state reset
+simulation, the decap share, the spare-cell distance and the IR drop fed from
+the ten core pads alone. The floorplan check in CI already compares the
+floorplan and the placed design against their targets (starting utilization,
+square core, macro orientation and clearance, keep-outs, pad counts and
+sides, scan flops and routing layers). The other checks are still to be
+written.
