@@ -50,12 +50,12 @@ export DONT_USE_CELLS += sg13g2_IOPad* \
 # ------------------------------------------------------------------------------
 
 # Core side for 52% starting utilization, with scan flops and macros counted
-# (722,200 um2 of cells and 478,300 um2 of macros after synthesis). The side
+# (670,800 um2 of cells and 478,300 um2 of macros after synthesis). The side
 # is a multiple of 30.24 um, the least length that holds whole sites
 # (0.48 um) and whole rows (3.78 um), so the core stays square. Each side
 # then adds at least 17.5 um for the supply ring and 320 um of pad, bond pad
 # and seal-ring offset.
-export CORE_SIDE ?= 1519
+export CORE_SIDE ?= 1482
 CORE_SQUARE     := $(shell echo "$(CORE_SIDE) 30.24" | awk '{printf "%.2f", int($$1 / $$2 + 0.5) * $$2}')
 CORE_X          := 337.92
 CORE_Y          := 340.20
