@@ -18,10 +18,16 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 02     detailed placement  -1.23      -13.3       -0.23      not finished    not run   856,858
 03     detailed placement  -1.52      -252.7      -0.24      2,709 / 3,331   not run   829,310
 04     detailed placement  -2.86      -187.1      -0.24      3,287 / 3,772   not run   842,800
+05     detailed placement  +0.040     -1.24       -0.25      225 / 371       not run   780,090
+06     detailed placement  -0.005     -1.14       -0.25      60 / 87         not run   769,166
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
 run 01 includes the -36.7 ns paths of a flow-constraint fault that run 02
 removed. Runs 03 and 04 limited the router to ten rip-up rounds, so their
-overflow cannot be compared with run 01. Run 04 was taken back. The picture
-``nufenen_placed.png`` shows run 03 after detailed placement.
+overflow cannot be compared with run 01. Run 04 was taken back. From run 05
+on, setup is repaired after detailed placement, ``ROW_UNITS`` is 2, and the
+area column counts only standard cells (class CORE), so it reads lower than
+for runs 01 to 04. The TNS of runs 05 and 06 is that of all clocks, almost
+all of it the output lanes against ``clk_out`` before the clock tree. The
+picture ``nufenen_placed.png`` shows run 06 after detailed placement.

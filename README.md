@@ -1,0 +1,91 @@
+# Nufenen-L1DC
+
+Nufenen-L1DC is a triggered pixel-strip readout compressor, built as a
+standalone IHP SG13G2 chip. It sits beside a pixel and strip front-end pair,
+keeps every 25 ns crossing for the 12.5 us trigger latency in a SEC-DED
+protected latency buffer of four 512x32 SRAMs, and on each L1 trigger
+clusters the triggered crossing and its two neighbours into an event that
+leaves on four output lanes through a derandomizer of two more SRAMs. The
+core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
+BIST and full scan.
+
+![Placed chip, run 06](runs/nufenen_placed.png)
+
+The chip is **not signed off**. The design has been placed at full size and
+the flow stops after detailed placement; the clock tree, routing, GDS and the
+whole sign-off run are still to come.
+
+## Targets and results
+
+The table gives each target of the specification against what has been
+measured so far. The figures come from commit `06da942` (runs 05 and 06 and
+the testbench run of that RTL).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
+| Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
+| Core clock, setup at slow corner, after placement | 8.51 ns, WNS within 5% | -0.005 ns (ideal clocks) | run 06 |
+| Front-end clock, setup after placement | 12.5 ns | +3.20 ns | run 06 |
+| SPI clock, setup after placement | 100 ns | +1.14 ns | run 06 |
+| Output lanes against `clk_out` | 8.5 ns output delay | -0.38 ns before the clock tree | run 06 |
+| Starting core utilization | 52% | 52.3% (core 1,481.76 um, die 2,160 um) | run 06, floorplan check |
+| Placed instances | about 31,000 | 41,128 standard cells, 6 macros | run 06 |
+| Global-route overflow at placement | none | 60 gcells, total 87 | run 06 |
+| Hold at fast corner | met | -0.25 ns, no hold repair yet | run 06 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | not built yet | |
+| IR drop, antennas, DRC, LVS, fill, seal ring | per specification | not run yet | |
+| Decap share, spare-cell distance | half the empty sites, 250 um | not run yet | |
+| BIST and scan shift on the final netlist | pass | not run yet | |
+
+The placed instance count is above the 31,000 of the plan with `ROW_UNITS`
+at its lowest allowed value of 2 (see `runs/05_two_row_units.rst`). The
+pixel image alone synthesizes to about 12,600 cells against the 9,000 of
+the plan.
+
+## Open items
+
+- The testbench's overflow run fails: one truncated header carries
+  `strip_cap` = 1 for a window with exactly eight strip clusters (DR-19 in
+  `doc/design_review.rst`). It is listed in `signoff/pending`.
+- Mutants and coverage have not been judged yet.
+- Scan chains are not stitched; every flop is already a scan flop.
+- The clock-tree stage, hold repair, routing, GDS and the sign-off run in
+  every mode are not written yet.
+
+## Tools
+
+The project needs the installed tools and nothing else from outside:
+
+- `signoff`, the sign-off command of this machine, which judges the project
+  (`signoff help` describes its checks). Only `SIGNOFF PASS` is signed off.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+  Verilator, Icarus Verilog and KLayout.
+- The IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, with its standard cells, I/O
+  cells and the `RM_IHPSG13_1P_512x32_c2_bm_bist` SRAM.
+
+## Building and testing
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: `make ci` after checking the tools |
+| `make ci` | testbench, design description, lock and mutants through `signoff`, then the flow through placement, the constraint check, the early sign-off run and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | the flow stages; a stage reruns when the content of its inputs changes |
+| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | floorplan, keep-out, pad-side and scan-flop targets, and the same check on a damaged database, which must fail |
+
+`build/` holds every result and is not part of the repository.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `nufenen` is the chip top |
+| `tb/`, `model/` | chip testbench and reference model |
+| `constraints/` | SDC for the flow and the `func`, `shift` and `bist` modes |
+| `flow/` | flow settings and the Tcl of each stage |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `tests/` | the project's own checks and their test inputs |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
