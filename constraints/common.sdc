@@ -45,6 +45,7 @@ set_output_delay -clock clk_out -min 0.0 [get_ports {out_data[*]}]
 # The lane registers load only in the enabled, alternate core cycles, and
 # out_clk rises 12.77 ns after each lane change. Setup is therefore taken from
 # the launch one core cycle earlier, and hold against the next lane change.
+# The testbench asserts this phase at the pins in every run.
 set_multicycle_path -setup 2 -start -to [get_ports {out_data[*]}]
 set_multicycle_path -hold  1 -start -to [get_ports {out_data[*]}]
 
