@@ -197,10 +197,15 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
    * - DR-19
      - In the overflow run at seed 1, the truncated header of trigger count
        21 carried ``strip_cap`` = 1, although its window held exactly eight
-       strip clusters.
-     - medium
-     - Under repair in ``evt_build`` and ``evt_pack``.
-     - ``+test=overflow``
+       strip clusters. Records arrive four cycles after ``lb_ctrl`` starts
+       their reads, and the window still offered a set while the first
+       record of the event ahead was in flight, so a queued trigger's record
+       overwrote an event waiting for the image.
+     - high
+     - The window offers a set only while both sets are free and none is
+       filling.
+     - ``+test=overflow`` (triggers one crossing apart queue up behind a
+       busy engine)
    * - DR-20
      - ``fe_reset`` clears the crossing FIFO while the core reads it. The core
        can then write one all-zero crossing into the latency buffer, counted

@@ -61,9 +61,11 @@ module clu_window
     end
   end
 
-  // A set that has taken its first record is no longer offered, so the
-  // next event is never started into a set that is still being filled.
-  assign win_ready = !full[fill_set] && !filling;
+  // Records arrive four cycles after lb_ctrl starts their reads, so a second
+  // start can be made before the first record of the event ahead of it. That
+  // event takes one set and the second the other, so an event is offered
+  // only while both sets are free.
+  assign win_ready = !full[0] && !full[1] && !filling;
   assign set_full  = full[drain_set];
 
   // ---------------------------------------------------------------------------

@@ -172,10 +172,7 @@ module evt_build
         pixel_count <= pixel_count + 4'd1;
       if (strip_go)
         strip_count <= strip_count + 4'd1;
-      // Cap flags: clusters still left after the take that reaches the cap,
-      // or any cluster at all under a cap of 0. A head seen after the last
-      // take may be stale while the packer holds the release, so it is not
-      // read then.
+      // cap flags: clusters left after the capping take, or any under cap 0
       if ((pixel_go && pixel_last && remaining) || (active && pixel_limit == 4'd0 && pixel_any))
         pixel_over <= 1'b1;
       if ((strip_go && strip_last && strip_more) || (active && strip_limit == 4'd0 && strip_valid))
