@@ -45,6 +45,7 @@ module nufenen_tb;
   localparam int FRAME_FULL    = 1;
   localparam int FRAME_RANDOM  = 2;
   localparam int FRAME_PATTERN = 3;
+  localparam int FRAME_SCRIPT  = 4;
 
   localparam int DERAND_WORDS  = 512;
 
@@ -100,6 +101,7 @@ module nufenen_tb;
   // traffic
   int            frame_mode       = FRAME_QUIET;
   logic [79:0]   pattern[$];
+  logic [79:0]   script[$];
   bit            trigger_enable   = 1'b0;
   int            gap_min          = 4;
   int            gap_max          = 4;
@@ -161,6 +163,14 @@ module nufenen_tb;
   int            base_received    = 0;
   int            base_dropped     = 0;
   int            base_killed      = 0;
+
+  // pixel clusters by row parity and start column modulo 8, a bit per width
+  logic [7:0]    run_widths[2][8];
+  logic [7:0]    piece_widths[2][8];
+
+  // scripted event image and its regions
+  logic [119:0]  sketch[16];
+  logic [6:0]    sketch_regions[$];
 
   // ===========================================================================
   // Verdict
@@ -318,6 +328,7 @@ module nufenen_tb;
     case (frame_mode)
       FRAME_QUIET:   frame = '0;
       FRAME_PATTERN: frame = pattern[crossings_sent % pattern.size()];
+      FRAME_SCRIPT:  frame = (script.size() > 0) ? script.pop_front() : '0;
       default:       frame = random_frame(frame_mode);
     endcase
     crossings_sent++;
@@ -328,6 +339,7 @@ module nufenen_tb;
     item = model.crossing(frame, l1a, bcr, written);
     if (item == null)
       return;
+    note_clusters(item);
     window_low  = index - model.cfg.latency - 1;
     window_high = index - model.cfg.latency + 1;
     if (!optional && window_low <= guard_high && window_high >= guard_low)
@@ -340,6 +352,152 @@ module nufenen_tb;
     entry.trigger_time   = $realtime + FE_PERIOD / 2.0;
     entry.trigger_serial = trigger_serial;
     board.add(entry);
+  endfunction
+
+  // ===========================================================================
+  // Scripted cluster events
+  // ===========================================================================
+
+  function automatic void clear_cluster_coverage();
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = 0; offset < 8; offset++) begin
+        run_widths[parity][offset]   = '0;
+        piece_widths[parity][offset] = '0;
+      end
+  endfunction
+
+  // A piece that starts eight columns after a full piece in the same row
+  // continues a run longer than eight.
+  function automatic void note_clusters(nufenen_event item);
+    int row;
+    int start;
+    int width;
+    int previous_row;
+    int previous_start;
+    int previous_width;
+
+    previous_row = -1;
+    foreach (item.pixel[i]) begin
+      row   = item.pixel[i][13:10];
+      start = item.pixel[i][9:3];
+      width = item.pixel[i][2:0] + 1;
+      if (row == previous_row && previous_width == 8 && start == previous_start + 8)
+        piece_widths[row % 2][start % 8][width - 1] = 1'b1;
+      else
+        run_widths[row % 2][start % 8][width - 1] = 1'b1;
+      previous_row   = row;
+      previous_start = start;
+      previous_width = width;
+    end
+  endfunction
+
+  function automatic void check_cluster_coverage();
+    logic [7:0] lengths;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      lengths = '0;
+      for (int offset = 0; offset < 8; offset++) begin
+        check(run_widths[parity][offset] == 8'hFF,
+              $sformatf("%s rows: runs from column offset %0d covered only widths %b",
+                        parity ? "odd" : "even", offset, run_widths[parity][offset]));
+        check(piece_widths[parity][offset] != '0,
+              $sformatf("%s rows: no run longer than eight from column offset %0d",
+                        parity ? "odd" : "even", offset));
+        lengths |= piece_widths[parity][offset];
+      end
+      check(lengths == 8'hFF,
+            $sformatf("%s rows: runs of 9 to 16 covered only %b", parity ? "odd" : "even", lengths));
+    end
+  endfunction
+
+  function automatic void sketch_clear();
+    foreach (sketch[row])
+      sketch[row] = '0;
+    sketch_regions.delete();
+  endfunction
+
+  function automatic void sketch_run(int row, int column, int length);
+    for (int c = column; c < column + length; c++)
+      sketch[row][c] = 1'b1;
+  endfunction
+
+  function automatic void sketch_span(int row_group, int first_column, int count);
+    for (int k = 0; k < count; k++)
+      sketch_regions.push_back({2'(row_group), 5'(first_column + k)});
+  endfunction
+
+  // Region k goes into crossing k / 2, pixel record k % 2, followed by a
+  // quiet crossing so that triggers four crossings apart read one sketch each.
+  function automatic void script_sketch();
+    logic [15:0]  maps[6];
+    logic [6:0]   addresses[6];
+    logic [119:0] covered[16];
+    logic [6:0]   address;
+
+    if (sketch_regions.size() > 6)
+      fail("scripted event needs more than six regions");
+    foreach (covered[row])
+      covered[row] = '0;
+    foreach (maps[k]) begin
+      maps[k]      = '0;
+      addresses[k] = '0;
+    end
+    foreach (sketch_regions[k]) begin
+      address      = sketch_regions[k];
+      addresses[k] = address;
+      for (int b = 0; b < 16; b++) begin
+        maps[k][b] = sketch[4 * address[6:5] + b / 4][4 * address[4:0] + b % 4];
+        covered[4 * address[6:5] + b / 4][4 * address[4:0] + b % 4] = 1'b1;
+      end
+    end
+    foreach (sketch[row])
+      if ((sketch[row] & ~covered[row]) != '0)
+        fail("scripted event has hits outside its regions");
+
+    for (int x = 0; x < 3; x++)
+      script.push_back(make_frame(maps[2 * x], addresses[2 * x], maps[2 * x + 1], addresses[2 * x + 1],
+                                  8'h00, 4'd15, 8'h00, 4'd15, 10'd0));
+    script.push_back('0);
+  endfunction
+
+  // Sketch number 0..19, eight clusters in one run per row, four rows of
+  // each parity. Sketches 0..15 hold single runs, 16..19 runs of 9..16.
+  function automatic void script_offsets(int number);
+    int index;
+    int offset;
+    int width;
+    int length;
+    int row_group;
+    int byte_index;
+    int half;
+
+    sketch_clear();
+    if (number < 16) begin
+      // two row groups of three regions, offsets 0..3 in one and 4..7 in the other
+      for (half = 0; half < 2; half++) begin
+        row_group  = (number + 2 * half) % 4;
+        byte_index = (3 * number + 7 * half) % 14;
+        sketch_span(row_group, 2 * byte_index + half, 3);
+        for (int r = 0; r < 4; r++) begin
+          index  = 2 * number + r / 2;
+          offset = 4 * half + index % 4;
+          width  = 1 + (index / 4 + 4 * (r % 2)) % 8;
+          sketch_run(4 * row_group + r, 8 * byte_index + offset, width);
+        end
+      end
+    end else begin
+      // one row group of five regions
+      half       = (number - 16) / 2;
+      row_group  = (number - 15) % 4;
+      byte_index = (5 * number + 3) % 13;
+      sketch_span(row_group, 2 * byte_index + half, 5);
+      for (int r = 0; r < 4; r++) begin
+        offset = 4 * half + 2 * (number % 2) + r / 2;
+        length = (r % 2 == 0) ? 9 + offset : 16 - offset;
+        sketch_run(4 * row_group + r, 8 * byte_index + offset, length);
+      end
+    end
+    script_sketch();
   endfunction
 
   // Lanes are driven on the falling edge and sampled on the rising one
@@ -1153,6 +1311,8 @@ module nufenen_tb;
 
   // Caps, masks and cluster order
   task automatic test_caps();
+    longint start;
+
     power_up(10, $urandom_range(0, 1));
     frame_mode = FRAME_PATTERN;
 
@@ -1190,10 +1350,29 @@ module nufenen_tb;
     trigger_enable = 1'b1;
     wait_crossings(60);
 
+    step("every start column modulo 8 with every width, runs of 9 to 16, even and odd rows");
+    trigger_enable = 1'b0;
+    wait_crossings(4);
+    clear_cluster_coverage();
+    script.delete();
+    start = model.written_total;
+    for (int e = 0; e < 20; e++)
+      trigger_at.push_back(start + 4 * e + model.cfg.latency + 1);
+
+    // Loop over the queue, not a constant count, because a constant loop is
+    // unrolled with the sketches inlined and the C++ takes minutes to build.
+    foreach (trigger_at[e])
+      script_offsets(e);
+    frame_mode = FRAME_SCRIPT;
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    check_cluster_coverage();
+
     step("caps across their range, then masks");
     frame_mode = FRAME_FULL;
     gap_min = 10;
     gap_max = 70;
+    trigger_enable = 1'b1;
     config_write(CAPS, 32'h0000_0000);
     wait_crossings(60);
     config_write(CAPS, 32'h0000_0305);
