@@ -20,6 +20,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 04     detailed placement  -2.86      -187.1      -0.24      3,287 / 3,772   not run   842,800
 05     detailed placement  +0.040     -1.24       -0.25      225 / 371       not run   780,090
 06     detailed placement  -0.005     -1.14       -0.25      60 / 87         not run   769,166
+07     detailed placement  +0.005     -1.17       -0.24      2,196 / 2,641   not run   763,186
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -30,4 +31,6 @@ on, setup is repaired after detailed placement, ``ROW_UNITS`` is 2, and the
 area column counts only standard cells (class CORE), so it reads lower than
 for runs 01 to 04. The TNS of runs 05 and 06 is that of all clocks, almost
 all of it the output lanes against ``clk_out`` before the clock tree. The
-picture ``nufenen_placed.png`` shows run 06 after detailed placement.
+picture ``nufenen_placed.png`` shows run 07 after detailed placement. The
+overflow of runs 06 and 07 differs by a factor of thirty for almost the same
+netlist (see the record of run 07).

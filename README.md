@@ -9,7 +9,7 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Placed chip, run 06](runs/nufenen_placed.png)
+![Placed chip, run 07](runs/nufenen_placed.png)
 
 The chip is **not signed off**. The design has been placed at full size and
 the flow stops after detailed placement; the clock tree, routing, GDS and the
@@ -18,21 +18,22 @@ whole sign-off run are still to come.
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far. The figures come from commit `06da942` (runs 05 and 06 and
-the testbench run of that RTL).
+measured so far. The figures come from commit `0ce4b03` (run 07 and the
+testbench run of that RTL); later commits change only the testbench and the
+records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
-| Core clock, setup at slow corner, after placement | 8.51 ns, WNS within 5% | -0.005 ns (ideal clocks) | run 06 |
-| Front-end clock, setup after placement | 12.5 ns | +3.20 ns | run 06 |
-| SPI clock, setup after placement | 100 ns | +1.14 ns | run 06 |
-| Output lanes against `clk_out` | 8.5 ns output delay | -0.38 ns before the clock tree | run 06 |
-| Starting core utilization | 52% | 52.3% (core 1,481.76 um, die 2,160 um) | run 06, floorplan check |
-| Placed instances | about 31,000 | 41,128 standard cells, 6 macros | run 06 |
-| Global-route overflow at placement | none | 60 gcells, total 87 | run 06 |
-| Hold at fast corner | met | -0.25 ns, no hold repair yet | run 06 |
+| Core clock, setup at slow corner, after placement | 8.51 ns, WNS within 5% | +0.005 ns (ideal clocks) | run 07 |
+| Front-end clock, setup after placement | 12.5 ns | +3.25 ns | run 07 |
+| SPI clock, setup after placement | 100 ns | +1.40 ns | run 07 |
+| Output lanes against `clk_out` | 8.5 ns output delay | -0.41 ns before the clock tree | run 07 |
+| Starting core utilization | 52% | 52.3% (core 1,481.76 um, die 2,160 um) | runs 06 and 07, floorplan check |
+| Placed instances | about 31,000 | 41,307 standard cells, 6 macros | run 07 |
+| Global-route overflow at placement | none | 2,196 congested gcells, total 2,641 (60 and 87 in run 06) | run 07 |
+| Hold at fast corner | met | -0.24 ns, no hold repair yet | run 07 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | not built yet | |
 | IR drop, antennas, DRC, LVS, fill, seal ring | per specification | not run yet | |
 | Decap share, spare-cell distance | half the empty sites, 250 um | not run yet | |
@@ -45,10 +46,13 @@ the plan.
 
 ## Open items
 
-- The testbench's overflow run fails: one truncated header carries
-  `strip_cap` = 1 for a window with exactly eight strip clusters (DR-19 in
-  `doc/design_review.rst`). It is listed in `signoff/pending`.
-- Mutants and coverage have not been judged yet.
+- Routability: the ten-round congestion estimate after placement moved from
+  60 to 2,196 congested gcells between runs 06 and 07 for almost the same
+  netlist (`runs/07_window_fix.rst`). A full global route and a floorplan
+  fix for the north-east of the band are next.
+- Mutants: 25 of 30 were caught over all modules before the caps run swept
+  cluster offsets; the pending list holds the item until a run confirms 26.
+  Coverage has not been judged yet.
 - Scan chains are not stitched; every flop is already a scan flop.
 - The clock-tree stage, hold repair, routing, GDS and the sign-off run in
   every mode are not written yet.
