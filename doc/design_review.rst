@@ -130,7 +130,7 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        400,000 um2, so the cell area was underestimated.
      - medium
      - The core is sized for 52% starting utilization counted on scan
-       flops, 1,512 um in the flow, with a die of 2,190 um.
+       flops, 1,481.76 um in the flow, with a die of 2,160 um.
      - Starting utilization in the floorplan check in CI, figures recorded
        in ``runs/``
    * - DR-12

@@ -500,10 +500,12 @@ core at 52% utilization                                      2,150,000 um2
 A square core of 2,150,000 um2 has a side of 1,467 um. The flow sets the side
 from the synthesized area at the same 52% and rounds it to a whole number of
 30.24 um steps, the shortest length that holds whole sites (0.48 um) and whole
-rows (3.78 um), so the core stays square. The core is 50 steps, 1,512 um. The
-supply ring (at least 17.5 um) and the pad ring (180 um I/O cell, 70 um bond
-pad and a 70 um seal-ring offset) add about 340 um on each side, which gives a
-die of 2,190 um. That leaves 1,550 um of pad row on each edge between the
+rows (3.78 um), so the core stays square. With two row units the synthesized
+cells take 670,760 um2 (scan flops and tie cells counted), so the core is 49
+steps, 1,481.76 um, and starts at 52.3% (run 06 in ``runs/``). The supply ring
+(at least 17.5 um) and the pad ring (180 um I/O cell, 70 um bond pad and a
+70 um seal-ring offset) add about 340 um on each side, which gives a die of
+2,160 um. That leaves about 1,520 um of pad row on each edge between the
 corners, enough for 18 pads of 80 um (1,440 um).
 
 9.2 Macro placement
@@ -529,7 +531,7 @@ the macros of a row. The south row ends at y = 231 um and the north row runs
 from y = 1,011 to 1,202 um. The two derandomizer macros face each other across
 an 80 um channel. The pair spans y = 390 to 853 um (two macros and the
 channel, 463 um), sits 40 um clear of both rows and is centred on the band.
-It ends at x = 1,370 um, which leaves a column of about 142 um for the
+It ends at x = 1,370 um, which leaves a column of about 112 um for the
 serializer between the pair and the east edge of the core.
 
 9.3 Regions and channels
@@ -541,8 +543,8 @@ The regions between the macros are used as shown below.
 Region                   Extent                          Contents
 =======================  ==============================  ================================================================
 band                     x 40 to 913, y 231 to 1,011     read capture registers, decoders, window, image, row units
-northwest strip          x 0 to 913, y 1,202 to 1,512    ``fe_rx``, crossing FIFO, write pointer, encoders
-east column              x 953 to 1,512                  builder above and below the pair, serializer between pair and
+northwest strip          x 0 to 913, y 1,202 to 1,482    ``fe_rx``, crossing FIFO, write pointer, encoders
+east column              x 953 to 1,482                  builder above and below the pair, serializer between pair and
                                                          pads, SPI, configuration, status, reset synchronizers, ``mbist``
 =======================  ==============================  ================================================================
 
