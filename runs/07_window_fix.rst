@@ -40,4 +40,6 @@ step is a full global route of this placement and, from its congestion map,
 lower density or soft blockages along those pin edges and a wider column
 east of the derandomizer. None of that was tried in this run.
 
-The floorplan check and the early sign-off run pass on this database.
+The floorplan check (52.4% starting utilization, 672,856 um2 of cells) and
+the early sign-off run pass on this database. A clean clone built the same
+placement with the same figures under the CI script.

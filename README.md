@@ -30,7 +30,7 @@ records.
 | Front-end clock, setup after placement | 12.5 ns | +3.25 ns | run 07 |
 | SPI clock, setup after placement | 100 ns | +1.40 ns | run 07 |
 | Output lanes against `clk_out` | 8.5 ns output delay | -0.41 ns before the clock tree | run 07 |
-| Starting core utilization | 52% | 52.3% (core 1,481.76 um, die 2,160 um) | runs 06 and 07, floorplan check |
+| Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | run 07, floorplan check |
 | Placed instances | about 31,000 | 41,307 standard cells, 6 macros | run 07 |
 | Global-route overflow at placement | none | 2,196 congested gcells, total 2,641 (60 and 87 in run 06) | run 07 |
 | Hold at fast corner | met | -0.24 ns, no hold repair yet | run 07 |
