@@ -21,6 +21,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 05     detailed placement  +0.040     -1.24       -0.25      225 / 371       not run   780,090
 06     detailed placement  -0.005     -1.14       -0.25      60 / 87         not run   769,166
 07     detailed placement  +0.005     -1.17       -0.24      2,196 / 2,641   not run   763,186
+08     global route        n/a        n/a         n/a        5,396 / 5,519   not run   763,186
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -33,4 +34,5 @@ for runs 01 to 04. The TNS of runs 05 and 06 is that of all clocks, almost
 all of it the output lanes against ``clk_out`` before the clock tree. The
 picture ``nufenen_placed.png`` shows run 07 after detailed placement. The
 overflow of runs 06 and 07 differs by a factor of thirty for almost the same
-netlist (see the record of run 07).
+netlist (see the record of run 07). Run 08 is a full global route of run
+07's placement, outside the flow, and its overflow counts every layer.

@@ -32,7 +32,7 @@ records.
 | Output lanes against `clk_out` | 8.5 ns output delay | -0.41 ns before the clock tree | run 07 |
 | Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | run 07, floorplan check |
 | Placed instances | about 31,000 | 41,307 standard cells, 6 macros | run 07 |
-| Global-route overflow at placement | none | 2,196 congested gcells, total 2,641 (60 and 87 in run 06) | run 07 |
+| Global-route overflow | none | 5,519 in a full global route; 2,196 congested gcells in the ten-round estimate (60 in run 06) | runs 07 and 08 |
 | Hold at fast corner | met | -0.24 ns, no hold repair yet | run 07 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | not built yet | |
 | IR drop, antennas, DRC, LVS, fill, seal ring | per specification | not run yet | |
@@ -48,8 +48,10 @@ the plan.
 
 - Routability: the ten-round congestion estimate after placement moved from
   60 to 2,196 congested gcells between runs 06 and 07 for almost the same
-  netlist (`runs/07_window_fix.rst`). A full global route and a floorplan
-  fix for the north-east of the band are next.
+  netlist (`runs/07_window_fix.rst`), and a full global route of run 07
+  ended with a total overflow of 5,519 (`runs/08_global_route_trial.rst`),
+  at the north-east of the band, between the west pads and the core, and in
+  the west channel. Detailed routing must not start from this placement.
 - Coverage has not been judged yet.
 - Scan chains are not stitched; every flop is already a scan flop.
 - The clock-tree stage, hold repair, routing, GDS and the sign-off run in
