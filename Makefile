@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis, floorplan and placement of the chip
+# Makefile : chip build from RTL to GDS and its checks
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -20,16 +20,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(RTL))"
 
-SYNTH_INPUTS     = $(RTL) constraints/nufenen.sdc constraints/common.sdc $(CONFIG)
-FLOORPLAN_INPUTS = $(CONFIG) $(addprefix flow/,setup.tcl padring.tcl tracks.tcl fastroute.tcl \
+STAGES           = flow/nufenen
+SYNTH_INPUTS     = $(RTL) constraints/nufenen.sdc constraints/common.sdc $(CONFIG) $(STAGES)/synth.mk
+FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tcl tracks.tcl fastroute.tcl \
                      scan.tcl macros.tcl pdn.tcl spares.tcl)
-PLACE_INPUTS     = $(CONFIG) flow/place.tcl flow/report.tcl flow/image.tcl
+PLACE_INPUTS     = $(STAGES)/place.mk flow/place.tcl flow/report.tcl flow/image.tcl
+CTS_INPUTS       = $(STAGES)/cts.mk flow/cts.tcl
+GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/spares_place.tcl
+ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
+FINISH_INPUTS    = $(STAGES)/route.mk
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts grt route finish FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
+route:     $(RESULTS)/5_route.odb
+finish:    $(RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -52,6 +61,18 @@ $(KEYS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 $(KEYS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_key,$(PLACE_INPUTS) $(KEYS)/floorplan)
 
+$(KEYS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call update_key,$(CTS_INPUTS) $(KEYS)/place)
+
+$(KEYS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call update_key,$(GRT_INPUTS) $(KEYS)/cts)
+
+$(KEYS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call update_key,$(ROUTE_INPUTS) $(KEYS)/grt)
+
+$(KEYS)/finish: $(RESULTS)/5_route.odb FORCE
+	$(call update_key,$(FINISH_INPUTS) $(KEYS)/route)
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -65,6 +86,20 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan
 $(RESULTS)/3_place.odb: $(KEYS)/place
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_6_report
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts
+	$(ORFS) do-cts
+
+# The flow stops with an error when global routing leaves overflow.
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(KEYS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(KEYS)/finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -105,3 +140,34 @@ check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	fi
 
 ci: bench place check-constraints early check-floorplan
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+
+CHECK_LAYOUT  = $(OPENROAD) tests/check_layout.tcl
+LAYOUT_DAMAGE = tests/cases/layout_damage.tcl
+
+.PHONY: check-layout
+
+# The damaged runs must fail every check that they break, or the check proves
+# nothing.
+check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.gds
+	ODB=$(RESULTS)/2_floorplan.odb STAGE=floorplan $(CHECK_LAYOUT)
+	ODB=$(RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT)
+	@for stage in floorplan final; do \
+	  if [ $$stage = floorplan ]; then \
+	    odb=$(RESULTS)/2_floorplan.odb; names="utilization"; \
+	  else \
+	    odb=$(RESULTS)/6_final.odb; names="decap_share spare_groups spare_distance spare_inputs"; \
+	  fi; \
+	  log=build/check_layout_damaged_$$stage.log; \
+	  if ODB=$$odb STAGE=$$stage DAMAGE=$(LAYOUT_DAMAGE) $(CHECK_LAYOUT) > $$log 2>&1; then \
+	    echo "FAIL  layout check passed a damaged $$stage database"; exit 1; \
+	  fi; \
+	  for name in $$names; do \
+	    grep -q "^FAIL  $$name " $$log || { echo "FAIL  damaged $$stage database did not fail $$name"; exit 1; }; \
+	  done; \
+	  grep -E "^FAIL" $$log; \
+	done
+	@echo "PASS  layout check fails on a damaged floorplan and final database"

@@ -512,27 +512,32 @@ corners, enough for 18 pads of 80 um (1,440 um).
 -------------------
 
 The latency buffer and the pixel image sit toward the southwest, as on the
-previous part. The macro positions are given below. An MX macro has its pins
-facing north and an R0 macro facing south.
+previous part. A macro blocks Metal1 to Metal4, and Metal5 runs east-west
+only, so no signal can cross a macro from north to south. The latency-buffer
+rows therefore stand at the south and north edges of the core with their pins
+facing the band between them, and no logic lies beyond a row. The macro
+positions from the flow's placement are given below. An MX macro has its
+pins facing north and an R0 macro facing south.
 
-==============  ===========  ==================  ================
+==============  ===========  ==================  =================
 Instance        Orientation  Lower left (x, y)   Pins face
-==============  ===========  ==================  ================
-``u_lb_sram0``  MX           40, 40              north, the band
-``u_lb_sram1``  MX           496.64, 40          north, the band
-``u_lb_sram2``  R0           40, 1,011           south, the band
-``u_lb_sram3``  R0           496.64, 1,011       south, the band
-``u_dr_sram0``  MX           953, 390            north, the pair
-``u_dr_sram1``  R0           953, 661.34         south, the pair
-==============  ===========  ==================  ================
+==============  ===========  ==================  =================
+``u_lb_sram0``  MX           40.26, 41.58        north, the band
+``u_lb_sram1``  MX           497.22, 41.58       north, the band
+``u_lb_sram2``  R0           40.26, 1,251.18     south, the band
+``u_lb_sram3``  R0           497.22, 1,251.18    south, the band
+``u_dr_sram0``  R0           953.70, 529.20      south, east column
+``u_dr_sram1``  MX           953.70, 759.78      north, east column
+==============  ===========  ==================  =================
 
 The two latency-buffer rows span x = 40 to 913 um with a 40 um gap between
-the macros of a row. The south row ends at y = 231 um and the north row runs
-from y = 1,011 to 1,202 um. The two derandomizer macros face each other across
-an 80 um channel. The pair spans y = 390 to 853 um (two macros and the
-channel, 463 um), sits 40 um clear of both rows and is centred on the band.
-It ends at x = 1,370 um, which leaves a column of about 112 um for the
-serializer between the pair and the east edge of the core.
+the macros of a row, 40 um from the core edges. The south row ends at
+y = 233 um and the north row starts at y = 1,251 um. The two derandomizer
+macros stand back to back with a 40 um gap, centred on the band and 40 um
+east of the rows (y = 529 to 951 um). Each one's 186 pins face open logic
+area, the lower macro's to the south and the upper macro's to the north. The
+pair ends at x = 1,370 um, which leaves a column of about 112 um between it
+and the east edge of the core.
 
 9.3 Regions and channels
 ------------------------
@@ -542,29 +547,29 @@ The regions between the macros are used as shown below.
 =======================  ==============================  ================================================================
 Region                   Extent                          Contents
 =======================  ==============================  ================================================================
-band                     x 40 to 913, y 231 to 1,011     read capture registers, decoders, window, image, row units
-northwest strip          x 0 to 913, y 1,202 to 1,482    ``fe_rx``, crossing FIFO, write pointer, encoders
-east column              x 953 to 1,482                  builder above and below the pair, serializer between pair and
-                                                         pads, SPI, configuration, status, reset synchronizers, ``mbist``
+band                     x 40 to 913, y 233 to 1,251     receiver, crossing FIFO, encoders, read capture registers,
+                                                         decoders, window, image, row units
+east column              x 953 to 1,482                  builder, derandomizer pointers and capture, serializer, SPI,
+                                                         configuration, status, reset synchronizers, ``mbist``
 =======================  ==============================  ================================================================
 
-The band is 873 by 780 um, 681,000 um2. It takes about 362,000 um2 of cells
-(3,978 scan flops and 15,600 other cells), 53% raw and about 60% once the
-keep-outs along both macro rows are deducted. This is the congestion centre,
-because the 128-bit read path fans out through the decoders into the
-1,920-bit image and from there into the row units.
+The band is 873 by 1,018 um, 889,000 um2. Its logic is about 362,000 um2 of
+cells (3,978 scan flops and 15,600 other cells) plus the receiver and the
+crossing FIFO, about 45% raw. This is the congestion centre, because the
+128-bit read path fans out through the decoders into the 1,920-bit image and
+from there into the row units.
 
-The channels carry the wires below. Vertical tracks are counted on Metal2 and
-Metal4 together (0.48 um pitch), horizontal tracks on Metal3 and Metal5
-(0.42 um pitch).
+The 40 um margins between the rows and the core edges, the 40 um gap in each
+row and the gap between the derandomizer macros hold no cells. Only the
+front-end lanes of the south and north pads run through them. Vertical
+tracks are counted on Metal2 and Metal4 together (0.48 um pitch).
 
 =========================================  =====  ===========  ======================================================
 Channel                                    Width  Tracks       Use
 =========================================  =====  ===========  ======================================================
-west edge to the rows (x 0 to 40)          40 um  about 166    14 south lanes up to the receiver
-gap in the north row (x 457 to 497)        40 um  about 166    write data and address for the south row into the band
-east of the rows (x 913 to 953)            40 um  about 166    write data round the north row, band to builder
-between the derandomizer macros            80 um  about 380    derandomizer data, address and enables at the pins
+west edge to the rows (x 0 to 40)          40 um  about 166    south and north lanes at the west end of the rows
+gap in each row (x 457 to 497)             40 um  about 166    south and north lanes into the band
+east of the rows (x 913 to 953)            40 um  about 166    band to the east column
 =========================================  =====  ===========  ======================================================
 
 9.4 Clock tree
@@ -576,8 +581,8 @@ double width and double spacing runs about 1.9 mm from the pad to a root near
 the band centre (about x = 475, y = 620 um), and the tree below it is
 balanced. The insertion delay from the pad must stay within 3.5 ns (about
 3.1 ns estimated, which is tight) and the skew within 0.6 ns, macro clock pins
-included. The front-end tree starts at ``fe_clk`` beside the northwest strip
-and the SPI tree at the east edge, so both are short.
+included. The front-end tree starts at ``fe_clk`` on the west edge and the SPI tree
+at the east edge, so both are short.
 
 9.5 Spare cells, decap and fill
 -------------------------------

@@ -35,21 +35,22 @@ if {[llength $latency_buffer] != 4 || [llength $derandomizer] != 2} {
   error "expected four latency-buffer and two derandomizer macros"
 }
 
-set master      [[lindex $macros 0] getMaster]
-set width       [::nufenen::um [$master getWidth]]
-set height      [::nufenen::um [$master getHeight]]
-set margin      40.0
-set gap         40.0
-set band        780.0
-set dr_channel  80.0
+set master  [[lindex $macros 0] getMaster]
+set width   [::nufenen::um [$master getWidth]]
+set height  [::nufenen::um [$master getHeight]]
+set side    [expr {$core_top - $core_y}]
+set margin  40.0
+set gap     40.0
 
 # ------------------------------------------------------------------------------
 # Latency buffer
 # ------------------------------------------------------------------------------
 
-# Pins lie on the macro's bottom edge. The south row is mirrored so that both
-# rows face the band between them.
-set north_row [expr {$margin + $height + $band}]
+# Pins lie on the macro's bottom edge. The rows sit at the south and north
+# edges of the core, the south row mirrored, so that both face the band
+# between them. No logic lies beyond a row, because signals cannot cross a
+# macro: it blocks Metal1 to Metal4, and Metal5 runs east-west only.
+set north_row [expr {$side - $margin - $height}]
 ::nufenen::place_at [lindex $latency_buffer 0] $margin                         $margin    MX
 ::nufenen::place_at [lindex $latency_buffer 1] [expr {$margin + $width + $gap}] $margin    MX
 ::nufenen::place_at [lindex $latency_buffer 2] $margin                         $north_row R0
@@ -59,11 +60,16 @@ set north_row [expr {$margin + $height + $band}]
 # Derandomizer
 # ------------------------------------------------------------------------------
 
-# The pair faces itself across its channel, centred on the band.
-set dr_x     [expr {$margin + 2 * $width + $gap + $margin}]
-set dr_y     [expr {$margin + $height + ($band - 2 * $height - $dr_channel) / 2}]
-::nufenen::place_at [lindex $derandomizer 0] $dr_x $dr_y MX
-::nufenen::place_at [lindex $derandomizer 1] $dr_x [expr {$dr_y + $height + $dr_channel}] R0
+# The pair stands east of the band, centred on it, back to back, so that each
+# macro's 186 pins face open logic area: the lower one's to the south and the
+# upper one's to the north. A shared channel between facing pin edges
+# overflowed in global routing.
+set band_middle [expr {($margin + $height + $north_row) / 2}]
+set dr_x        [expr {$margin + 2 * $width + $gap + $margin}]
+set dr_lower    [expr {$band_middle - $gap / 2 - $height}]
+set dr_upper    [expr {$band_middle + $gap / 2}]
+::nufenen::place_at [lindex $derandomizer 0] $dr_x $dr_lower R0
+::nufenen::place_at [lindex $derandomizer 1] $dr_x $dr_upper MX
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -78,23 +84,21 @@ foreach inst $macros {
     [expr {[::nufenen::um [$box xMax]] + $halo}] [expr {[::nufenen::um [$box yMax]] + $halo}]]
 }
 
-# The channels round the latency buffer carry the south lanes and the write
-# data, so no cell is placed in them.
+# The margins and the middle gap of the latency buffer carry the lanes from
+# the pads, and no pin faces them, so no cell is placed there.
 set block_right [expr {$core_x + $margin + 2 * $width + $gap}]
-set block_top   [expr {$core_y + $north_row + $height}]
-create_blockage -region [list $core_x $core_y [expr {$core_x + $margin}] $block_top]
+create_blockage -region [list $core_x $core_y [expr {$core_x + $margin}] $core_top]
 create_blockage -region [list $core_x $core_y $block_right [expr {$core_y + $margin}]]
+create_blockage -region [list $core_x [expr {$core_top - $margin}] $block_right $core_top]
 foreach row_y [list $margin $north_row] {
   set low [expr {$core_y + $row_y}]
   create_blockage -region [list [expr {$block_right - $width - $gap}] $low [expr {$block_right - $width}] [expr {$low + $height}]]
 }
 
-# Both derandomizer macros face their channel with 186 pins each, so its
-# cells are held to half density to leave room for the wires at its mouths.
+# Nothing faces the gap between the derandomizer macros either.
 set lower [[lindex $derandomizer 0] getBBox]
 set upper [[lindex $derandomizer 1] getBBox]
-create_blockage -region [lmap v [list [$lower xMin] [$lower yMax] [$upper xMax] [$upper yMin]] {::nufenen::um $v}] \
-  -max_density 50
+create_blockage -region [lmap v [list [$lower xMin] [$lower yMax] [$upper xMax] [$upper yMin]] {::nufenen::um $v}]
 
 foreach inst $macros {
   set box [$inst getBBox]

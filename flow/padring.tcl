@@ -111,4 +111,19 @@ pad::place_bondpads [pad::find_master $::env(IO_BONDPAD_NAME)] $pads R0 \
   [::nufenen::dbu 5.0] [::nufenen::dbu [expr {-$::env(IO_BONDPAD_SIZE)}]]
 pad::place_terminals $terminals 0
 
+# The terminals come out with two pins each, one on the bond pad and a sliver
+# at the pad's edge, and the router's pin access accepts one pin a port. The
+# bond-pad pin is kept.
+set slivers 0
+foreach bterm [[::nufenen::block] getBTerms] {
+  set pins [lsort -command {apply {{a b} {
+    expr {[[$b getBBox] area] > [[$a getBBox] area] ? 1 : -1}
+  }}} [$bterm getBPins]]
+  foreach pin [lrange $pins 1 end] {
+    odb::dbBPin_destroy $pin
+    incr slivers
+  }
+}
+utl::info FLW 906 "removed $slivers port pins beside the bond pads"
+
 remove_io_rows

@@ -55,18 +55,25 @@ report_checks -path_delay min -scenes fast -group_path_count 5 \
 # Ten rip-up rounds are enough for an estimate; a full run took over half an
 # hour on this placement.
 set congestion $::env(REPORTS_DIR)/3_place_congestion.rpt
+file delete -force $congestion
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion
 
+# The router writes the report only when congestion is left.
 set cells    0
 set overflow 0
-set in [open $congestion]
-while {[gets $in line] >= 0} {
-  if {[regexp {overflow:(\d+)} $line -> amount]} {
-    incr cells
-    incr overflow $amount
+if {[file exists $congestion]} {
+  set in [open $congestion]
+  while {[gets $in line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+      incr cells
+      incr overflow $amount
+    }
+  }
+  close $in
+  if {$cells == 0} {
+    error "no overflow figure could be read from $congestion"
   }
 }
-close $in
 set out [open $report a]
 puts $out "global route: $cells congested gcells, total overflow $overflow"
 close $out

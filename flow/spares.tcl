@@ -49,7 +49,9 @@ proc ::nufenen::free {x y} {
 # ------------------------------------------------------------------------------
 
 # Each grid point blocked by a macro, a halo or a channel moves to the nearest
-# free position, searched ring by ring.
+# free position, searched ring by ring. Every blockage carries the property
+# spare_group with its group number, by which spares_place.tcl finds it, and
+# the block the number of groups, which the layout check expects.
 set groups 0
 set moved  0
 for {set gy [expr {$core_y + $pitch / 2}]} {$gy < $core_top} {set gy [expr {$gy + $pitch}]} {
@@ -80,9 +82,11 @@ for {set gy [expr {$core_y + $pitch / 2}]} {$gy < $core_top} {set gy [expr {$gy 
     if {$distance > 0} {
       incr moved
     }
-    create_blockage -region [list $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
+    set blockage [create_blockage -region [list $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]]
+    odb::dbIntProperty_create $blockage spare_group $groups
     lappend obstacles [list $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
     incr groups
   }
 }
+odb::dbIntProperty_create [::nufenen::block] spare_groups $groups
 utl::info FLW 905 "spare groups $groups, moved off macros and channels $moved"

@@ -120,10 +120,10 @@ if {$::env(STAGE) eq "floorplan"} {
 # Macros
 # ------------------------------------------------------------------------------
 
-# Both latency-buffer rows face the band between them, the derandomizer pair
-# faces its own channel.
+# Both latency-buffer rows face the band between them. The derandomizer pair
+# stands back to back, pins facing south and north.
 set orientation {
-  lb_sram0 MX lb_sram1 MX lb_sram2 R0 lb_sram3 R0 dr_sram0 MX dr_sram1 R0
+  lb_sram0 MX lb_sram1 MX lb_sram2 R0 lb_sram3 R0 dr_sram0 R0 dr_sram1 MX
 }
 check macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
 set core_x [um [$core xMin]]

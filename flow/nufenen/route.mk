@@ -1,0 +1,21 @@
+# ==============================================================================
+# route.mk : global and detailed routing settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Spare groups go into their reserved sites once the tree and its repair are
+# done.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spares_place.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Decap goes in before detailed routing, so the fill after it is plain fill.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
