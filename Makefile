@@ -24,8 +24,8 @@ STAGES           = flow/nufenen
 SYNTH_INPUTS     = $(RTL) constraints/nufenen.sdc constraints/common.sdc $(CONFIG) $(STAGES)/synth.mk
 FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tcl tracks.tcl fastroute.tcl \
                      scan.tcl macros.tcl pdn.tcl spares.tcl)
-PLACE_INPUTS     = $(STAGES)/place.mk flow/place.tcl flow/report.tcl flow/image.tcl
-CTS_INPUTS       = $(STAGES)/cts.mk flow/cts.tcl
+PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/place.tcl flow/report.tcl flow/image.tcl
+CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts.tcl
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/spares_place.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
 FINISH_INPUTS    = $(STAGES)/route.mk
@@ -38,7 +38,7 @@ place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
-finish:    $(RESULTS)/6_final.gds
+finish:    $(RESULTS)/nufenen.gds
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -101,6 +101,16 @@ $(RESULTS)/6_final.gds: $(KEYS)/finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Seal ring and fill go onto the flow's stream; 6_final.gds stays as the flow
+# wrote it.
+$(RESULTS)/nufenen.gds: $(RESULTS)/6_final.gds flow/gds_finish.py
+	@rm -f $@
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -rd in_gds=$< -rd out_gds=$@ -rd threads=$(NUM_CORES) \
+	  -r flow/gds_finish.py > $(FLOW_LOGS)/6_gds_finish.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/6_gds_finish.log; exit 1; }
+	@sed -n '/^layer/,$$p' $(FLOW_LOGS)/6_gds_finish.log
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -112,9 +122,10 @@ CHECK_FLOORPLAN = FLOW_CONFIG=$(CONFIG) $(OPENROAD) tests/check_floorplan.tcl
 
 .PHONY: bench early check-constraints check-floorplan ci
 
-# Testbench, design description and lock; mutants are judged with them.
+# Testbench, design description and lock; mutants and coverage are judged
+# with them.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # A constraint that matches nothing is only a warning in the flow's own log.
 check-constraints: $(RESULTS)/2_floorplan.odb
@@ -152,7 +163,7 @@ LAYOUT_DAMAGE = tests/cases/layout_damage.tcl
 
 # The damaged runs must fail every check that they break, or the check proves
 # nothing.
-check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.gds
+check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/nufenen.gds
 	ODB=$(RESULTS)/2_floorplan.odb STAGE=floorplan $(CHECK_LAYOUT)
 	ODB=$(RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT)
 	@for stage in floorplan final; do \
@@ -171,3 +182,84 @@ check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.gds
 	  grep -E "^FAIL" $$log; \
 	done
 	@echo "PASS  layout check fails on a damaged floorplan and final database"
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+NETLIST     ?= $(RESULTS)/6_final.v
+SCAN_ODB    ?= $(RESULTS)/6_final.odb
+SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/nufenen/$(VARIANT)/scan_chains.rpt
+SCAN_OUT    ?= build/scan_shift
+
+.PHONY: scan-shift scan-shift-damaged
+
+scan-shift:
+	tests/scan_shift/run.sh $(NETLIST) $(SCAN_REPORT) $(SCAN_OUT)/netlist
+
+# One flop is cut out of a chain in the database before the netlist is
+# written. The simulation must then fail on that chain alone.
+scan-shift-damaged:
+	SCAN_ODB=$(abspath $(SCAN_ODB)) SCAN_DAMAGE=$(CURDIR)/tests/cases/scan_break.tcl \
+	  SCAN_NETLIST=$(abspath $(SCAN_OUT))/damaged/netlist.v \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/scan_shift/write_netlist.tcl RUN_LOG_NAME_STEM=scan_shift_damaged
+	@if tests/scan_shift/run.sh $(SCAN_OUT)/damaged/netlist.v $(SCAN_REPORT) $(SCAN_OUT)/damaged \
+	    > $(SCAN_OUT)/damaged.log 2>&1; then \
+	  echo "FAIL  scan shift passed a broken chain"; exit 1; \
+	elif [ "$$(grep -c '^PASS  chain' $(SCAN_OUT)/damaged.log)" -ne 3 ] || \
+	     ! grep -q '^FAIL  chain .* bits wrong' $(SCAN_OUT)/damaged.log; then \
+	  cat $(SCAN_OUT)/damaged.log; echo "FAIL  scan shift did not run through on the damaged netlist"; exit 1; \
+	else \
+	  grep -E '^(PASS|FAIL)  chain' $(SCAN_OUT)/damaged.log; \
+	  echo "PASS  scan shift fails on a broken chain"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reset simulation and clock tree
+# ------------------------------------------------------------------------------
+
+RESET_SIM     := tests/reset_sim/run.sh
+SIGNOFF_SPEF  := build/signoff/nufenen/parasitics
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHECK_CLOCK    = ODB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc $(OPENROAD) tests/check_clock.tcl
+
+.PHONY: reset-sim reset-sim-damaged check-clock check-clock-damaged
+
+reset-sim: $(RESULTS)/6_final.v
+	$(RESET_SIM) $<
+
+# The damaged run must fail in its output checks, not in its setup.
+reset-sim-damaged: $(RESULTS)/6_final.v
+	@mkdir -p build
+	@if $(RESET_SIM) $< tests/cases/reset_cut.py > build/reset_sim_damaged.log 2>&1; then \
+	  echo "FAIL  reset simulation passed a netlist with an open reset pin"; exit 1; \
+	elif grep -q "^FAIL  setup" build/reset_sim_damaged.log || \
+	     ! grep -q "^FAIL  known_outputs .*out_clk=x" build/reset_sim_damaged.log; then \
+	  cat build/reset_sim_damaged.log; \
+	  echo "FAIL  reset simulation of the damaged netlist did not reach its output checks"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/reset_sim_damaged.log; \
+	  echo "PASS  reset simulation fails on an open reset pin"; \
+	fi
+
+# One session per corner, on the sign-off run's parasitics.
+check-clock: $(RESULTS)/6_final.odb
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner SPEF=$(SIGNOFF_SPEF)/$$corner.spef $(CHECK_CLOCK) || status=1; \
+	done; \
+	exit $$status
+
+check-clock-damaged: $(RESULTS)/6_final.odb
+	@mkdir -p build
+	@if CORNER=fast_1p32V_m40C SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef DAMAGE=tests/cases/clock_damage.tcl \
+	    $(CHECK_CLOCK) > build/check_clock_damaged.log 2>&1; then \
+	  echo "FAIL  clock check passed a damaged clock tree"; exit 1; \
+	elif grep -q "^FAIL  setup" build/check_clock_damaged.log || \
+	     ! grep -qE "^FAIL  \S+ insertion .*u_out_ser\.phase_q" build/check_clock_damaged.log; then \
+	  cat build/check_clock_damaged.log; \
+	  echo "FAIL  clock check of the damaged tree did not reach its figures"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/check_clock_damaged.log; \
+	  echo "PASS  clock check fails on a damaged clock tree"; \
+	fi

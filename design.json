@@ -71,7 +71,8 @@
       "+test=latency",
       "+test=overflow",
       "+test=phase",
-      "+test=spi"
+      "+test=spi",
+      "+test=conflicts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,16 +8,20 @@ source constraints/common.sdc
 # Test-mode paths
 # ------------------------------------------------------------------------------
 
-# With test_mode free the scan lanes pass straight from fe_data to out_data.
-# That path exists only in scan shift, where shift.sdc times it against the
-# tester clock.
-set_false_path -from [get_ports {fe_data[0] fe_data[13] fe_data[26] fe_data[39]}] \
-  -to [get_ports {out_data[*]}]
-
 # The clock muxes also carry clk into the fe and spi domains here. Port
 # budgets hold against each domain's own clock only, since clk reaches them
-# in scan shift alone, where shift.sdc gives the tester's budgets.
-set_false_path -from [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}] -to [get_clocks clk_core]
+# in scan shift alone, where shift.sdc gives the tester's budgets. The four
+# scan inputs keep a hold check against clk_core, so that the flow repairs
+# hold into the first flop of each chain.
+set scan_inputs  {fe_data[0] fe_data[13] fe_data[26] fe_data[39]}
+set other_inputs {}
+foreach port [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}] {
+  if {[get_name $port] ni $scan_inputs} {
+    lappend other_inputs $port
+  }
+}
+set_false_path -from $other_inputs -to [get_clocks clk_core]
+set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports $scan_inputs]
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 
 # ------------------------------------------------------------------------------

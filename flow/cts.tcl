@@ -1,8 +1,21 @@
 # ==============================================================================
-# cts.tcl : clock trunk rule and tree report after repair
+# cts.tcl : leaf balance, timing repair and trunk rule after the tree
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# ------------------------------------------------------------------------------
+# Balance and repair
+# ------------------------------------------------------------------------------
+
+# Repair waits for the balanced leaves, so the flow's own repair after the
+# tree is skipped (SKIP_CTS_REPAIR_TIMING) and run here.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Trunk rule

@@ -1,6 +1,8 @@
 # ==============================================================================
-# place.tcl : supply connection and placement checks
+# place.tcl : scan chains, setup repair and placement checks
 # ==============================================================================
+
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # ------------------------------------------------------------------------------
 # Setup repair
@@ -43,8 +45,8 @@ check_placement -verbose
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-# Scan data and enable pins stay undriven until the chains are stitched, and
-# out_clk carries the forwarded clock itself, so those endpoints are expected.
+# Scan enables are held by case analysis in every mode, and out_clk carries
+# the forwarded clock itself, so those endpoints are expected.
 sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 }
@@ -54,7 +56,7 @@ foreach line [split $report "\n"] {
   if {$line eq "" || [string match "Warning: There are*" $line]} {
     continue
   }
-  if {[regexp {/(SCD|SCE)$} $line] || $line eq "out_clk"} {
+  if {[regexp {/SCE$} $line] || $line eq "out_clk"} {
     continue
   }
   lappend unexpected $line

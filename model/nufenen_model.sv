@@ -342,7 +342,8 @@ package nufenen_model;
       inject_bits.delete();
       if (enable_a)
         inject_bits.push_back(bit_a);
-      if (enable_b)
+      // the same bit named twice is inverted once
+      if (enable_b && !(enable_a && bit_a == bit_b))
         inject_bits.push_back(bit_b);
       inject_number = number;
       inject_armed  = 1'b1;

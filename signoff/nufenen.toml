@@ -8,7 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/nufenen/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/nufenen/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/nufenen/base/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/nufenen/base/nufenen.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

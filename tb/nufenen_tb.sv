@@ -152,6 +152,7 @@ module nufenen_tb;
   int            spi_request_bits = 40;
   logic [31:0]   spi_result       = '0;
   real           spi_write_time   = 0.0;
+  real           spi_period       = SPI_PERIOD;
   real           release_time     = 0.0;
   longint        snap_crossings[2];
   longint        slack_low        = 0;
@@ -500,6 +501,34 @@ module nufenen_tb;
     script_sketch();
   endfunction
 
+  // Event e fills two pairs of adjacent regions, thirty pairs apart, so that
+  // its eight clusters are the sixteen rows of width 8. Over 180 events every
+  // region reaches every window record slot once.
+  function automatic void script_region_pairs(int number);
+    logic [15:0] maps[6];
+    logic [6:0]  addresses[6];
+    int          pair;
+    int          slot;
+
+    foreach (maps[k]) begin
+      maps[k]      = '0;
+      addresses[k] = '0;
+    end
+    for (int half = 0; half < 2; half++) begin
+      pair = (number + 30 * half) % 60;
+      slot = (2 * (number / 60) + 3 * half) % 6;
+      for (int side = 0; side < 2; side++) begin
+        maps[(slot + side) % 6]      = 16'hFFFF;
+        addresses[(slot + side) % 6] = {2'(pair / 15), 5'(2 * (pair % 15) + side)};
+      end
+    end
+    for (int x = 0; x < 3; x++)
+      script.push_back(make_frame(maps[2 * x], addresses[2 * x], maps[2 * x + 1], addresses[2 * x + 1],
+                                  8'h00, 4'd15, 8'h00, 4'd15, 10'd0));
+    repeat (3)
+      script.push_back('0);
+  endfunction
+
   // Lanes are driven on the falling edge and sampled on the rising one
   always @(negedge fe_clk) begin
     if (ready) begin
@@ -670,10 +699,10 @@ module nufenen_tb;
         if (spi_request_note)
           model.register_write(spi_request_address, spi_request_data);
       end
-      #(SPI_PERIOD / 2.0);
+      #(spi_period / 2.0);
       spi_sclk = 1'b0;
       spi_mosi = (k < 39) ? frame[38 - k] : 1'($urandom());
-      #(SPI_PERIOD / 2.0);
+      #(spi_period / 2.0);
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -923,6 +952,108 @@ module nufenen_tb;
       if ($realtime - start > limit)
         fail("events still queued");
     end
+  endtask
+
+  // ===========================================================================
+  // Test mode
+  // ===========================================================================
+
+  // In test mode the SPI shifter runs on clk, which never stops, so the frame
+  // starts at the first clk edge after spi_cs_n falls.
+  task automatic test_mode_transfer(input bit write, input logic [6:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data);
+    logic [39:0] frame;
+    frame     = {write, address, data};
+    read_data = '0;
+    @(negedge clk);
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[39];
+    for (int k = 0; k < 40; k++) begin
+      @(posedge clk);
+      if (!write && k >= 8)
+        read_data[39 - k] = spi_miso;
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b outside read data in test mode (edge %0d)", spi_miso, k + 1));
+      @(negedge clk);
+      spi_mosi = (k < 39) ? frame[38 - k] : 1'b0;
+    end
+    spi_cs_n = 1'b1;
+    repeat (8)
+      @(negedge clk);
+  endtask
+
+  task automatic test_mode_expect(input logic [6:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    test_mode_transfer(1'b0, address, '0, data);
+    if (data !== expected)
+      fail($sformatf("register %h reads %h in test mode, expected %h", address, data, expected));
+  endtask
+
+  task automatic count_out_clk_rises(input int cycles, output int rises);
+    logic previous;
+    rises    = 0;
+    previous = out_clk;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (out_clk === 1'b1 && previous === 1'b0)
+        rises++;
+      previous = out_clk;
+      @(negedge clk);
+      #(0.5);
+      if (out_clk === 1'b1 && previous === 1'b0)
+        rises++;
+      previous = out_clk;
+    end
+  endtask
+
+  // Capture mode (scan_en = 0). out_data carries the scan outputs and is not
+  // judged here, because the chains replace its source in the netlist.
+  task automatic test_mode_capture();
+    logic [31:0] ignored;
+    int          rises;
+
+    step("test mode: resets from rst_n, SPI on clk");
+    monitor_on = 1'b0;
+    test_mode  = 1'b1;
+    rst_n      = 1'b0;
+    #(200.0);
+    count_out_clk_rises(10, rises);
+    check(rises == 0 && out_clk === 1'b0, "out_clk runs in test mode while rst_n is low");
+    @(negedge clk);
+    rst_n = 1'b1;
+    count_out_clk_rises(20, rises);
+    check(rises >= 8, $sformatf("out_clk rose %0d times in 20 cycles after rst_n in test mode", rises));
+
+    step("test mode: a BCR on fe_trig aligns the receiver on clk");
+    ready = 1'b0;
+    fe_trig = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    fe_trig = 1'b1;
+    @(negedge clk);
+    fe_trig = 1'b0;
+    repeat (8)
+      @(negedge clk);
+    test_mode_expect(STATUS, 32'h0000_0001);
+
+    test_mode_expect(CHIP_ID_ADDRESS, CHIP_ID);
+    test_mode_expect(LATENCY, 32'd500);
+    test_mode_transfer(1'b1, LATENCY, 32'h0000_0123, ignored);
+    test_mode_expect(LATENCY, 32'h0000_0123);
+    test_mode_transfer(1'b1, CAPS, 32'h0000_0A03, ignored);
+    test_mode_expect(CAPS, 32'h0000_0803);
+
+    step("test mode: core_reset leaves the datapath reset to rst_n");
+    test_mode_transfer(1'b1, CONTROL, 32'h0000_0002, ignored);
+    test_mode_expect(CONTROL, 32'h0000_0002);
+    count_out_clk_rises(40, rises);
+    check(rises >= 18, $sformatf("out_clk rose %0d times in 40 cycles under core_reset in test mode", rises));
+
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    ready     = 1'b1;
+    #(100.0);
   endtask
 
   // ===========================================================================
@@ -1237,6 +1368,98 @@ module nufenen_tb;
     check_counters();
   endtask
 
+  // Requests that meet: soft reset with counter clear, starts and resets during BIST
+  task automatic test_conflicts();
+    logic [31:0] value;
+    real         bist_start_time;
+    real         held_cycles;
+    int          polls;
+    int          previous;
+
+    power_up(30, $urandom_range(0, 1));
+    frame_mode = FRAME_RANDOM;
+    wait_buffer_filled();
+    gap_min = 4;
+    gap_max = 40;
+    trigger_enable = 1'b1;
+    wait_crossings(150);
+
+    step("core_reset and counter clear together");
+    core_reset_begin();
+    command_write(COMMAND, 32'h2);
+    mark_counters();
+    for (int a = 16; a < 26; a++)
+      spi_expect(7'(a), 32'h0, 32'hFFFF_FFFF);
+    spi_expect(STATUS, 32'h03, 32'h7F);
+    spi_expect(LATENCY, 30, 32'h1FF);
+
+    step("BIST accepted, a second start while busy is ignored");
+    spi_write(COMMAND, 32'h1);
+    bist_start_time = spi_write_time;
+    expect_held = 1'b1;
+    #(1000.0);
+    spi_expect(STATUS, 32'h07, 32'h3F);
+    command_write(COMMAND, 32'h1);
+    spi_expect(STATUS, 32'h07, 32'h3F);
+
+    step("fe_reset with core_reset cleared during BIST, a start while busy is refused");
+    frame_mode = FRAME_FULL;
+    front_end_reset_begin();
+    #(2000.0);
+    spi_expect(STATUS, 32'h06, 32'h3F);
+    command_write(COMMAND, 32'h1);
+    spi_expect(STATUS, 32'h26, 32'h3F);
+    front_end_reset_end();
+    trigger_enable = 1'b1;
+    #(2000.0);
+    spi_expect(STATUS, 32'h27, 32'h3F);
+    trigger_enable = 1'b0;
+
+    step("BIST ends once, timed from the first start");
+    expect_held = 1'b0;
+    previous    = restarts;
+    polls       = 0;
+    do begin
+      #(10000.0);
+      spi_read(STATUS, value);
+      polls++;
+      if (polls > 20)
+        fail("BIST did not finish");
+    end while (value[2]);
+    wait_restart(previous, 2000.0);
+    held_cycles = (restart_time - bist_start_time) / core_period;
+    check(held_cycles > 10244.0 && held_cycles < 10800.0,
+          $sformatf("datapath held %0.0f core cycles for one BIST run", held_cycles));
+    check(value[6:0] == 7'h39, $sformatf("STATUS %h after BIST", value));
+    spi_expect(BIST_RESULT, 32'h0, 32'hFFFF_FFFF);
+
+    step("traffic after BIST");
+    frame_mode = FRAME_RANDOM;
+    wait_buffer_filled();
+    trigger_enable = 1'b1;
+    wait_crossings(150);
+    drain(150000.0);
+    check_counters();
+
+    step("rst_n during BIST stops it and clears its status");
+    core_reset_begin();
+    spi_write(COMMAND, 32'h1);
+    expect_held = 1'b1;
+    #(1000.0);
+    spi_expect(STATUS, 32'h07, 32'h3F);
+    #(15000.0);
+    expect_held = 1'b0;
+    power_up(20, 1);
+    spi_expect(STATUS, 32'h01, 32'h7F);
+    spi_expect(BIST_RESULT, 32'h0, 32'hFFFF_FFFF);
+    spi_expect(CNT_TRIGGERS, 32'h0, 32'hFFFF_FFFF);
+    wait_buffer_filled();
+    trigger_enable = 1'b1;
+    wait_crossings(150);
+    drain(150000.0);
+    check_counters();
+  endtask
+
   // SEC-DED by error injection
   task automatic test_ecc();
     logic [31:0] value;
@@ -1247,6 +1470,8 @@ module nufenen_tb;
     int          bit_b;
     int          corrected;
     int          uncorrected;
+    int          first_target;
+    int          ecc_before;
 
     power_up(40, $urandom_range(0, 1));
     frame_mode = FRAME_RANDOM;
@@ -1295,6 +1520,73 @@ module nufenen_tb;
       wait_crossings(40);
     end
 
+    step("one bit named twice is inverted once");
+    trigger_enable = 1'b0;
+    wait_crossings(8);
+    target        = (model.crossing_number + 520) % 4096;
+    trigger_index = model.written_total + 519 + model.cfg.latency;
+    trigger_at.push_back(trigger_index);
+    corrected     = model.count_corrected;
+    uncorrected   = model.count_uncorrected;
+    fields        = {12'(target), 1'b1, 7'(32 * 2 + 7), 1'b1, 7'(32 * 2 + 7)};
+    spi_write(ERR_INJ, {1'b1, 3'b000, fields});
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    wait_crossings(30);
+    spi_expect(STATUS, 32'h01, 32'h41);
+    check(model.count_corrected == corrected + 1 && model.count_uncorrected == uncorrected,
+          "model bit named twice");
+    trigger_enable = 1'b1;
+    wait_crossings(40);
+
+    step("arm again while pending: one injection, with the fields of the second write");
+    trigger_enable = 1'b0;
+    wait_crossings(8);
+    first_target  = (model.crossing_number + 800) % 4096;
+    target        = (model.crossing_number + 840) % 4096;
+    trigger_at.push_back(model.written_total + 799 + model.cfg.latency + 1);
+    trigger_at.push_back(model.written_total + 839 + model.cfg.latency - 1);
+    corrected     = model.count_corrected;
+    uncorrected   = model.count_uncorrected;
+    spi_write(ERR_INJ, {1'b1, 3'b000, 12'(first_target), 1'b1, 7'(32 * 1 + 2), 1'b1, 7'(32 * 1 + 20)});
+    #(1000.0);
+    spi_expect(STATUS, 32'h41, 32'h41);
+    fields        = {12'(target), 1'b0, 7'(32 * 1 + 2), 1'b1, 7'(32 * 0 + 12)};
+    spi_write(ERR_INJ, {1'b1, 3'b000, fields});
+    #(1000.0);
+    spi_read(ERR_INJ, value);
+    check(value[31] && value[27:0] == fields, $sformatf("ERR_INJ reads %h after a second arm", value));
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    wait_crossings(30);
+    spi_expect(STATUS, 32'h01, 32'h41);
+    check(model.count_corrected == corrected + 1 && model.count_uncorrected == uncorrected,
+          "model second arm");
+    trigger_enable = 1'b1;
+    wait_crossings(40);
+
+    step("injection into a trigger's own crossing shows in a later window only");
+    trigger_enable = 1'b0;
+    wait_crossings(8);
+    target        = (model.crossing_number + 520) % 4096;
+    trigger_index = model.written_total + 519;
+    trigger_at.push_back(trigger_index);
+    trigger_at.push_back(trigger_index + model.cfg.latency);
+    uncorrected   = model.count_uncorrected;
+    ecc_before    = board.received_ecc;
+    fields        = {12'(target), 1'b1, 7'(32 * 3 + 9), 1'b1, 7'(32 * 3 + 1)};
+    spi_write(ERR_INJ, {1'b1, 3'b000, fields});
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    wait_crossings(30);
+    check(model.count_uncorrected == uncorrected + 1, "model injection into a trigger crossing");
+    wait_quiet(20000.0);
+    check(board.received_ecc == ecc_before + 1,
+          $sformatf("%0d events with the ecc flag after injecting into a trigger crossing, 1 expected",
+                    board.received_ecc - ecc_before));
+    trigger_enable = 1'b1;
+    wait_crossings(40);
+
     step("an injected crossing that no trigger reads");
     trigger_enable = 1'b0;
     wait_crossings(8);
@@ -1305,13 +1597,15 @@ module nufenen_tb;
     trigger_enable = 1'b1;
     wait_crossings(60);
     drain(150000.0);
-    check(board.received_ecc == 2, $sformatf("%0d events with the ecc flag, 2 expected", board.received_ecc));
+    check(board.received_ecc == 3, $sformatf("%0d events with the ecc flag, 3 expected", board.received_ecc));
     check_counters();
   endtask
 
   // Caps, masks and cluster order
   task automatic test_caps();
     longint start;
+    int     received;
+    int     capped;
 
     power_up(10, $urandom_range(0, 1));
     frame_mode = FRAME_PATTERN;
@@ -1367,6 +1661,24 @@ module nufenen_tb;
     while (trigger_at.size() > 0)
       @(posedge fe_clk);
     check_cluster_coverage();
+
+    step("every pixel through every window record, in kept clusters of width 8");
+    wait_quiet(100000.0);
+    received = board.received;
+    capped   = board.received_capped;
+    script.delete();
+    start = model.written_total;
+    for (int e = 0; e < 180; e++)
+      trigger_at.push_back(start + 6 * e + model.cfg.latency + 1);
+    foreach (trigger_at[e])
+      script_region_pairs(e);
+    frame_mode = FRAME_SCRIPT;
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    wait_quiet(200000.0);
+    check(board.received == received + 180 && board.received_capped == capped,
+          $sformatf("region sweep gave %0d events, %0d capped", board.received - received,
+                    board.received_capped - capped));
 
     step("caps across their range, then masks");
     frame_mode = FRAME_FULL;
@@ -1590,6 +1902,8 @@ module nufenen_tb;
     longint      low;
     longint      high;
 
+    test_mode_capture();
+
     assert_chip_reset();
     #(120.0);
     monitor_on = 1'b1;
@@ -1658,6 +1972,17 @@ module nufenen_tb;
     wait_crossings(120);
     spi_expect(STATUS, 32'h1, 32'h7F);
 
+    step("frames at 500 MHz: snapshot registers read 0 before the acknowledge");
+    spi_period = 2.0;
+    spi_expect(STATUS, 32'h0, 32'hFFFF_FFFF);
+    spi_expect(CNT_CROSSINGS, 32'h0, 32'hFFFF_FFFF);
+    spi_expect(CNT_TRIGGERS, 32'h0, 32'hFFFF_FFFF);
+    spi_expect(LATENCY, 32'd20, 32'hFFFF_FFFF);
+    spi_period = SPI_PERIOD;
+    spi_expect(STATUS, 32'h1, 32'h7F);
+    spi_read(CNT_CROSSINGS, value);
+    check(value > 100, $sformatf("CNT_CROSSINGS %0d at 10 MHz after fast frames", value));
+
     step("counter reads with a carry out of bit 7 in the middle of the data bits");
     for (int n = 0; n < 3; n++) begin
       while ((model.count_crossings + 100) % 256 != 0)
@@ -1692,11 +2017,14 @@ module nufenen_tb;
     real limit;
     #(0.01);
     case (test_name)
-      "bist":     limit = 400000.0;
-      "spi":      limit = 600000.0;
-      "resets":   limit = 500000.0;
-      "overflow": limit = 350000.0;
-      default:    limit = 250000.0;
+      "bist":      limit = 400000.0;
+      "caps":      limit = 450000.0;
+      "conflicts": limit = 400000.0;
+      "ecc":       limit = 350000.0;
+      "spi":       limit = 600000.0;
+      "resets":    limit = 500000.0;
+      "overflow":  limit = 350000.0;
+      default:     limit = 250000.0;
     endcase
     #(limit);
     fail("watchdog: the run did not finish");
@@ -1706,17 +2034,18 @@ module nufenen_tb;
     #(0.01);
     $display("test %s, core period %0.3f ns", test_name, core_period);
     case (test_name)
-      "workload": test_workload();
-      "rate750":  test_rate750();
-      "resets":   test_resets();
-      "bist":     test_bist();
-      "ecc":      test_ecc();
-      "caps":     test_caps();
-      "latency":  test_latency();
-      "overflow": test_overflow();
-      "phase":    test_phase();
-      "spi":      test_spi();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "rate750":   test_rate750();
+      "resets":    test_resets();
+      "bist":      test_bist();
+      "conflicts": test_conflicts();
+      "ecc":       test_ecc();
+      "caps":      test_caps();
+      "latency":   test_latency();
+      "overflow":  test_overflow();
+      "phase":     test_phase();
+      "spi":       test_spi();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("events %0d (truncated %0d, stale %0d, ecc %0d, capped %0d), skipped %0d killed %0d dropped, %0d idle words, %0.0f ns",
              board.received, board.received_truncated, board.received_stale, board.received_ecc, board.received_capped,

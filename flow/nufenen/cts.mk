@@ -2,12 +2,21 @@
 # cts.mk : clock tree settings
 # ==============================================================================
 
+# Clock gates are copied next to their registers before the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
+
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters are
-# 8 sinks at most. Non-default rules are set by cts.tcl after repair.
-export CTS_ARGS     = -sink_clustering_enable \
-                      -sink_clustering_size 8 \
-                      -sink_clustering_max_diameter 100 \
-                      -distance_between_buffers 300 \
-                      -repair_clock_nets \
-                      -apply_ndr none
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# 8 sinks at most, for registers and for the gate copies alike. Non-default
+# rules are set by cts.tcl after repair.
+export CTS_ARGS = -sink_clustering_enable \
+                  -sink_clustering_size 8 \
+                  -sink_clustering_max_diameter 100 \
+                  -macro_clustering_size 8 \
+                  -macro_clustering_max_diameter 60 \
+                  -distance_between_buffers 300 \
+                  -repair_clock_nets \
+                  -apply_ndr none
+
+# cts.tcl balances the leaves first and then repairs timing itself.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl

@@ -1,0 +1,96 @@
+# ==============================================================================
+# clock_gates.tcl : clock-gate copies beside their registers
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Each clock gate drives up to 300 registers spread over the band. Built as
+# is, every gated net gets a tree of its own below the gate, three to five
+# levels deep, and its registers end up 1 to 2 ns later than the ungated
+# ones. The gate is copied instead, one copy for each cluster of at most
+# eight registers within 80 um (width plus height), so that each copy drives
+# its registers directly and the core tree reaches every copy as a leaf. The copies share the gate's clock,
+# enable and test-enable nets, so they switch together.
+set cluster_size 8
+
+set cluster_span [::nufenen::dbu 80.0]
+
+# Clusters of sinks by halving along the longer side of their box, until
+# each is small enough in count and in width plus height
+proc ::nufenen::clusters {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [clusters [lrange $sorted $half end] $size $span]]
+}
+
+# ------------------------------------------------------------------------------
+# Gates and their sinks
+# ------------------------------------------------------------------------------
+
+set gate_block  [::nufenen::block]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gates [::nufenen::instances_of sg13g2_slgcp_1]
+if {![llength $gates]} {
+  utl::error FLW 930 "no clock gate found"
+}
+
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    utl::error FLW 931 "clock gate [$gate getName] drives no net"
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [::nufenen::clusters $sinks $cluster_size $cluster_span]
+
+  # The first cluster stays on the gate itself, which moves to its centre.
+  set number 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    if {$number == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $gate_block $gate_master "[$gate getName]_copy$number"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $gate_block "[$output getName]_copy$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr number
+  }
+}
+utl::info FLW 932 "clock gates [llength $gates], copies added $copies"
+
+global_connect
+detailed_placement

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run.sh : scan shift simulation of a gate-level netlist
+# ==============================================================================
+
+set -euo pipefail
+
+if [ $# -ne 3 ]; then
+  echo "usage: $0 NETLIST CHAIN_REPORT OUT_DIR" >&2
+  exit 2
+fi
+netlist=$1
+report=$2
+out=$3
+here=$(cd "$(dirname "$0")" && pwd)
+
+fail() {
+  echo "FAIL  $*"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+for tool in iverilog vvp; do
+  command -v $tool > /dev/null || fail "$tool is not installed"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -s "$netlist" ] || fail "netlist $netlist is missing"
+[ -s "$report" ] || fail "chain report $report is missing"
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for model in $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $pads \
+             $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v; do
+  [ -s "$model" ] || fail "model $model is missing"
+done
+
+# ------------------------------------------------------------------------------
+# Chain lengths
+# ------------------------------------------------------------------------------
+
+# Rows of the chain table: chain, scan in, scan out, flops, lockups, cycles
+plusargs=()
+rows=0
+while read -r chain scan_in scan_out flops lockups cycles rest; do
+  [[ $scan_in =~ ^fe_data\[([0-9]+)\]$ ]] || fail "unparsed scan input in: $chain $scan_in"
+  lane_in=${BASH_REMATCH[1]}
+  [[ $scan_out =~ ^out_data\[([0-9]+)\]$ ]] || fail "unparsed scan output in: $chain $scan_out"
+  lane_out=${BASH_REMATCH[1]}
+  [[ $cycles =~ ^[0-9]+$ ]] || fail "unparsed cycle count in: $chain $cycles"
+  plusargs+=("+in$chain=$lane_in" "+out$chain=$lane_out" "+cycles$chain=$cycles")
+  rows=$((rows + 1))
+done < <(grep -E '^[0-9]+ +fe_data' "$report")
+[ $rows -eq 4 ] || fail "chain report $report has $rows chain rows, not 4"
+
+# ------------------------------------------------------------------------------
+# Models
+# ------------------------------------------------------------------------------
+
+# The kit's flop and latch models switch Q with no delay. Behind a tree of
+# zero-delay clock buffers a flop then samples its neighbour's new value in
+# the same time step and a bit is lost. A run-time copy of the models gives
+# every flop and latch Q 100 ps, far below the shift period.
+mkdir -p "$out"
+sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.1) (Q, int_fwire_IQ);/' \
+  $cells/sg13g2_stdcell.v > "$out/sg13g2_stdcell_qdelay.v"
+changed=$(grep -c 'buf #(0.1) (Q, int_fwire_IQ);' "$out/sg13g2_stdcell_qdelay.v" || true)
+[ "$changed" -ge 10 ] || fail "Q delay found no flop models to change ($changed)"
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+iverilog -g2012 -DFUNCTIONAL -o "$out/scan_shift.vvp" -s scan_shift_tb \
+  "$here/scan_shift_tb.sv" "$here/bondpad.v" "$netlist" \
+  "$out/sg13g2_stdcell_qdelay.v" $cells/sg13g2_udp.v $pads \
+  $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "netlist does not compile"; }
+
+status=0
+echo "${plusargs[*]}" > "$out/plusargs.txt"
+vvp -n "$out/scan_shift.vvp" "${plusargs[@]}" > "$out/simulation.log" 2>&1 || status=$?
+grep -E '^(PASS|FAIL|ERROR|      chain)|passed,|[Ff]atal' "$out/simulation.log" || true
+
+passes=$(grep -c '^PASS  chain' "$out/simulation.log" || true)
+if [ $status -ne 0 ] || [ "$passes" -ne 4 ] || grep -q '^FAIL' "$out/simulation.log"; then
+  fail "scan shift ($passes of 4 chains passed, simulator status $status, log $out/simulation.log)"
+fi
