@@ -14,8 +14,10 @@ through it step by step: area and pad counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case were recorded.
 DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
-plan, and DR-19 and DR-20 in the implementation. The fixes of DR-01 to DR-18
-are part of the specification. The table below gives each case, its severity, the fix, and
+plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
+first floorplan, and DR-22 to DR-25 in a review of the floorplan that
+replaced it. The fixes of DR-01 to DR-18 and DR-21 to DR-25 are part of the
+specification. The table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
@@ -217,6 +219,47 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        front-end flops.
      - ``+test=resets``, ``fe_reset`` in mid-traffic. Triggers pause around
        the reset, so the lost L1A is not exercised
+   * - DR-21
+     - A macro blocks Metal1 to Metal4 and Metal5 runs east-west, so nothing
+       crosses a macro north to south. With the north latency-buffer row at
+       y = 1,011 um, the write data, address and lanes from the strip north
+       of it reached the band only through two 40 um channels, and the
+       derandomizer pair faced 376 pins into one 80 um channel with about
+       257 usable horizontal tracks. A full global route of that placement
+       ended with a total overflow of 5,519.
+     - high
+     - North row at the core's north edge, front end in the band, and the
+       derandomizer macros back to back with each pin edge facing open area
+       (specification, section 9.2).
+     - Run 09: no congested gcell in the ten-round estimate after placement
+   * - DR-22
+     - The band density was given as 45%. The plan's own cell sizes give
+       416,800 um2 for the band's units, plus 55,600 um2 for the receiver and
+       crossing FIFO, against 872,600 um2 of placeable area: 54%.
+     - medium
+     - Figure corrected in section 9.3.
+     - Run 09, placed density map
+   * - DR-23
+     - The clock root was still given at the old band centre (x = 475,
+       y = 620 um). From the northeast pad that makes the path to the
+       farthest register about 3.7 mm, against 2.65 mm with the root near
+       the band's east side.
+     - medium
+     - Root position taken from the tree builder, section 9.4 corrected.
+     - Clock check on the routed database
+   * - DR-24
+     - The macro was said to have 186 signal pins. Its LEF has 188, all on
+       Metal2 along one edge, of which 65 are tied.
+     - low
+     - Figure corrected.
+     - None needed
+   * - DR-25
+     - Stale text: the west margin also carries four west-edge signals, the
+       ``fe_clk`` pad is not beside the receiver any more, and the macros no
+       longer sit toward the southwest only.
+     - low
+     - Text corrected in sections 3 and 9.
+     - None needed
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -36,7 +36,9 @@ Port           Dir  Width  Function
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed, the front-end and
 SPI clock roots are taken from ``clk``, and ``out_data`` carries the scan
-outputs. ``test_mode`` and ``scan_en`` must be 0 in operation.
+outputs. ``test_mode`` and ``scan_en`` must be 0 in operation. During scan
+shift ``spi_cs_n`` must be held low, since a high level clears the SPI
+shifter asynchronously in test mode too.
 
 The port timing below is checked at the pins by sign-off in the ``func`` and
 ``bist`` modes.

@@ -195,7 +195,8 @@ The pad order on every edge, as placed by the flow, is listed below. West and
 east edges run from south to north, south and north edges from west to east.
 One core pair sits at the south end of the west edge and the other between
 ``fe_data[5]`` and ``fe_data[6]``. ``fe_clk`` is at the north end of the west
-edge, next to the receiver.
+edge, level with the north latency-buffer row, and reaches the receiver in
+the band through the west margin.
 
 =====  ==========================================================================  =====
 Edge   Pads in order                                                               Count
@@ -435,20 +436,30 @@ No scan chain ends on the first stage of a synchronizer.
 --------
 
 Every flop is the scan flop ``sg13g2_sdfrbpq_1``, stitched in placement order
-into four chains of about 1,600 flops each (estimate). With ``test_mode`` = 1
-the chains use the front-end and output lane pads as listed below.
+after detailed placement into four chains. Each chain ends on its own output
+lane register, so ``out_data`` keeps its functional path. Where a chain passes
+from the front-end or SPI clock tree to the core tree, a lockup latch
+(``sg13g2_dllrq_1``, open while its clock is low) holds the last bit for half
+a cycle. With ``test_mode`` = 1 the chains use the front-end and output lane
+pads as listed below, with the lengths of the first stitched placement.
 
-=====  ===============  ================  =========================
-Chain  Scan input       Scan output       Length (estimate)
-=====  ===============  ================  =========================
-0      ``fe_data[0]``   ``out_data[0]``   about 1,600
-1      ``fe_data[13]``  ``out_data[1]``   about 1,600
-2      ``fe_data[26]``  ``out_data[2]``   about 1,600
-3      ``fe_data[39]``  ``out_data[3]``   about 1,600
-=====  ===============  ================  =========================
+=====  ===============  ================  =====  =======  ============
+Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
+=====  ===============  ================  =====  =======  ============
+0      ``fe_data[0]``   ``out_data[0]``   1,689  0        1,689
+1      ``fe_data[13]``  ``out_data[1]``   1,689  1        1,689
+2      ``fe_data[26]``  ``out_data[2]``   1,688  1        1,687
+3      ``fe_data[39]``  ``out_data[3]``   1,689  0        1,688
+=====  ===============  ================  =====  =======  ============
+
+Lockup latches and the two falling-edge flops (``out_clk`` and ``spi_miso``)
+add no shift cycle. The flow writes the chains of each build to
+``scan_chains.rpt`` in its reports, which the scan shift simulation reads.
 
 Shift runs at 20 MHz from ``clk``. ``test_mode`` switches the front-end and
 SPI clock roots to ``clk`` and bypasses the reset synchronizers.
+``spi_cs_n`` must be held low during shift, because a high level clears the
+SPI shifter asynchronously in test mode too.
 
 8.2 Clock gating
 ----------------
@@ -511,8 +522,9 @@ corners, enough for 18 pads of 80 um (1,440 um).
 9.2 Macro placement
 -------------------
 
-The latency buffer and the pixel image sit toward the southwest, as on the
-previous part. A macro blocks Metal1 to Metal4, and Metal5 runs east-west
+The latency buffer spans the west part of the core from its south to its
+north edge, with the pixel image between its rows. A macro blocks Metal1 to
+Metal4, and Metal5 runs east-west
 only, so no signal can cross a macro from north to south. The latency-buffer
 rows therefore stand at the south and north edges of the core with their pins
 facing the band between them, and no logic lies beyond a row. The macro
@@ -534,7 +546,7 @@ The two latency-buffer rows span x = 40 to 913 um with a 40 um gap between
 the macros of a row, 40 um from the core edges. The south row ends at
 y = 233 um and the north row starts at y = 1,251 um. The two derandomizer
 macros stand back to back with a 40 um gap, centred on the band and 40 um
-east of the rows (y = 529 to 951 um). Each one's 186 pins face open logic
+east of the rows (y = 529 to 951 um). Each one's 188 signal pins face open logic
 area, the lower macro's to the south and the upper macro's to the north. The
 pair ends at x = 1,370 um, which leaves a column of about 112 um between it
 and the east edge of the core.
@@ -553,21 +565,24 @@ east column              x 953 to 1,482                  builder, derandomizer p
                                                          configuration, status, reset synchronizers, ``mbist``
 =======================  ==============================  ================================================================
 
-The band is 873 by 1,018 um, 889,000 um2. Its logic is about 362,000 um2 of
-cells (3,978 scan flops and 15,600 other cells) plus the receiver and the
-crossing FIFO, about 45% raw. This is the congestion centre, because the
+The band is 873 by 1,018 um, 889,000 um2, of which 872,600 um2 lie outside
+the macro keep-outs. Its logic is about 416,800 um2 of cells (3,978 scan
+flops at 63.5 um2 and 15,600 other cells at 10.5 um2) plus 55,600 um2 for the
+receiver and the crossing FIFO, 54% of the placeable area. This is the congestion centre, because the
 128-bit read path fans out through the decoders into the 1,920-bit image and
 from there into the row units.
 
 The 40 um margins between the rows and the core edges, the 40 um gap in each
 row and the gap between the derandomizer macros hold no cells. Only the
-front-end lanes of the south and north pads run through them. Vertical
+front-end lanes of the south and north pads, and four west-edge signals
+that enter beside a row (``fe_data[0]``, ``fe_data[11]``, ``fe_trig`` and
+``fe_clk``), run through them. Vertical
 tracks are counted on Metal2 and Metal4 together (0.48 um pitch).
 
 =========================================  =====  ===========  ======================================================
 Channel                                    Width  Tracks       Use
 =========================================  =====  ===========  ======================================================
-west edge to the rows (x 0 to 40)          40 um  about 166    south and north lanes at the west end of the rows
+west edge to the rows (x 0 to 40)          40 um  about 166    lanes and fe_clk at the west end of the rows
 gap in each row (x 457 to 497)             40 um  about 166    south and north lanes into the band
 east of the rows (x 913 to 953)            40 um  about 166    band to the east column
 =========================================  =====  ===========  ======================================================
@@ -575,14 +590,29 @@ east of the rows (x 913 to 953)            40 um  about 166    band to the east 
 9.4 Clock tree
 --------------
 
-The ``clk`` pad is at the north end of the east edge, while the macros and
-the image sit toward the southwest. A buffered trunk on Metal4 and Metal5 with
-double width and double spacing runs about 1.9 mm from the pad to a root near
-the band centre (about x = 475, y = 620 um), and the tree below it is
-balanced. The insertion delay from the pad must stay within 3.5 ns (about
-3.1 ns estimated, which is tight) and the skew within 0.6 ns, macro clock pins
-included. The front-end tree starts at ``fe_clk`` on the west edge and the SPI tree
-at the east edge, so both are short.
+The ``clk`` pad is at the north end of the east edge, about 2.6 mm of
+routing from the farthest registers in the band. The core tree is built by
+the flow's tree builder from the pad, with buffers at most 300 um apart and
+leaf clusters of at most eight sinks, the Liberty fanout limit. Clock nets of
+1,000 um or more (the run from the pad and the upper levels of the tree)
+carry a non-default rule of double width and double spacing on Metal3 to
+Metal5.
+
+Most registers sit behind one of 64 clock gates, each of which drives up to
+300 registers spread over the band. Left as they are, every gated net gets a
+tree of its own below its gate, and the gated registers end up 1 to 2 ns
+later than the ungated ones. Before the tree is built each gate is therefore
+copied once for every cluster of at most eight of its registers within
+80 um, and the copy is placed beside them. The copies share the gate's clock,
+enable and test-enable nets. After the tree is built, the buffers that the
+builder put below each copy are removed, so each copy drives its registers
+directly, and a delay cell is put in front of each leaf driver that comes
+out earlier than the 90th percentile of the leaf arrivals, in two rounds.
+
+The insertion delay from the pad must stay within 3.5 ns and the skew within
+0.6 ns, macro clock pins included. Measured figures are given in the run
+records. The front-end tree starts at ``fe_clk`` on the west edge and the SPI
+tree at the east edge, so both are short.
 
 9.5 Spare cells, decap and fill
 -------------------------------
@@ -591,9 +621,10 @@ Spare groups of two NAND2, two NOR2, two INV, one MUX2, one BUF and two scan
 flops, inputs tied, are reserved as placement blockages on a 220 um grid. A
 grid point inside a macro or its keep-out moves to the nearest free site.
 Every standard cell must lie within 250 um of a group (about 198 um at most
-estimated). Spare cells, decap in at least half of the empty sites after
-routing, and filler go in after timing closure and must leave it intact. The
-seal ring and density fill are added to the GDS.
+estimated). The spare cells are placed into their sites once the clock
+tree and its repair are done, and decap fills at least half of the empty
+sites before detailed routing, so that the router sees it. Filler goes in
+after routing. The seal ring and density fill are added to the GDS.
 
 10 Power grid and IR budget
 ===========================

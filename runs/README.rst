@@ -5,9 +5,9 @@ Runs
 Each run that decided something about the flow or the floorplan has a record
 in this folder. The table below gives the figures after the last stage each
 run reached. Slack is read at the slow corner for setup and at the fast
-corner for hold, with ideal clocks, since no run has built a clock tree yet.
-WNS and TNS are those of ``clk_core``. Overflow is the congested gcells and
-total overflow of a global route on the placed database. Area is the placed
+corner for hold, with ideal clocks up to run 09 and propagated clocks after
+the tree. WNS and TNS are those of ``clk_core``. Overflow is the congested
+gcells and total overflow of a global route. Area is the placed
 standard-cell area, macros and pads left out.
 
 =====  ==================  =========  ==========  =========  ==============  ========  ============
@@ -22,6 +22,9 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 06     detailed placement  -0.005     -1.14       -0.25      60 / 87         not run   769,166
 07     detailed placement  +0.005     -1.17       -0.24      2,196 / 2,641   not run   763,186
 08     global route        n/a        n/a         n/a        5,396 / 5,519   not run   763,186
+09     detailed placement  +0.019     -1.13       -0.24      0 / 0           not run   758,316
+10     clock tree          see record n/a         n/a        not run         not run   n/a
+11     global route        +0.127     0.0         met        99 / 143        not run   n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -35,4 +38,8 @@ all of it the output lanes against ``clk_out`` before the clock tree. The
 picture ``nufenen_placed.png`` shows run 07 after detailed placement. The
 overflow of runs 06 and 07 differs by a factor of thirty for almost the same
 netlist (see the record of run 07). Run 08 is a full global route of run
-07's placement, outside the flow, and its overflow counts every layer.
+07's placement, outside the flow, and its overflow counts every layer. From
+run 09 on the latency-buffer rows stand at the core edges. Run 10 compares
+clock-tree settings on one placement. The slack of run 11 is read after the
+clock tree and its repair, with propagated clocks; its global route was
+stopped after 40 rounds.

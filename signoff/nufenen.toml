@@ -75,7 +75,12 @@ reason = "out_clk is launched on the falling edge of clk, half a core cycle away
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "every flop is replaced by sg13g2_sdfrbpq_1 before placement and the four chains are stitched after it; with scan_en and test_mode low the scan muxes pass the functional data"
+reason = "every flop is replaced by sg13g2_sdfrbpq_1 before placement and the four chains and their lockup latches are stitched after it; with scan_en and test_mode low the scan muxes pass the functional data and the latches feed only scan inputs"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the fe or spi clock tree to the core tree; they feed only the next flop's scan input"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings and asynchronous inputs
