@@ -263,3 +263,28 @@ check-clock-damaged: $(RESULTS)/6_final.odb
 	  grep -E "^FAIL" build/check_clock_damaged.log; \
 	  echo "PASS  clock check fails on a damaged clock tree"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
+             scan-shift scan-shift-damaged reset-sim reset-sim-damaged
+
+.PHONY: signoff own-checks
+
+# Every own check runs even when an earlier one fails, and the target fails
+# if any did. The clock check reads the sign-off run's parasitics.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; \
+	echo "PASS  own checks"
+
+signoff: $(RESULTS)/nufenen.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

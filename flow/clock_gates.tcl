@@ -40,14 +40,14 @@ set gate_block  [::nufenen::block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gates [::nufenen::instances_of sg13g2_slgcp_1]
 if {![llength $gates]} {
-  utl::error FLW 930 "no clock gate found"
+  utl::error FLW 935 "no clock gate found"
 }
 
 set copies 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
-    utl::error FLW 931 "clock gate [$gate getName] drives no net"
+    utl::error FLW 936 "clock gate [$gate getName] drives no net"
   }
   set sinks {}
   foreach iterm [$output getITerms] {
@@ -90,7 +90,7 @@ foreach gate $gates {
     incr number
   }
 }
-utl::info FLW 932 "clock gates [llength $gates], copies added $copies"
+utl::info FLW 937 "clock gates [llength $gates], copies added $copies"
 
 global_connect
 detailed_placement

@@ -291,11 +291,22 @@ foreach scan_in $::nufenen::scan::scan_ins scan_out $::nufenen::scan::scan_outs 
         }
       }
     }
-    if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ni $cone} {
-      error "[::nufenen::scan::label $cell] on the scan side of $scan_out also feeds other logic"
+    set inside [lmap iterm $loads {
+      if {[$iterm getInst] ni $cone} continue
+      set iterm
+    }]
+    if {[llength $inside] != 1} {
+      error "[::nufenen::scan::label $cell] on the scan side of $scan_out feeds [llength $inside] pins of the lane logic"
     }
-    lappend side $cell
-    set pin [lindex $loads 0]
+    if {[llength $loads] == 1} {
+      lappend side $cell
+    } else {
+      # A buffer that repair put on the scan input net also feeds the
+      # receiver. It stays, and the scan side starts behind it.
+      set tap  [lindex $inside 0]
+      set side {}
+    }
+    set pin [lindex $inside 0]
   }
   set registers [lsort -unique $registers]
   if {[llength $registers] != 1} {
