@@ -87,6 +87,7 @@ set cell_area  0.0
 set macro_area 0.0
 set macros     {}
 set flops      {}
+set latches    {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -98,7 +99,9 @@ foreach inst [$block getInsts] {
   } elseif {$type eq "CORE" && ![string match sg13g2_fill* [$master getName]] \
               && ![string match sg13g2_decap* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
-    if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+    if {[string match sg13g2_dl* [$master getName]]} {
+      lappend latches $inst
+    } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
       lappend flops $inst
       if {[string match sg13g2_sdfrbp* [$master getName]]} {
         incr scan_flops
@@ -257,7 +260,80 @@ check clock_pad [expr {$east_signal_top eq "clk"}] "northernmost east signal pad
 set flop_count [llength $flops]
 check scan_flops [expr {$flop_count > 0 && $scan_flops == $flop_count}] \
   "$scan_flops of $flop_count flops are scan flops"
-puts "SKIP  scan_chains      chains are stitched after placement, in the clock-tree stage"
+
+# Flops whose scan data pin takes a net, directly or behind the buffers and
+# delay cells that repair put on it
+proc scan_followers {net next_flop} {
+  set found {}
+  if {[dict exists $next_flop [$net getName]]} {
+    lappend found {*}[dict get $next_flop [$net getName]]
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_followers [$output getNet] $next_flop]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Chains are stitched after detailed placement, so the floorplan has none.
+# Each chain is followed from its scan input pad through the scan data pins,
+# across lockup latches, to the flop whose output no scan data pin takes.
+if {$::env(STAGE) eq "placed"} {
+  set next_flop [dict create]
+  set unstitched 0
+  foreach flop $flops {
+    set scan_data [[$flop findITerm SCD] getNet]
+    if {$scan_data eq "NULL"} {
+      incr unstitched
+      continue
+    }
+    dict lappend next_flop [$scan_data getName] $flop
+  }
+  foreach latch $latches {
+    set data [[$latch findITerm D] getNet]
+    set out  [[$latch findITerm Q] getNet]
+    if {$data ne "NULL" && $out ne "NULL" && [dict exists $next_flop [$out getName]]} {
+      dict lappend next_flop [$data getName] {*}[dict get $next_flop [$out getName]]
+    }
+  }
+  set lengths {}
+  set covered 0
+  foreach port {fe_data[0] fe_data[13] fe_data[26] fe_data[39]} {
+    set net NULL
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {[string match PAD* [[$pad getMaster] getType]]} {
+        set net [[$pad findITerm p2c] getNet]
+      }
+    }
+    set length 0
+    while {$net ne "NULL"} {
+      set following [scan_followers $net $next_flop]
+      if {![llength $following]} {
+        break
+      }
+      if {[llength $following] != 1 || $length > $flop_count} {
+        set length -1
+        break
+      }
+      incr length
+      set net [[[lindex $following 0] findITerm Q] getNet]
+    }
+    lappend lengths $length
+    incr covered $length
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  check scan_chains [expr {$unstitched == 0 && $covered == $flop_count && $shortest > 0 && \
+                           $longest - $shortest <= 0.02 * $longest}] \
+    "chains of [join $lengths {, }] flops from fe_data\[0,13,26,39\], $covered of $flop_count flops, $unstitched unstitched"
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -12,11 +12,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one flop swapped back to its plain twin
-set plain [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+# one scan data pin cut, which breaks a chain
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-    $inst swapMaster $plain
-    break
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} {
+      $scan_data disconnect
+      break
+    }
   }
 }
