@@ -9,8 +9,8 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # Spare groups go into their reserved sites once the tree and its repair are
-# done.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spares_place.tcl
+# done, and the router gets more of each layer than placement assumed.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # ------------------------------------------------------------------------------
 # Detailed route
