@@ -3,6 +3,19 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] spares_place.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+
+# ------------------------------------------------------------------------------
+# Repair after global route
+# ------------------------------------------------------------------------------
+
+# Repair after the tree strings dozens of rebuffer cells along some side
+# paths (31 in a row at a row unit's pending register), and the flow's
+# repair after global routing then stalled on them for over half an hour.
+# Chains come out first, and that repair works through the worst tenth of
+# the failing endpoints only.
+::nufenen::remove_rebuffer_chains 4
+set ::env(TNS_END_PERCENT) 10
 
 # ------------------------------------------------------------------------------
 # Capacity
