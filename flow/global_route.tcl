@@ -10,12 +10,12 @@ source [file join [file dirname [info script]] repair.tcl]
 # ------------------------------------------------------------------------------
 
 # Repair after the tree strings dozens of rebuffer cells along some side
-# paths (31 in a row at a row unit's pending register), and the flow's
-# repair after global routing then stalled on them for over half an hour.
-# Chains come out first, and that repair works through the worst tenth of
-# the failing endpoints only.
+# paths (31 in a row at a row unit's pending register), and they come out
+# here. The flow's own repair after global routing is skipped
+# (SKIP_INCREMENTAL_REPAIR in route.mk): on this layout it took over half an
+# hour to buffer 44,000 nets before timing repair even began, which stalled
+# on those chains. Timing is closed on the routed database instead.
 ::nufenen::remove_rebuffer_chains 4
-set ::env(TNS_END_PERCENT) 10
 
 # ------------------------------------------------------------------------------
 # Capacity

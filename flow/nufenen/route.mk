@@ -10,7 +10,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 
 # Spare groups go into their reserved sites once the tree and its repair are
 # done, and the router gets more of each layer than placement assumed.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Detailed route
