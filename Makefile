@@ -288,3 +288,15 @@ signoff: $(RESULTS)/nufenen.gds
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: picture
+
+# The routed chip, scaled down for runs/ and the README.
+picture: $(RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/6_final.odb IMAGE=$(abspath build/nufenen_routed_full.png) \
+	  $(OPENROAD) flow/picture.tcl > build/picture.log 2>&1
+	convert build/nufenen_routed_full.png -resize 560x560 runs/nufenen_routed.png
