@@ -299,4 +299,4 @@ signoff: $(RESULTS)/nufenen.gds
 picture: $(RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/6_final.odb IMAGE=$(abspath build/nufenen_routed_full.png) \
 	  $(OPENROAD) flow/picture.tcl > build/picture.log 2>&1
-	convert build/nufenen_routed_full.png -resize 560x560 runs/nufenen_routed.png
+	convert build/nufenen_routed_full.png -resize 560x560 -colors 32 PNG8:runs/nufenen_routed.png

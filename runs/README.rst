@@ -25,6 +25,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 09     detailed placement  +0.019     -1.13       -0.24      0 / 0           not run   758,316
 10     clock tree          see record n/a         n/a        not run         not run   n/a
 11     global route        +0.127     0.0         met        99 / 143        not run   n/a
+12     detailed route      -1.08      -40.96      -1.18      0 / 0           7,729     932,264
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -35,11 +36,15 @@ on, setup is repaired after detailed placement, ``ROW_UNITS`` is 2, and the
 area column counts only standard cells (class CORE), so it reads lower than
 for runs 01 to 04. The TNS of runs 05 and 06 is that of all clocks, almost
 all of it the output lanes against ``clk_out`` before the clock tree. The
-picture ``nufenen_placed.png`` shows run 07 after detailed placement. The
 overflow of runs 06 and 07 differs by a factor of thirty for almost the same
 netlist (see the record of run 07). Run 08 is a full global route of run
 07's placement, outside the flow, and its overflow counts every layer. From
 run 09 on the latency-buffer rows stand at the core edges. Run 10 compares
 clock-tree settings on one placement. The slack of run 11 is read after the
 clock tree and its repair, with propagated clocks; its global route was
-stopped after 40 rounds.
+stopped after 40 rounds. Run 12 is the first build of the whole flow; its
+slack is read after global routing with one corner loaded and placement
+parasitics, its area counts every standard cell after the clock tree and the
+spare groups, and its DRC column gives the router's violations after four
+rounds, when the record was written. The picture ``nufenen_placed.png``
+shows run 12 after detailed placement.
