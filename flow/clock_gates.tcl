@@ -92,5 +92,10 @@ foreach gate $gates {
 }
 utl::info FLW 937 "clock gates [llength $gates], copies added $copies"
 
+# Each copy adds a load to its gate's enable and test-enable nets, so those
+# are buffered before the tree is built.
 global_connect
+estimate_parasitics -placement
+repair_design
 detailed_placement
+global_connect
