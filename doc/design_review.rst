@@ -15,9 +15,10 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case were recorded.
 DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
 plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
-first floorplan, and DR-22 to DR-25 in a review of the floorplan that
-replaced it. The fixes of DR-01 to DR-18 and DR-21 to DR-25 are part of the
-specification. The table below gives each case, its severity, the fix, and
+first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
+it, and DR-26 to DR-30 in a review of the clock and scan structure. The
+fixes of DR-01 to DR-18 and DR-21 to DR-25 are part of the specification.
+DR-26 to DR-29 are open. The table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
@@ -260,6 +261,53 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
      - low
      - Text corrected in sections 3 and 9.
      - None needed
+   * - DR-26
+     - Leaves are delayed only up to the 90th percentile of the arrivals and
+       only when at least 0.2 ns early, so the skew that is left is the late
+       tail (2% of the registers 0.3 to 0.8 ns behind) plus the dead band.
+       Run 12 measured 1.165 ns at the slow corner and 0.681 ns at the fast
+       one, and insertion is set by the tail (3.725 ns). The delay table
+       also assumes 0.80 and 0.50 ns where the Liberty gives 0.71 and
+       0.40 ns in front of a ``sg13g2_buf_16``.
+     - high
+     - Open. Shorten the tail first (split or upsize the leaf drivers with
+       long wires), then balance to the latest arrival with a 0.1 ns dead
+       band and cells sized at their real load.
+     - Clock check on the routed database
+   * - DR-27
+     - The balance walks the tree through buffers, delay cells and clock
+       gates only, so the falling-edge ``out_clk`` register behind its
+       clock inverter is never measured or balanced, and it set the
+       insertion delay in run 10.
+     - medium
+     - Open. Walk through inverters and measure falling-edge sinks from
+       their own edge.
+     - Clock check on the routed database
+   * - DR-28
+     - The macros' ``A_BIST_CLK`` pins reach 0.36 ns before the earliest
+       register (spread 1.521 ns with them, 1.165 ns without), although they
+       sit 1.5 um from ``A_CLK`` with the same load, so they hang on another
+       branch of the tree.
+     - medium
+     - Open. Put ``A_BIST_CLK`` on the ``A_CLK`` leaf net after the tree
+       and count every macro clock pin as a leaf in the balance.
+     - Clock check, ``bist`` mode timing
+   * - DR-29
+     - Halving by count stops at four to eight registers, so the 5,604 gated
+       registers get 1,655 copies (3.4 each) where 701 would do. The extra
+       copies load the enables with 64 to 90 pins and switch every cycle
+       (about 4 mW at the typical corner, estimated).
+     - low
+     - Open. Fill clusters to eight within 80 um.
+     - Cell count and power of the next build
+   * - DR-30
+     - The scan chain table of section 8.1 put the lockup latches on chains
+       1 and 2, and the text said a latch sits only on the way into the core
+       tree. Run 12 has them on chains 0 and 1, and the script places one at
+       every change of root between rising-edge flops.
+     - low
+     - Table and rule corrected.
+     - Floorplan and scan check
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -437,18 +437,20 @@ No scan chain ends on the first stage of a synchronizer.
 
 Every flop is the scan flop ``sg13g2_sdfrbpq_1``, stitched in placement order
 after detailed placement into four chains. Each chain ends on its own output
-lane register, so ``out_data`` keeps its functional path. Where a chain passes
-from the front-end or SPI clock tree to the core tree, a lockup latch
-(``sg13g2_dllrq_1``, open while its clock is low) holds the last bit for half
-a cycle. With ``test_mode`` = 1 the chains use the front-end and output lane
-pads as listed below, with the lengths of the first stitched placement.
+lane register, so ``out_data`` keeps its functional path. Wherever a chain
+passes between rising-edge flops of two clock roots (the core tree and the
+front-end or SPI tree behind its scan clock multiplexer), in either
+direction, a lockup latch (``sg13g2_dllrq_1``, open while the launching
+clock is low) holds the bit for half a cycle. With ``test_mode`` = 1 the
+chains use the front-end and output lane pads as listed below, with the
+figures of run 12.
 
 =====  ===============  ================  =====  =======  ============
 Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 =====  ===============  ================  =====  =======  ============
-0      ``fe_data[0]``   ``out_data[0]``   1,689  0        1,689
-1      ``fe_data[13]``  ``out_data[1]``   1,689  1        1,689
-2      ``fe_data[26]``  ``out_data[2]``   1,688  1        1,687
+0      ``fe_data[0]``   ``out_data[0]``   1,689  1        1,689
+1      ``fe_data[13]``  ``out_data[1]``   1,688  1        1,687
+2      ``fe_data[26]``  ``out_data[2]``   1,689  0        1,689
 3      ``fe_data[39]``  ``out_data[3]``   1,689  0        1,688
 =====  ===============  ================  =====  =======  ============
 

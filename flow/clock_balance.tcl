@@ -119,7 +119,8 @@ proc ::nufenen::leaf_arrivals {} {
 # delay ahead of the gated ones. A delay cell is put in front of each early
 # leaf's driver, sized from the gap to the target and rounded down, in two
 # rounds. The target is the 90th percentile of all leaf arrivals, so that
-# the late tail does not raise the insertion delay.
+# delay cells do not overshoot towards the late tail, which is left as it
+# is.
 set delay_cells {
   0.80 sg13g2_dlygate4sd3_1
   0.50 sg13g2_dlygate4sd2_1
