@@ -85,6 +85,12 @@ the violations, as expected with Metal2 kept at 0.5 in global routing::
   iteration 1   20,023               7 min
   iteration 2   19,295              12 min
   iteration 3    7,729              17 min
+  iteration 4    5,634              18 min
+  iteration 5    4,648              17 min
 
-The route had not finished when this record was written, so no GDS, fill,
-sign-off run or own check on the final layout exists from this run.
+After round 5 Metal2 still held 2,512 shorts and 1,214 spacing faults of
+the 4,648, and each round removed less than a fifth of what was left. The
+route was stopped there, unfinished, so no GDS, fill, sign-off run or own
+check on the final layout exists from this run. The next build gives Metal2
+back its global-route headroom (0.65) and carries fewer clock cells (fuller
+gate-copy clusters, DR-29), before the route is tried again.

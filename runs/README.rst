@@ -25,7 +25,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 09     detailed placement  +0.019     -1.13       -0.24      0 / 0           not run   758,316
 10     clock tree          see record n/a         n/a        not run         not run   n/a
 11     global route        +0.127     0.0         met        99 / 143        not run   n/a
-12     detailed route      -1.08      -40.96      -1.18      0 / 0           7,729     932,264
+12     detailed route      -1.08      -40.96      -1.18      0 / 0           4,648     932,264
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -45,6 +45,6 @@ clock tree and its repair, with propagated clocks; its global route was
 stopped after 40 rounds. Run 12 is the first build of the whole flow; its
 slack is read after global routing with one corner loaded and placement
 parasitics, its area counts every standard cell after the clock tree and the
-spare groups, and its DRC column gives the router's violations after four
-rounds, when the record was written. The picture ``nufenen_placed.png``
+spare groups, and its DRC column gives the router's violations after six
+rounds, when the route was stopped unfinished. The picture ``nufenen_placed.png``
 shows run 12 after detailed placement.

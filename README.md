@@ -13,9 +13,9 @@ BIST and full scan.
 
 The chip is **not signed off**. The flow now runs from synthesis through
 scan stitching, the clock tree, global routing and detailed routing, and on
-to the GDS with seal ring and fill, but the first full build (run 12) had
-not finished detailed routing when these figures were taken, so no sign-off
-run on a routed layout exists yet.
+to the GDS with seal ring and fill, but the first full build (run 12) was
+stopped in detailed routing with 4,648 violations left, so no sign-off run on
+a routed layout exists yet.
 
 ## Targets and results
 
@@ -52,9 +52,10 @@ reason from a report, a review or a failing test, named in the commit.
 
 ## Open items
 
-- Detailed routing of run 12 converged slowly (36,363, 20,023, 19,295 and
-  7,729 violations in the first four rounds, mostly Metal2), and no GDS,
-  sign-off run or own check on a final layout exists yet.
+- Detailed routing of run 12 converged slowly (36,363, 20,023, 19,295,
+  7,729, 5,634 and 4,648 violations in its first six rounds, mostly Metal2
+  shorts and spacing) and was stopped unfinished, so no GDS, sign-off run or
+  own check on a final layout exists yet.
 - Clock skew and insertion miss their limits (runs 10 and 12). About 2% of
   the registers sit 0.3 to 0.8 ns behind the rest, on leaves with long
   wires, and 2,725 delay cells were spent on the early ones.
