@@ -26,7 +26,8 @@ FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tc
                      scan.tcl macros.tcl pdn.tcl spares.tcl)
 PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/place.tcl flow/report.tcl flow/image.tcl
 CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts.tcl
-GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/spares_place.tcl flow/global_route.tcl
+GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
+                   flow/global_route.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
 FINISH_INPUTS    = $(STAGES)/route.mk
 

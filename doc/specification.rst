@@ -593,12 +593,13 @@ east of the rows (x 913 to 953)            40 um  about 166    band to the east 
 --------------
 
 The ``clk`` pad is at the north end of the east edge, about 2.6 mm of
-routing from the farthest registers in the band. The core tree is built by
-the flow's tree builder from the pad, with buffers at most 300 um apart and
-leaf clusters of at most eight sinks, the Liberty fanout limit. Clock nets of
-1,000 um or more (the run from the pad and the upper levels of the tree)
-carry a non-default rule of double width and double spacing on Metal3 to
-Metal5.
+routing from the farthest registers in the band. A ``sg13g2_buf_16`` just
+inside the core beside the pad takes the run to the tree's root, so that the
+pad drives a short net only. The core tree is built by the flow's tree
+builder below it, with buffers at most 300 um apart and leaf clusters of at
+most eight sinks, the Liberty fanout limit. Clock nets of 1,000 um or more
+(the run from the pad and the upper levels of the tree) carry a non-default
+rule of double width and double spacing on Metal3 to Metal5.
 
 Most registers sit behind one of 64 clock gates, each of which drives up to
 300 registers spread over the band. Left as they are, every gated net gets a
@@ -608,8 +609,17 @@ copied once for every cluster of at most eight of its registers within
 80 um, and the copy is placed beside them. The copies share the gate's clock,
 enable and test-enable nets. After the tree is built, the buffers that the
 builder put below each copy are removed, so each copy drives its registers
-directly, and a delay cell is put in front of each leaf driver that comes
-out earlier than the 90th percentile of the leaf arrivals, in two rounds.
+directly.
+
+The tree is then balanced with delay cells. Every sink (each register clock
+pin, the falling-edge ``out_clk`` register behind its clock inverter counted
+from the falling edge, and both clock pins of each macro) is early by its
+gap to the latest sink. A chain of delay cells goes in front of the highest
+tree cell whose whole subtree is early by at least 0.2 ns, sized to that
+subtree's least gap less 0.05 ns, so one chain serves every sink below it
+and no other sink moves; sinks hanging directly on a net share one chain in
+front of their own pins. Three rounds on fresh arrivals make up for chains
+that fall short.
 
 The insertion delay from the pad must stay within 3.5 ns and the skew within
 0.6 ns, macro clock pins included. Measured figures are given in the run

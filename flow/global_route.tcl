@@ -17,15 +17,21 @@ source [file join [file dirname [info script]] repair.tcl]
 # on those chains. Timing is closed on the routed database instead.
 ::nufenen::remove_rebuffer_chains 4
 
+# Hold on the input paths, which repair after the tree leaves alone
+source [file join [file dirname [info script]] hold_inputs.tcl]
+
 # ------------------------------------------------------------------------------
 # Capacity
 # ------------------------------------------------------------------------------
 
 # Placement is judged with the headroom of fastroute.tcl. For the route
-# itself more of each layer is given to the router, because east-west
-# traffic between the image and the row units, on the band's east side,
-# leaves about 140 gcells one to three tracks short at that headroom.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
+# itself the router gets more of Metal3 to Metal5, because east-west traffic
+# between the image and the row units, on the band's east side, leaves about
+# 140 gcells one to three tracks short at that headroom. Metal2 keeps most of
+# its headroom for pin access: run 12, routed globally with 0.5 there, left
+# detailed routing with 36,363 violations after its first pass, two thirds
+# of them Metal2 shorts and spacing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
