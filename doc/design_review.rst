@@ -16,9 +16,10 @@ design's own hazards. Only faults shown by a failing case were recorded.
 DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
 plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
 first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
-it, and DR-26 to DR-30 in a review of the clock and scan structure. The
-fixes of DR-01 to DR-18 and DR-21 to DR-25 are part of the specification.
-DR-26 to DR-29 are open. The table below gives each case, its severity, the fix, and
+it, DR-26 to DR-30 in a review of the clock and scan structure, and DR-31 to
+DR-33 in the timing and grid of run 13. The fixes of DR-01 to DR-18, DR-21
+to DR-28, DR-31 and DR-32 are part of the specification. DR-29 and DR-33 are
+open. The table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
@@ -266,13 +267,16 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        only when at least 0.2 ns early, so the skew that is left is the late
        tail (2% of the registers 0.3 to 0.8 ns behind) plus the dead band.
        Run 12 measured 1.165 ns at the slow corner and 0.681 ns at the fast
-       one, and insertion is set by the tail (3.725 ns). The delay table
-       also assumes 0.80 and 0.50 ns where the Liberty gives 0.71 and
-       0.40 ns in front of a ``sg13g2_buf_16``.
+       one, and insertion is set by the tail (3.725 ns). The tail itself came
+       from the balance: a delay cell in front of a leaf net's driver also
+       delayed every subtree below that driver.
      - high
-     - Open. Shorten the tail first (split or upsize the leaf drivers with
-       long wires), then balance to the latest arrival with a 0.1 ns dead
-       band and cells sized at their real load.
+     - Fixed in run 13. Delay goes in front of the highest tree cell whose
+       whole subtree is early, sized to its least gap to the latest sink, in
+       three rounds; a buffer beside the ``clk`` pad takes the run to the
+       root. After the tree, with placement parasitics: insertion 3.219 ns
+       and skew 0.410 ns slow, 1.946 ns and 0.447 ns fast, with 1,519 delay
+       cells in place of 2,725.
      - Clock check on the routed database
    * - DR-27
      - The balance walks the tree through buffers, delay cells and clock
@@ -280,8 +284,8 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        clock inverter is never measured or balanced, and it set the
        insertion delay in run 10.
      - medium
-     - Open. Walk through inverters and measure falling-edge sinks from
-       their own edge.
+     - Fixed in run 13. The walk passes inverters, and a falling-edge sink
+       counts from the falling edge.
      - Clock check on the routed database
    * - DR-28
      - The macros' ``A_BIST_CLK`` pins reach 0.36 ns before the earliest
@@ -289,8 +293,9 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        sit 1.5 um from ``A_CLK`` with the same load, so they hang on another
        branch of the tree.
      - medium
-     - Open. Put ``A_BIST_CLK`` on the ``A_CLK`` leaf net after the tree
-       and count every macro clock pin as a leaf in the balance.
+     - Fixed in run 13 by the balance, which counts every macro clock pin as
+       a sink (spread of the twelve macro clock pins 0.091 ns slow, 0.211 ns
+       fast, placement parasitics).
      - Clock check, ``bist`` mode timing
    * - DR-29
      - Halving by count stops at four to eight registers, so the 5,604 gated
@@ -308,6 +313,36 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
      - low
      - Table and rule corrected.
      - Floorplan and scan check
+   * - DR-31
+     - The pads' minimum input delay is 0 at the pins, and the first flop of
+       each scan chain takes its scan data straight from the pad while its
+       clock comes through the core tree and a test clock multiplexer:
+       2.17 ns short of hold at the fast corner and 3.69 ns in the flow's
+       two-corner view (run 13 after the tree). Repair after the tree left
+       these endpoints alone, as in run 12 (-1.18 ns).
+     - high
+     - Fixed in run 13: delay chains in front of every endpoint whose hold
+       path starts at an input port (94 cells, ``flow/hold_inputs.tcl``).
+     - Hold in ``shift`` and ``func`` at every corner
+   * - DR-32
+     - With scan_en held low, the scan inputs' paths to the first flops'
+       scan data pins are timed against ``clk_fe``'s input budget and, for
+       flops of the core, the 8.51 ns crossing bound; with hold delay on
+       them they read 3.1 ns short of setup, for a capture that never
+       happens in that mode.
+     - medium
+     - Fixed: ``func.sdc`` (and ``bist.sdc`` through it) makes the scan
+       inputs' paths to scan data pins false, with the reason.
+     - Setup in ``func`` and ``bist``
+   * - DR-33
+     - The core ring meets the pad ring over straps on the east and west
+       edges only. The north and south supply pads have none, so their
+       current runs about 800 um along the pad ring's rail, whose resistance
+       no tool here models, and the sign-off IR run can only feed them at the
+       nearest west-edge strap.
+     - medium
+     - Open. Draw straps from the ring to each supply pad on every edge.
+     - IR drop fed from the ten pads
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

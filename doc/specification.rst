@@ -454,6 +454,15 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 3      ``fe_data[39]``  ``out_data[3]``   1,689  0        1,688
 =====  ===============  ================  =====  =======  ============
 
+Each scan input drives the first flop of its chain from the pad, while that
+flop's clock arrives after the whole core tree and a test clock
+multiplexer (about 2.2 ns at the fast corner). The inputs' minimum delay is
+0 at the pins, so a chain of delay cells sits in front of that flop, and of
+every other endpoint whose hold path starts at an input port; the chains
+are sized after the tree (``flow/hold_inputs.tcl``). In ``func`` and
+``bist`` mode, with ``scan_en`` held low, the scan inputs' paths to scan
+data pins are false.
+
 Lockup latches and the two falling-edge flops (``out_clk`` and ``spi_miso``)
 add no shift cycle. The flow writes the chains of each build to
 ``scan_chains.rpt`` in its reports, which the scan shift simulation reads.
@@ -641,9 +650,13 @@ after routing. The seal ring and density fill are added to the GDS.
 10 Power grid and IR budget
 ===========================
 
-The core ring is fed from the ten core supply pads alone (five VDD, five
-VSS), and the I/O pairs supply only the pad ring. TopMetal1 and TopMetal2
-carry the core straps. Over the macros the grid drops to Metal5 straps that
+The core is fed from the ten core supply pads alone (five VDD, five VSS),
+and the I/O pairs supply only the pads' I/O rails. The core pads' current
+enters the pad ring's core rail, which runs through every I/O cell, and
+reaches the core ring over TopMetal2 straps drawn to the pads of the east
+and west edges (32 for each net). The north and south supply pads have no
+strap of their own: their current reaches the ring along the pad ring's
+rail. TopMetal1 and TopMetal2 carry the core straps. Over the macros the grid drops to Metal5 straps that
 cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and
 signals route on Metal1 to Metal5.
 
@@ -665,6 +678,12 @@ feeds                                  5 VDD and 5 VSS pads
 The chip is one flat level, so the whole budget belongs to it. The power comes
 from the activity of the testbench's sustained workload run
 (``+test=workload``).
+
+The sign-off run feeds each supply net at the strap nearest to each of its
+pads on that rail (``[power]`` in ``signoff/nufenen.toml``): within 75 um of
+the pad for the east and west pads, about 800 um along the rail for the
+north and south ones. The rail's own resistance is not modelled, so the
+drop is that of the core grid alone.
 
 11 Sign-off
 ===========

@@ -43,6 +43,24 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The core is fed by its ten supply pads alone (five VDD, five VSS), whose
+# current enters the pad ring's rail and reaches the core ring over the
+# TopMetal2 straps that pdn.tcl draws to the pads of the east and west
+# edges. Each pad is given the strap nearest to it on that rail: the
+# east and west pads a strap at most 75 um from their edge, the north and
+# south pads, which have no strap of their own, the nearest west-edge strap
+# (about 800 um along the rail). The pad ring's own rail is not modelled.
+[power]
+sources.VDD = [["TopMetal2", 1855.59, 1052.0], ["TopMetal2", 303.21, 428.0],
+               ["TopMetal2", 303.21, 1100.0], ["TopMetal2", 303.21, 1772.0]]
+sources.VSS = [["TopMetal2", 1842.09, 1078.66], ["TopMetal2", 316.71, 454.66],
+               ["TopMetal2", 316.71, 1126.66], ["TopMetal2", 316.71, 1798.66],
+               ["TopMetal2", 316.71, 354.0]]
+
+# ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
