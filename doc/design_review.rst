@@ -18,7 +18,7 @@ plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
 first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
 it, DR-26 to DR-30 in a review of the clock and scan structure, and DR-31 to
 DR-33 in the timing and grid of run 13. The fixes of DR-01 to DR-18, DR-21
-to DR-28, DR-31 and DR-32 are part of the specification. DR-29 and DR-33 are
+to DR-28 and DR-31 are part of the specification. DR-29, DR-32 and DR-33 are
 open. The table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
@@ -325,15 +325,17 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        path starts at an input port (94 cells, ``flow/hold_inputs.tcl``).
      - Hold in ``shift`` and ``func`` at every corner
    * - DR-32
-     - With scan_en held low, the scan inputs' paths to the first flops'
-       scan data pins are timed against ``clk_fe``'s input budget and, for
-       flops of the core, the 8.51 ns crossing bound; with hold delay on
-       them they read 3.1 ns short of setup, for a capture that never
-       happens in that mode.
+     - Chains 2 and 3 start on a core flop. In ``func`` and ``bist`` mode the
+       path from their scan input to that flop's scan data pin is a crossing
+       from ``clk_fe`` into ``clk_core`` and must meet the 8.51 ns bound after
+       a 5.6 ns input delay, while shift needs more than the core tree's
+       insertion (about 3.5 ns at the slow corner) in front of it for hold.
+       Both cannot hold. A false path for the unsampled pin would remove the
+       crossing's bound, which sign-off does not allow.
      - medium
-     - Fixed: ``func.sdc`` (and ``bist.sdc`` through it) makes the scan
-       inputs' paths to scan data pins false, with the reason.
-     - Setup in ``func`` and ``bist``
+     - Open. Stitch every chain to start on a front-end flop, so the scan
+       input's first path stays in ``clk_fe``.
+     - Setup in ``func`` and ``bist``, hold in ``shift``
    * - DR-33
      - The core ring meets the pad ring over straps on the east and west
        edges only. The north and south supply pads have none, so their

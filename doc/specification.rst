@@ -459,9 +459,13 @@ flop's clock arrives after the whole core tree and a test clock
 multiplexer (about 2.2 ns at the fast corner). The inputs' minimum delay is
 0 at the pins, so a chain of delay cells sits in front of that flop, and of
 every other endpoint whose hold path starts at an input port; the chains
-are sized after the tree (``flow/hold_inputs.tcl``). In ``func`` and
-``bist`` mode, with ``scan_en`` held low, the scan inputs' paths to scan
-data pins are false.
+are sized after the tree (``flow/hold_inputs.tcl``). Chains 2 and 3 start
+on a core flop, so in ``func`` and ``bist`` mode the path from their scan
+input (``clk_fe``'s input budget, 5.6 ns) to that flop's scan data pin is a
+crossing into ``clk_core`` and keeps the 8.51 ns bound, which the hold
+delay for shift (about 3.5 ns at the slow corner) overruns. The pin is not
+sampled with ``scan_en`` low, but the bound stands: these two chains must
+start on a front-end flop instead.
 
 Lockup latches and the two falling-edge flops (``out_clk`` and ``spi_miso``)
 add no shift cycle. The flow writes the chains of each build to
