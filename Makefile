@@ -29,7 +29,7 @@ CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clo
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
                    flow/global_route.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
-FINISH_INPUTS    = $(STAGES)/route.mk
+FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/final_names.tcl
 
 .PHONY: synth floorplan place cts grt route finish FORCE
 
