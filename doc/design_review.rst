@@ -18,8 +18,8 @@ plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
 first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
 it, DR-26 to DR-30 in a review of the clock and scan structure, and DR-31 to
 DR-33 in the timing and grid of run 13. The fixes of DR-01 to DR-18, DR-21
-to DR-28 and DR-31 are part of the specification. DR-29, DR-32 and DR-33 are
-open. The table below gives each case, its severity, the fix, and
+to DR-25, DR-27, DR-28 and DR-31 are part of the specification. DR-26,
+DR-29, DR-32 and DR-33 are open. The table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
@@ -271,12 +271,16 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
        from the balance: a delay cell in front of a leaf net's driver also
        delayed every subtree below that driver.
      - high
-     - Fixed in run 13. Delay goes in front of the highest tree cell whose
-       whole subtree is early, sized to its least gap to the latest sink, in
-       three rounds; a buffer beside the ``clk`` pad takes the run to the
-       root. After the tree, with placement parasitics: insertion 3.219 ns
-       and skew 0.410 ns slow, 1.946 ns and 0.447 ns fast, with 1,519 delay
-       cells in place of 2,725.
+     - Open, improved in run 13. Delay goes in front of the highest tree
+       cell whose whole subtree is early, sized to its least gap to the
+       latest sink, in three rounds; a buffer beside the ``clk`` pad takes
+       the run to the root. After the tree, with placement parasitics:
+       insertion 3.219 ns and skew 0.410 ns slow, 1.946 ns and 0.447 ns
+       fast, with 1,519 delay cells in place of 2,725. Routed and extracted,
+       insertion is met (3.222 / 2.048 / 1.404 ns) but skew is 1.115 ns
+       slow and 0.652 ns typical (0.426 ns fast), because the routed wires
+       are faster than the estimate that sized the cells. Next: balance
+       again on the routed database from the extracted parasitics.
      - Clock check on the routed database
    * - DR-27
      - The balance walks the tree through buffers, delay cells and clock

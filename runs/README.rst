@@ -23,9 +23,10 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 07     detailed placement  +0.005     -1.17       -0.24      2,196 / 2,641   not run   763,186
 08     global route        n/a        n/a         n/a        5,396 / 5,519   not run   763,186
 09     detailed placement  +0.019     -1.13       -0.24      0 / 0           not run   758,316
-10     clock tree          see record n/a         n/a        not run         not run   n/a
+10     clock tree          in record  n/a         n/a        not run         not run   n/a
 11     global route        +0.127     0.0         met        99 / 143        not run   n/a
 12     detailed route      -1.08      -40.96      -1.18      0 / 0           4,648     932,264
+13     GDS, sign-off       -5.43      -1,160      -0.22      0 / 0           2,054     912,242
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -46,5 +47,10 @@ stopped after 40 rounds. Run 12 is the first build of the whole flow; its
 slack is read after global routing with one corner loaded and placement
 parasitics, its area counts every standard cell after the clock tree and the
 spare groups, and its DRC column gives the router's violations after six
-rounds, when the route was stopped unfinished. The picture ``nufenen_placed.png``
-shows run 12 after detailed placement.
+rounds, when the route was stopped unfinished. Run 13 is read from its whole sign-off run
+(extracted parasitics, ``func`` mode, one corner at a time); its TNS sums
+every endpoint that misses, its hold column is the fast corner's (the
+slow corner and ``shift`` mode miss by more, see its record), its DRC column
+gives the router's violations after the eight rounds it was allowed, and
+its area leaves fill and decap out. The picture ``nufenen_placed.png`` shows
+run 12 after detailed placement, ``nufenen_routed.png`` run 13 routed.

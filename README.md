@@ -9,38 +9,47 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Placed chip, run 12](runs/nufenen_placed.png)
+![Routed chip, run 13](runs/nufenen_routed.png)
 
-The chip is **not signed off**. The flow now runs from synthesis through
-scan stitching, the clock tree, global routing and detailed routing, and on
-to the GDS with seal ring and fill, but the first full build (run 12) was
-stopped in detailed routing with 4,648 violations left, so no sign-off run on
-a routed layout exists yet.
+The chip is **not signed off**. Run 13 (flow of commit `09db751`) is the
+first routed, filled GDS with seal ring, and the first whole sign-off run on
+it ended `SIGNOFF FAIL`: 22 checks passed, and routing, antenna, drc,
+lvs, slack, clocks and electrical failed. Detailed routing was time-boxed at eight rounds and left
+2,054 violations, all in one strip west of and below the derandomizer
+macros, and setup at the slow corner misses on 1,089 endpoints; the clock
+tree meets its insertion limit at every corner but not its skew limit at the
+slow and typical corners. What fails, by class, is listed under open items
+and, item by item, in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far. Testbench figures come from the RTL of commit `0ce4b03`,
-layout figures from run 12 (flow of commit `75f1764` and later), placement
-parasitics unless stated, so all layout timing figures are estimates.
+measured. Testbench figures come from the RTL of commit `0ce4b03`. Layout
+figures come from run 13 and its sign-off run (extracted parasitics) unless
+stated; the run record is `runs/13_first_gds.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
-| Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | run 12, floorplan check |
-| Placed instances | about 31,000 | 42,155 standard cells placed, 50,098 after the clock tree and spares, 6 macros | run 12 |
-| Core clock setup, slow corner | 8.51 ns | -1.08 ns after global route (a clock-gate enable), -0.65 ns in the flow's two-corner view | run 12 |
-| Hold, fast corner | met | -1.18 ns after global route (scan input) | run 12 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 3.725 ns slow, 2.066 ns fast, after the tree | run 12, `tests/check_clock.tcl` |
-| Clock skew | at most 0.6 ns | 1.165 ns slow, 0.681 ns fast over the core registers | run 12, `tests/check_clock.tcl` |
-| Global-route overflow | none | 0 (23.6% average use) | run 12 |
-| Antennas at global route | none | 0 | run 12 |
-| Decap share of the empty sites | at least half | 69.0% before detailed routing | run 12 |
-| Spare groups within 250 um of every cell | yes | 49 groups placed; distance not yet judged on a final layout | run 12 |
-| Scan chains | four, in placement order | 1,689, 1,688, 1,689, 1,689 flops, 2 lockup latches | run 12, floorplan check |
-| IR drop, DRC, LVS, fill, seal ring | per specification | not run on a routed layout | |
-| BIST and scan shift on the final netlist | pass | scan shift passes on a stitched placed netlist; final netlist not yet made | |
+| Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
+| Final core utilization | reported | 63.3% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Placed instances | about 31,000 | 49,647 standard cells besides fill and decap, 6 macros | run 13 |
+| Core clock setup, slow corner | 8.51 ns period | -5.43 ns, 1,089 of 15,760 endpoints miss (`func`) | sign-off run 13 |
+| Hold, every corner | met | -0.29 ns at the SRAM BIST address pins (`func`, slow); -1.34 ns at `spi_mosi` (`shift`, slow) | sign-off run 13 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 3.222 ns slow, 2.048 ns typical, 1.404 ns fast | `make check-clock`, run 13 |
+| Clock skew | at most 0.6 ns | 1.115 ns slow, 0.652 ns typical, 0.426 ns fast | `make check-clock`, run 13 |
+| Global-route overflow | none | 0 (26.4% average use) | run 13 |
+| Router violations | none | 2,054 after eight rounds (1,937 by the sign-off checker) | run 13, sign-off `routing` |
+| Antennas | none | 24 nets over the ratio | sign-off `antenna` |
+| Decap share of the empty sites | at least half | 70.0% | `make check-layout` |
+| Spare groups within 250 um of every cell | yes | 49 groups, worst 155.1 um, all inputs tied | `make check-layout` |
+| Power at the workload | (reported) | 52.3 mW, 33.9 mW of it in the clock network | sign-off `power` |
+| Static IR drop | at most 1.6% at the workload's power | 0.57% VDD, 0.40% VSS, fed at the straps nearest the ten core pads | sign-off `ir` |
+| DRC | clean | 455 markers: 433 spacing and width in the routing strip, 22 fill-density windows | sign-off `drc` |
+| LVS | clean | 78 shorts (the router's); otherwise matched | sign-off `lvs` |
+| Scan chains | four, in placement order | 1,689, 1,688, 1,689, 1,689 flops, 2 lockup latches; all four shift on the final netlist | `make scan-shift` |
+| Reset: no unknown control output | yes | passes on the final netlist | `make reset-sim` |
 
 ## RTL freeze
 
@@ -52,25 +61,37 @@ reason from a report, a review or a failing test, named in the commit.
 
 ## Open items
 
-- Detailed routing of run 12 converged slowly (36,363, 20,023, 19,295,
-  7,729, 5,634 and 4,648 violations in its first six rounds, mostly Metal2
-  shorts and spacing) and was stopped unfinished, so no GDS, sign-off run or
-  own check on a final layout exists yet.
-- Clock skew and insertion miss their limits (runs 10 and 12). About 2% of
-  the registers sit 0.3 to 0.8 ns behind the rest, on leaves with long
-  wires, and 2,725 delay cells were spent on the early ones.
-- Setup: the enable of each copied clock gate drives every copy of that
-  gate with no design repair after the copies were made (one gate drives a
-  whole row's copies, 5.28 ns). Repair after global routing is skipped, so
-  setup and hold are still to be closed on the routed database.
-- Hold at the scan and lane inputs (up to -1.18 ns at the fast corner after
-  global routing).
+What the sign-off run of run 13 failed, by class; `signoff/pending` lists
+each item with its figure.
+
+- Routing: detailed routing was stopped after eight rounds with 2,054
+  violations (Metal2 shorts and spacing most of all), every one in the strip
+  x 1,100 to 1,400 um, y 600 to 1,300 um, west of and below the
+  derandomizer macros. They give the router's, DRC's and LVS's shorts. The
+  55 port nets also fail the Metal5 top-layer limit, because their pins are the
+  bond pads on TopMetal2.
+- Setup: 1,089 endpoints miss at the slow corner in `func`, worst -5.43 ns,
+  on nets that the route made long (a `nand4_1` driving 354 fF with a
+  6.2 ns slew) and 100 pins over their slew limit, since no repair ran after
+  global routing. Reset recovery misses by 0.61 ns through a chain of
+  `buf_1`. `spi_miso` misses its output budget by 0.24 ns.
+- Hold: the SRAM BIST address pins miss by up to 0.29 ns in `func` and
+  `bist`; in `shift` the SPI inputs miss by up to 1.34 ns, because the flow's
+  constraints never time them against `clk`. The scan input of chains 2 and
+  3 misses its crossing bound in `func` at the typical corner (DR-32).
+- Clock: skew 1.115 ns slow and 0.652 ns typical against 0.6 ns, since the
+  balance used placement estimates and the routed wires are faster; the gate
+  copies (`sg13g2_slgcp_1`, up to eight flops each) give clock pins slews up
+  to 727 ps at the typical corner, against 150 ps.
+- Antennas: 24 nets, with repair after the route skipped.
+- Power grid: the north and south supply pads have no strap to the core
+  ring (DR-33).
 - The placed instance count is above the 31,000 of the plan, and the clock
   structure adds about 8,000 cells more.
 - The mutants check can stop before any mutant runs with "prlimit: Text file
-  busy", a race in the command itself (seen once in CI). It stands in
-  `signoff/pending` under a `tool:` row, and the last complete draw is the
-  figure (below).
+  busy", a race in the command itself (seen once in CI). It passed in both
+  whole runs of this build; the `tool:` row stays in `signoff/pending` while
+  the command's version is unchanged.
 
 ## Verification
 
@@ -99,8 +120,16 @@ four chains (`tests/scan_shift`), the four-state reset simulation
 (`tests/reset_sim`), the clock insertion and skew check
 (`tests/check_clock.tcl`), the layout check of utilization, decap share and
 spare cells (`tests/check_layout.tcl`) and the floorplan and scan check
-(`tests/check_floorplan.tcl`). The first four have run only on placed or
-clock-tree databases so far.
+(`tests/check_floorplan.tcl`). All of them ran on run 13's final database
+and netlist; the clock check misses its skew limit at the slow and typical
+corners, the others pass. Static IR drop fed from the ten core supply pads
+alone is judged by the sign-off run's own `ir` check: it would feed a net at
+every pad pin on it, and every I/O cell carries the core rail, so
+`[power] sources` in `signoff/nufenen.toml` names the strap nearest each
+supply pad instead (the pad ring's own rail is not modelled; see the
+specification, section 10). `runs/13_worst_paths.rst`, generated by
+`runs/worst_paths.py` from the sign-off run's reports, gives the worst path
+of each mode, corner and check.
 
 ## Tools
 
