@@ -12,12 +12,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # tree). Repair after the tree left these endpoints alone (RSZ-0064), so a
 # chain of delay cells goes in front of each one, sized from its slack with
 # the corners loaded, in rounds on fresh timing. Only endpoints whose worst
-# hold path starts at an input port are touched. Their setup is judged by
-# the mode constraints: in the flow's constraints, where the fe registers
-# also take clk through the test multiplexers, the crossing bound from
-# clk_fe to clk_core (8.51 ns) covers these input paths too and leaves them
-# about 1 ns of setup, which is not a budget of any mode (func: 12.5 ns
-# period against a 5.6 ns input delay; shift: 50 ns against 10 ns).
+# hold path starts at an input port are touched. Their setup is left to the
+# mode constraints. In the flow's constraints, where the fe registers also
+# take clk through the test multiplexers, the crossing bound from clk_fe to
+# clk_core (8.51 ns) covers these input paths and leaves them about 1 ns.
+# In func and bist the same bound holds on the scan inputs of chains that
+# start on a core flop, and the delay overruns it there (DR-32).
 
 namespace eval ::nufenen {
   variable hold_target 0.10
