@@ -93,7 +93,10 @@ Round  Run 12   Run 13
 The 2,054 left are Metal2 shorts (907) and spacing (504) and some on Metal3
 to Metal5, and every one of them lies in a strip west of and below the
 derandomizer macros (x 1,100 to 1,400 um, y 600 to 1,300 um), as did all
-2,898 of round 5. Antenna checking after the route found 24 nets over
+2,898 of round 5. In the final layout, standard cells (fill and decap left
+out) cover 68 to 80% of each 100 um square at x 1,100 to 1,200 um between
+y 600 and 1,200 um, beside the macros' halo, where the east-west traffic
+between the image and the row units passes; the chip's average is 63%. Antenna checking after the route found 24 nets over
 the ratio; repair after the route was skipped. The finished layout holds
 49,647 standard cells besides fill and decap (6,855 flops, 1,719 clock
 gates, 2,529 clock buffers, 11,229 repair buffers), 4,274,401 um of wire
