@@ -96,7 +96,8 @@ derandomizer macros (x 1,100 to 1,400 um, y 600 to 1,300 um), as did all
 2,898 of round 5. In the final layout, standard cells (fill and decap left
 out) cover 68 to 80% of each 100 um square at x 1,100 to 1,200 um between
 y 600 and 1,200 um, beside the macros' halo, where the east-west traffic
-between the image and the row units passes; the chip's average is 63%. Antenna checking after the route found 24 nets over
+between the image and the row units passes (the core as a whole is 63%
+filled by cells and macros). Antenna checking after the route found 24 nets over
 the ratio; repair after the route was skipped. The finished layout holds
 49,647 standard cells besides fill and decap (6,855 flops, 1,719 clock
 gates, 2,529 clock buffers, 11,229 repair buffers), 4,274,401 um of wire
