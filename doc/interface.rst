@@ -36,9 +36,12 @@ Port           Dir  Width  Function
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed, the front-end and
 SPI clock roots are taken from ``clk``, and ``out_data`` carries the scan
-outputs. ``test_mode`` and ``scan_en`` must be 0 in operation. During scan
-shift ``spi_cs_n`` must be held low, since a high level clears the SPI
-shifter asynchronously in test mode too.
+outputs. ``test_mode`` and ``scan_en`` must be 0 in operation. In test mode
+a high ``spi_cs_n`` clears the SPI shifter at the next rising ``clk`` edge
+(the next falling edge for the MISO register) instead of asynchronously, so
+``spi_cs_n`` may take any value during scan shift, where the scan path
+bypasses that clear. Both ports of every SRAM macro are disabled while
+``scan_en`` is 1.
 
 The port timing below is checked at the pins by sign-off in the ``func`` and
 ``bist`` modes.

@@ -221,7 +221,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_lb_sram1 (
@@ -237,7 +238,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_lb_sram2 (
@@ -253,7 +255,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_lb_sram3 (
@@ -269,7 +272,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -370,7 +374,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_dr_sram1 (
@@ -386,7 +391,8 @@ module nufenen_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .scan_en   (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -450,6 +456,7 @@ module nufenen_core
     .clk             (spi_clk_root),
     .rst_n           (rst_n),
     .cs_n            (spi_cs_n),
+    .test_mode       (test_mode),
     .mosi            (spi_mosi),
     .miso            (spi_miso),
     .control         (spi_control),

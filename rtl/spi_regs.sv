@@ -8,6 +8,7 @@ module spi_regs
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cs_n,
+  input  logic         test_mode,
   input  logic         mosi,
   output logic         miso,
 
@@ -33,19 +34,27 @@ module spi_regs
   // Frame shifter
   // ---------------------------------------------------------------------------
   // Raising cs_n clears the shifter at once. sclk is stopped between frames,
-  // so nothing else could bring it back to idle.
+  // so nothing else could bring it back to idle. In test mode the
+  // asynchronous clear comes from rst_n alone, because spi_cs_n is a free
+  // tester input during scan shift. A high cs_n then clears the frame at the
+  // next clk edge instead, which the scan path bypasses while shifting.
   logic        frame_rst_n;
+  logic        frame_clear;
   logic [5:0]  bit_count;
   logic [38:0] shift_in;
   logic        header_edge;
   logic        last_edge;
 
-  assign frame_rst_n = rst_n && !cs_n;
+  assign frame_rst_n = test_mode ? rst_n : (rst_n && !cs_n);
+  assign frame_clear = test_mode && cs_n;
   assign header_edge = (bit_count == 6'd7);
   assign last_edge   = (bit_count == 6'd39);
 
   always_ff @(posedge clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
+      bit_count <= '0;
+      shift_in  <= '0;
+    end else if (frame_clear) begin
       bit_count <= '0;
       shift_in  <= '0;
     end else if (bit_count != 6'd40) begin
@@ -169,6 +178,8 @@ module spi_regs
   always_ff @(posedge clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       shift_out <= '0;
+    end else if (frame_clear) begin
+      shift_out <= '0;
     end else if (header_edge) begin
       shift_out <= read_word;
     end else begin
@@ -178,6 +189,8 @@ module spi_regs
 
   always_ff @(negedge clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
+      miso_q <= 1'b0;
+    end else if (frame_clear) begin
       miso_q <= 1'b0;
     end else begin
       miso_q <= shift_out[31];

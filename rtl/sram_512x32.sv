@@ -15,13 +15,22 @@ module sram_512x32 (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [31:0] bist_din
+  input  logic [31:0] bist_din,
+  input  logic        scan_en
 );
+
+  // Both ports stay disabled while the chains shift, since the enables then
+  // carry scan data.
+  logic men_gated;
+  logic bist_men_gated;
+
+  assign men_gated      = men && !scan_en;
+  assign bist_men_gated = bist_men && !scan_en;
 
   // A_DLY tied high as the macro datasheet recommends
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (men_gated),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -31,7 +40,7 @@ module sram_512x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (bist_men_gated),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),

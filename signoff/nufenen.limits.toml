@@ -139,3 +139,9 @@ max    = 11
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max    = 24
+
+# die outline at RTL freeze: 52% starting utilization gives a 1,481.76 um
+# core and a 2,160 um square die
+[[goal]]
+figure = "die_area_um2"
+max    = 4665600

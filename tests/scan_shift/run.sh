@@ -71,10 +71,30 @@ changed=$(grep -c 'buf #(0.1) (Q, int_fwire_IQ);' "$out/sg13g2_stdcell_qdelay.v"
 [ "$changed" -ge 10 ] || fail "Q delay found no flop models to change ($changed)"
 
 # ------------------------------------------------------------------------------
+# SPI frame flops
+# ------------------------------------------------------------------------------
+
+# Scan flops on the SPI frame clear (shift_in, bit_count, shift_out, miso).
+# The bench watches their clear and output pins by name.
+grep -oE '^ *sg13g2_sdf[a-z0-9_]+ +\\u_core\.u_spi_regs\.((shift_in|bit_count|shift_out)\[[0-9]+\]|miso)\$[^ ]* ' "$netlist" \
+  | awk '{print $2}' > "$out/spi_flops.txt" || true
+spi_flops=$(wc -l < "$out/spi_flops.txt")
+[ "$spi_flops" -gt 0 ] || fail "no SPI frame scan flops (shift_in, bit_count, shift_out, miso) in $netlist"
+
+index=0
+while read -r name; do
+  echo "assign spi_reset_n[$index] = dut.$name .RESET_B;"
+  echo "assign spi_q[$index] = dut.$name .Q;"
+  echo "initial spi_name[$index] = \"${name#\\}\";"
+  index=$((index + 1))
+done < "$out/spi_flops.txt" > "$out/spi_flops.svh"
+
+# ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
-iverilog -g2012 -DFUNCTIONAL -o "$out/scan_shift.vvp" -s scan_shift_tb \
+iverilog -g2012 -DFUNCTIONAL -DSPI_FLOPS=$spi_flops -I "$out" \
+  -o "$out/scan_shift.vvp" -s scan_shift_tb \
   "$here/scan_shift_tb.sv" "$here/bondpad.v" "$netlist" \
   "$out/sg13g2_stdcell_qdelay.v" $cells/sg13g2_udp.v $pads \
   $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -86,6 +106,9 @@ vvp -n "$out/scan_shift.vvp" "${plusargs[@]}" > "$out/simulation.log" 2>&1 || st
 grep -E '^(PASS|FAIL|ERROR|      chain)|passed,|[Ff]atal' "$out/simulation.log" || true
 
 passes=$(grep -c '^PASS  chain' "$out/simulation.log" || true)
-if [ $status -ne 0 ] || [ "$passes" -ne 4 ] || grep -q '^FAIL' "$out/simulation.log"; then
-  fail "scan shift ($passes of 4 chains passed, simulator status $status, log $out/simulation.log)"
+select_passes=$(grep -c '^PASS  spi_cs_n' "$out/simulation.log" || true)
+sram_passes=$(grep -c '^PASS  sram' "$out/simulation.log" || true)
+if [ $status -ne 0 ] || [ "$passes" -ne 4 ] || [ "$select_passes" -ne 1 ] || \
+   [ "$sram_passes" -ne 6 ] || grep -q '^FAIL' "$out/simulation.log"; then
+  fail "scan shift ($passes of 4 chains, $select_passes of 1 spi_cs_n, $sram_passes of 6 sram checks passed, simulator status $status, log $out/simulation.log)"
 fi
