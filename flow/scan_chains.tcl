@@ -381,10 +381,18 @@ foreach flop $second_stages {
 # Chain order
 # ------------------------------------------------------------------------------
 
-# The largest root goes in the middle of one long sequence, so that every
-# other root lies whole at one end of a chain and a chain changes root
-# seldom.
+# Every chain starts on front-end flops. Its scan input is a front-end lane,
+# so in func the first path stays inside clk_fe and keeps that lane's input
+# budget, while shift adds hold delay on it. Of the other roots the largest
+# goes in the middle of one long sequence, so that every other root lies
+# whole at one end of a chain and a chain changes root seldom.
 set roots [lsort -dictionary [dict keys $domains]]
+set front_roots [lsearch -all -inline -glob $roots *fe_clk*]
+if {[llength $front_roots] != 1} {
+  error "expected one front-end clock root, found [llength $front_roots]"
+}
+set front_root [lindex $front_roots 0]
+set roots [lsearch -all -inline -exact -not $roots $front_root]
 set largest [lindex $roots 0]
 foreach root $roots {
   if {[llength [dict get $domains $root]] > [llength [dict get $domains $largest]]} {
@@ -403,59 +411,104 @@ foreach register $lane_registers {
 }
 
 set core_y [[$block getCoreArea] yMin]
-set last   [::nufenen::scan::center [::nufenen::pad_of_port [lindex $::nufenen::scan::scan_ins 0]]]
-set sequence {}
-foreach root $sequence_roots {
-  set points {}
-  foreach flop [dict get $domains $root] {
-    if {$flop in $lane_registers} {
-      continue
+
+# Serpentine order of the given roots' flops, starting nearest to a point
+proc ::nufenen::scan::root_order {domains roots lane_registers core_y last} {
+  set sequence {}
+  foreach root $roots {
+    set points {}
+    foreach flop [dict get $domains $root] {
+      if {$flop in $lane_registers} {
+        continue
+      }
+      lassign [center $flop] x y
+      lappend points [list $flop $x [expr {$y - $core_y}]]
     }
-    lassign [::nufenen::scan::center $flop] x y
-    lappend points [list $flop $x [expr {$y - $core_y}]]
-  }
-  set best {}
-  foreach band $::nufenen::scan::bands_um {
-    set order [::nufenen::scan::serpentine $points [::nufenen::dbu $band] $last]
-    if {$best eq "" || [::nufenen::scan::wire $order] < [::nufenen::scan::wire $best]} {
-      set best $order
+    set best {}
+    foreach band $::nufenen::scan::bands_um {
+      set order [serpentine $points [::nufenen::dbu $band] $last]
+      if {$best eq "" || [wire $order] < [wire $best]} {
+        set best $order
+      }
     }
+    lappend sequence {*}$best
+    set last [lrange [lindex $best end] 1 2]
   }
-  lappend sequence {*}$best
-  set last [lrange [lindex $best end] 1 2]
+  return $sequence
 }
 
-# Four pieces of equal length, each given to the lane and direction that keep
-# the wires from the scan input and to the lane register shortest
-set chains [llength $lanes]
-set pieces {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set size [expr {[llength $sequence] / $chains + ($chain < [llength $sequence] % $chains)}]
-  lappend pieces [lmap point [lrange $sequence $start [expr {$start + $size - 1}]] {lindex $point 0}]
-  incr start $size
+# Four pieces of equal length
+proc ::nufenen::scan::split_sequence {sequence chains} {
+  set pieces {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set size [expr {[llength $sequence] / $chains + ($chain < [llength $sequence] % $chains)}]
+    lappend pieces [lmap point [lrange $sequence $start [expr {$start + $size - 1}]] {lindex $point 0}]
+    incr start $size
+  }
+  return $pieces
 }
+
+set chains [llength $lanes]
+set entry  [::nufenen::scan::center [::nufenen::pad_of_port [lindex $::nufenen::scan::scan_ins 0]]]
+set front_sequence [::nufenen::scan::root_order $domains [list $front_root] $lane_registers $core_y $entry]
+set last [lrange [lindex $front_sequence end] 1 2]
+set sequence [::nufenen::scan::root_order $domains $sequence_roots $lane_registers $core_y $last]
+set front_pieces [::nufenen::scan::split_sequence $front_sequence $chains]
+set pieces       [::nufenen::scan::split_sequence $sequence $chains]
 
 set indices {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend indices $chain
 }
 
-# A piece that ends in another root than its lane register needs one more
+# The front-end pieces go to the lanes and directions that keep the wires
+# from the scan inputs shortest.
+set best_cost {}
+foreach permutation [::nufenen::scan::permutations $indices] {
+  for {set flips 0} {$flips < (1 << $chains)} {incr flips} {
+    set cost 0
+    foreach lane $lanes piece $permutation chain $indices {
+      set order [lindex $front_pieces $piece]
+      if {($flips >> $chain) & 1} {
+        set order [lreverse $order]
+      }
+      set pad [::nufenen::scan::center [::nufenen::pad_of_port [lindex $lane 0]]]
+      incr cost [::nufenen::scan::distance $pad [::nufenen::scan::center [lindex $order 0]]]
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set front_assignment [list $permutation $flips]
+    }
+  }
+}
+lassign $front_assignment permutation flips
+set front_orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $front_pieces [lindex $permutation $chain]]
+  if {($flips >> $chain) & 1} {
+    set order [lreverse $order]
+  }
+  lappend front_orders $order
+}
+
+# The other pieces follow, each given to the chain and direction that keep
+# the wires from the front-end piece and to the lane register shortest. A
+# piece that ends in another root than its lane register needs one more
 # lockup latch, so that direction is taken only if nothing else fits.
 set detour [expr {10 * [::nufenen::dbu 10000]}]
 set best_cost {}
 foreach permutation [::nufenen::scan::permutations $indices] {
   for {set flips 0} {$flips < (1 << $chains)} {incr flips} {
     set cost 0
-    foreach lane $lanes piece $permutation {
+    foreach lane $lanes piece $permutation chain $indices {
       set order [lindex $pieces $piece]
-      if {($flips >> [lsearch $permutation $piece]) & 1} {
+      if {($flips >> $chain) & 1} {
         set order [lreverse $order]
       }
-      set entry [::nufenen::scan::center [::nufenen::pad_of_port [lindex $lane 0]]]
       set register [lindex $lane 4]
-      incr cost [::nufenen::scan::distance $entry [::nufenen::scan::center [lindex $order 0]]]
+      incr cost [::nufenen::scan::distance [::nufenen::scan::center [lindex $front_orders $chain end]] \
+                   [::nufenen::scan::center [lindex $order 0]]]
       incr cost [::nufenen::scan::distance [::nufenen::scan::center [lindex $order end]] \
                    [::nufenen::scan::center $register]]
       if {$::nufenen::scan::root([lindex $order end]) ne $::nufenen::scan::root($register)} {
@@ -475,6 +528,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {($flips >> $chain) & 1} {
     set order [lreverse $order]
   }
+  set order [concat [lindex $front_orders $chain] $order]
   lappend order [lindex $lanes $chain 4]
   lappend orders $order
 }

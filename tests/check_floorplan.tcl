@@ -281,6 +281,32 @@ proc scan_followers {net next_flop} {
   return $found
 }
 
+# Clock source of a clock pin, followed back through buffers, inverters,
+# delay cells and clock gates to the first other cell or a port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return NULL
+}
+
 # Chains are stitched after detailed placement, so the floorplan has none.
 # Each chain is followed from its scan input pad through the scan data pins,
 # across lockup latches, to the flop whose output no scan data pin takes.
@@ -304,6 +330,7 @@ if {$::env(STAGE) eq "placed"} {
   }
   set lengths {}
   set covered 0
+  set starts  {}
   foreach port {fe_data[0] fe_data[13] fe_data[26] fe_data[39]} {
     set net NULL
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -322,6 +349,9 @@ if {$::env(STAGE) eq "placed"} {
         set length -1
         break
       }
+      if {$length == 0} {
+        lappend starts [clock_source [[lindex $following 0] findITerm CLK]]
+      }
       incr length
       set net [[[lindex $following 0] findITerm Q] getNet]
     }
@@ -333,6 +363,12 @@ if {$::env(STAGE) eq "placed"} {
   check scan_chains [expr {$unstitched == 0 && $covered == $flop_count && $shortest > 0 && \
                            $longest - $shortest <= 0.02 * $longest}] \
     "chains of [join $lengths {, }] flops from fe_data\[0,13,26,39\], $covered of $flop_count flops, $unstitched unstitched"
+
+  # A chain's first flop is on the front-end clock, so that its scan input's
+  # path stays in clk_fe in func.
+  set front [llength [lsearch -all -glob $starts *fe_clk_mux*]]
+  check scan_chain_starts [expr {[llength $starts] == 4 && $front == 4}] \
+    "$front of 4 chains start on a front-end flop (clocks [join [lsort -unique $starts] {, }])"
 }
 
 # ------------------------------------------------------------------------------
