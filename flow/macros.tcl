@@ -60,12 +60,14 @@ set north_row [expr {$side - $margin - $height}]
 # Derandomizer
 # ------------------------------------------------------------------------------
 
-# The pair stands east of the band, centred on it, back to back, so that each
-# macro's 186 pins face open logic area: the lower one's to the south and the
-# upper one's to the north. A shared channel between facing pin edges
-# overflowed in global routing.
+# The pair stands against the east edge, centred on the band, back to back,
+# so that each macro's 186 pins face open logic area: the lower one's to the
+# south and the upper one's to the north. A shared channel between facing pin
+# edges overflowed in global routing. Standing at the edge rather than 40 um
+# east of the band leaves the band's east end 72 um wider for the image read
+# multiplexers and the row units, where detailed routing did not converge.
 set band_middle [expr {($margin + $height + $north_row) / 2}]
-set dr_x        [expr {$margin + 2 * $width + $gap + $margin}]
+set dr_x        [expr {$side - $margin - $width}]
 set dr_lower    [expr {$band_middle - $gap / 2 - $height}]
 set dr_upper    [expr {$band_middle + $gap / 2}]
 ::nufenen::place_at [lindex $derandomizer 0] $dr_x $dr_lower R0
@@ -95,10 +97,13 @@ foreach row_y [list $margin $north_row] {
   create_blockage -region [list [expr {$block_right - $width - $gap}] $low [expr {$block_right - $width}] [expr {$low + $height}]]
 }
 
-# Nothing faces the gap between the derandomizer macros either.
+# Nothing faces the gap between the derandomizer macros, nor their east
+# margin, either.
 set lower [[lindex $derandomizer 0] getBBox]
 set upper [[lindex $derandomizer 1] getBBox]
 create_blockage -region [lmap v [list [$lower xMin] [$lower yMax] [$upper xMax] [$upper yMin]] {::nufenen::um $v}]
+create_blockage -region [list [::nufenen::um [$lower xMax]] [::nufenen::um [$lower yMin]] \
+                              $core_right [::nufenen::um [$upper yMax]]]
 
 foreach inst $macros {
   set box [$inst getBBox]
