@@ -7,52 +7,85 @@ source [file join [file dirname [info script]] setup.tcl]
 set balance_block [::nufenen::block]
 
 # ------------------------------------------------------------------------------
-# Buffers below the gate copies
+# Buffer sizes and places below the tree
 # ------------------------------------------------------------------------------
 
-# Each gate copy drives at most eight registers close by, which it can drive
-# directly. The tree builder still gives every gated net a tree of its own,
-# so those buffers come out again.
-proc ::nufenen::tree_below {net} {
-  set buffers {}
-  set leaves  {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]]} {
-      lappend buffers $inst
-      lassign [tree_below [[$inst findITerm X] getNet]] more_buffers more_leaves
-      lappend buffers {*}$more_buffers
-      lappend leaves  {*}$more_leaves
-    } else {
-      lappend leaves $iterm
-    }
+# The tree builder knows only sg13g2_buf_16, and run 14's first tree put
+# 2,521 of them on the chip (113,000 um2), most below the gate copies.
+# Legalization pushed many out of the crowded band into the channel east of
+# the south latency-buffer row, where global routing then overflowed. A
+# buffer that drives only clock pins of registers and latches takes
+# sg13g2_buf_4 and moves to the centre of its pins, one that drives such
+# buffers takes sg13g2_buf_8 and moves to the centre of theirs, and the tree
+# is legalized again before it is measured.
+proc ::nufenen::clock_loads {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return {}
   }
-  return [list $buffers $leaves]
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
 }
 
-set removed 0
-foreach gate [::nufenen::instances_of sg13g2_slgcp_1] {
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [::nufenen::tree_below $net] buffers leaves
-  if {![llength $buffers] || [llength $leaves] > 8} {
+proc ::nufenen::move_to_loads {inst loads} {
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_master   [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaves {}
+foreach inst [$balance_block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
     continue
   }
-  foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    if {$output ne "NULL" && $output ne $net} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
+  set loads [::nufenen::clock_loads $inst]
+  if {![llength $loads]} {
+    continue
   }
-  foreach leaf $leaves {
-    $leaf connect $net
+  set registers 1
+  foreach iterm $loads {
+    if {![regexp {^sg13g2_(sdf|df|dl)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers 0
+      break
+    }
+  }
+  if {$registers} {
+    $inst swapMaster $leaf_master
+    ::nufenen::move_to_loads $inst $loads
+    lappend leaves $inst
   }
 }
-utl::info FLW 940 "removed $removed clock buffers below gate copies"
+set branches 0
+foreach inst [$balance_block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set loads [::nufenen::clock_loads $inst]
+  if {![llength $loads]} {
+    continue
+  }
+  set all_leaves 1
+  foreach iterm $loads {
+    if {[$iterm getInst] ni $leaves} {
+      set all_leaves 0
+      break
+    }
+  }
+  if {$all_leaves} {
+    $inst swapMaster $branch_master
+    ::nufenen::move_to_loads $inst $loads
+    incr branches
+  }
+}
+detailed_placement
+utl::info FLW 944 "clock leaf buffers sized to sg13g2_buf_4: [llength $leaves], buffers above them to sg13g2_buf_8: $branches"
 
 # ------------------------------------------------------------------------------
 # Trunk buffer at the pad
@@ -158,17 +191,21 @@ proc ::nufenen::sink_latencies {} {
 # the highest tree cell whose whole subtree is early by at least the
 # tolerance, so one chain serves every sink below it and no other sink moves.
 # Sinks hanging directly on a net share one chain in front of their own pins.
-# Each chain is the gap, less a margin, filled from the largest cell down.
-# Three rounds on fresh arrivals make up for a round that falls short without
-# pushing the latest sink later. Run 12 put the cells in front of a leaf
-# net's driver without looking below it, which delayed whole subtrees and
-# left a late tail.
+# Each chain is the gap, less a margin, filled from the largest cell down,
+# with the cells' delays at the slow corner. A chain in front of sink pins
+# ends in a buffer, since a delay cell driving clock pins breaks the slew
+# limit. Three rounds on fresh arrivals make up for a round that falls short
+# without pushing the latest sink later. Run 12 put the cells in front of a
+# leaf net's driver without looking below it, which delayed whole subtrees
+# and left a late tail.
 set ::nufenen::delay_cells {
-  0.80 sg13g2_dlygate4sd3_1
-  0.50 sg13g2_dlygate4sd2_1
-  0.30 sg13g2_dlygate4sd1_1
+  0.65 sg13g2_dlygate4sd3_1
+  0.42 sg13g2_dlygate4sd2_1
+  0.27 sg13g2_dlygate4sd1_1
   0.15 sg13g2_buf_2
 }
+set ::nufenen::pin_driver       sg13g2_buf_4
+set ::nufenen::pin_driver_delay 0.15
 set ::nufenen::tolerance 0.20
 set ::nufenen::margin    0.05
 
@@ -244,14 +281,14 @@ proc ::nufenen::plan_delays {net used} {
       set gap [expr {[subtree_gap [$output getNet]] - $used}]
       set below $used
       if {$gap >= $tolerance && $gap < inf} {
-        lappend plan [list [expr {$gap - $margin}] [list $key]]
+        lappend plan [list [expr {$gap - $margin}] [list $key] 0]
         set below [expr {$used + $gap - $margin}]
       }
       lappend plan {*}[plan_delays [$output getNet] $below]
     }
   }
   if {[llength $direct]} {
-    lappend plan [list [expr {$direct_gap - $margin}] $direct]
+    lappend plan [list [expr {$direct_gap - $margin}] $direct 1]
   }
   return $plan
 }
@@ -271,9 +308,14 @@ foreach round {1 2 3} {
   set plan [::nufenen::plan_delays $root 0.0]
   set round_added 0
   foreach item $plan {
-    lassign $item gap names
+    lassign $item gap names direct
     set pins [lmap name $names {sta::find_pin $name}]
-    foreach cell [::nufenen::delay_chain $gap] {
+    set cells [::nufenen::delay_chain $gap]
+    if {$direct} {
+      set cells [::nufenen::delay_chain [expr {$gap - $::nufenen::pin_driver_delay}]]
+      lappend cells $::nufenen::pin_driver
+    }
+    foreach cell $cells {
       incr added
       incr round_added
       insert_buffer -buffer_cell $cell -load_pins $pins \

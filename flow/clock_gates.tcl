@@ -7,13 +7,14 @@ source [file join [file dirname [info script]] setup.tcl]
 # Each clock gate drives up to 300 registers spread over the band. Built as
 # is, every gated net gets a tree of its own below the gate, three to five
 # levels deep, and its registers end up 1 to 2 ns later than the ungated
-# ones. The gate is copied instead, one copy for each cluster of at most
-# eight registers within 80 um (width plus height), so that each copy drives
-# its registers directly and the core tree reaches every copy as a leaf. The copies share the gate's clock,
-# enable and test-enable nets, so they switch together.
-set cluster_size 8
+# ones. The gate is copied instead, one copy for each cluster of at most 48
+# registers within 300 um (width plus height), and the tree builder puts one
+# buffer at each copy's output and leaf buffers of eight below it. The copies
+# share the gate's clock, enable and test-enable nets, so they switch
+# together. The kit's gate has drive 1 only, so no copy drives a register.
+set cluster_size 48
 
-set cluster_span [::nufenen::dbu 80.0]
+set cluster_span [::nufenen::dbu 300.0]
 
 # Clusters of sinks by halving along the longer side of their box, until
 # each is small enough in count and in width plus height
@@ -94,6 +95,12 @@ utl::info FLW 937 "clock gates [llength $gates], copies added $copies"
 
 # Each copy adds a load to its gate's enable and test-enable nets, so those
 # are buffered before the tree is built.
+#
+# The image's read multiplexers (sg13g2_a22oi_1, five pins in 2.9 um) packed
+# the band's east end to 0.2 pins per um2 in run 13, against 0.13 to 0.15
+# elsewhere, and detailed routing did not converge there. Every legalization
+# from here on keeps one free site on each side of them.
+set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 global_connect
 estimate_parasitics -placement
 repair_design

@@ -7,7 +7,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters are
 # 8 sinks at most, for registers and for the gate copies alike. Non-default
-# rules are set by cts.tcl after repair.
+# rules are set by cts.tcl after repair. The balance of clock_balance.tcl
+# replaces the builder's dummy loads, which only add switched capacitance.
 export CTS_ARGS = -sink_clustering_enable \
                   -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 100 \
@@ -15,6 +16,7 @@ export CTS_ARGS = -sink_clustering_enable \
                   -macro_clustering_max_diameter 60 \
                   -distance_between_buffers 300 \
                   -repair_clock_nets \
+                  -dont_use_dummy_load \
                   -apply_ndr none
 
 # cts.tcl balances the leaves first and then repairs timing itself.
