@@ -27,18 +27,21 @@ FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tc
 PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/place.tcl flow/report.tcl flow/image.tcl
 CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts.tcl
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
-                   flow/global_route.tcl
+                   flow/global_route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
-FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/final_names.tcl
+ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/eco.tcl \
+                   $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc)
+FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/finish.tcl flow/final_names.tcl flow/pad_straps.tcl
 
-.PHONY: synth floorplan place cts grt route finish FORCE
+.PHONY: synth floorplan place cts grt route eco finish FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
-route:     $(RESULTS)/5_route.odb
+route:     $(RESULTS)/5_2_route.odb
+eco:       $(RESULTS)/5_route.odb
 finish:    $(RESULTS)/nufenen.gds
 
 # ------------------------------------------------------------------------------
@@ -71,8 +74,11 @@ $(KEYS)/grt: $(RESULTS)/4_cts.odb FORCE
 $(KEYS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call update_key,$(ROUTE_INPUTS) $(KEYS)/grt)
 
+$(KEYS)/eco: $(RESULTS)/5_2_route.odb FORCE
+	$(call update_key,$(ECO_INPUTS) $(KEYS)/route)
+
 $(KEYS)/finish: $(RESULTS)/5_route.odb FORCE
-	$(call update_key,$(FINISH_INPUTS) $(KEYS)/route)
+	$(call update_key,$(FINISH_INPUTS) $(KEYS)/eco)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -91,12 +97,22 @@ $(RESULTS)/3_place.odb: $(KEYS)/place
 $(RESULTS)/4_cts.odb: $(KEYS)/cts
 	$(ORFS) do-cts
 
-# The flow stops with an error when global routing leaves overflow.
+# The flow stops with an error when global routing leaves overflow. Repair on
+# the global routes follows in a session of its own, which rewrites the
+# stage's database and keeps the one before it.
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt
 	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
-$(RESULTS)/5_route.odb: $(KEYS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(KEYS)/route
+	$(ORFS) do-5_2_route
+
+# Repair on the extracted routes in every mode, then filler. The stage writes
+# the database that the flow's fill step would.
+$(RESULTS)/5_route.odb: $(KEYS)/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish
 	$(ORFS) do-finish
@@ -146,6 +162,8 @@ check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	@if ODB=$(RESULTS)/3_place.odb STAGE=placed DAMAGE=tests/cases/floorplan_damage.tcl \
 	    $(CHECK_FLOORPLAN) > build/check_floorplan_damaged.log 2>&1; then \
 	  echo "FAIL  floorplan check passed a damaged placement"; exit 1; \
+	elif ! grep -q "^FAIL  scan_chain_starts " build/check_floorplan_damaged.log; then \
+	  echo "FAIL  damaged placement did not fail scan_chain_starts"; exit 1; \
 	else \
 	  grep -E "^FAIL" build/check_floorplan_damaged.log; \
 	  echo "PASS  floorplan check fails on a damaged placement"; \
@@ -171,7 +189,7 @@ check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/nufenen.gds
 	  if [ $$stage = floorplan ]; then \
 	    odb=$(RESULTS)/2_floorplan.odb; names="utilization"; \
 	  else \
-	    odb=$(RESULTS)/6_final.odb; names="decap_share spare_groups spare_distance spare_inputs"; \
+	    odb=$(RESULTS)/6_final.odb; names="decap_share spare_groups spare_distance spare_inputs top_layer"; \
 	  fi; \
 	  log=build/check_layout_damaged_$$stage.log; \
 	  if ODB=$$odb STAGE=$$stage DAMAGE=$(LAYOUT_DAMAGE) $(CHECK_LAYOUT) > $$log 2>&1; then \
@@ -289,6 +307,80 @@ signoff: $(RESULTS)/nufenen.gds
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+HANDOFF         := build/handoff
+SIGNOFF_RUN     := build/signoff/nufenen
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC     := $(addprefix constraints/,func.sdc shift.sdc bist.sdc)
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/nufenen_$(corner).lib)
+HANDOFF_ODB     := $(RESULTS)/6_final.odb
+
+.PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-liberty handoff-reports \
+        handoff-pad-map pad-map
+
+handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-pad-map
+	@find $(HANDOFF) -type f -printf '%12s  %P\n' | sort -k2
+
+# The views are built from the files that the last sign-off run checked, and
+# never from a newer flow run: no stage of the flow is a prerequisite, and
+# the database, GDS and mode constraints must match the run's record.
+handoff-inputs:
+	python3 flow/handoff_inputs.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(RESULTS)/nufenen.gds $(HANDOFF_SDC)
+
+# The mode constraints source constraints/common.sdc from the repository
+# root, so they keep that folder and resolve from $(HANDOFF)/sdc.
+handoff-files: handoff-inputs
+	@rm -rf $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc/constraints
+	cp $(RESULTS)/nufenen.gds $(HANDOFF)/gds/nufenen.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/netlist/nufenen.v
+	cp $(SIGNOFF_RUN)/layout/final.pg.v $(HANDOFF)/netlist/nufenen.pg.v
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(HANDOFF)/spef/
+	cp constraints/common.sdc $(HANDOFF_SDC) $(HANDOFF)/sdc/constraints/
+
+handoff-lef: handoff-inputs
+	@rm -f $(HANDOFF)/lef/nufenen.lef
+	@mkdir -p $(FLOW_LOGS)
+	ODB=$(HANDOFF_ODB) LEF=$(HANDOFF)/lef/nufenen.lef $(OPENROAD) flow/handoff_lef.tcl \
+	  > $(FLOW_LOGS)/handoff_lef.log 2>&1 || { tail -5 $(FLOW_LOGS)/handoff_lef.log; exit 1; }
+	@grep "^abstract" $(FLOW_LOGS)/handoff_lef.log
+
+# One OpenROAD session per corner, in func mode, on the sign-off run's
+# parasitics of that corner.
+handoff-liberty: $(HANDOFF_LIBS)
+
+$(HANDOFF_LIBS): $(HANDOFF)/lib/nufenen_%.lib: handoff-inputs
+	@rm -f $@
+	@mkdir -p $(FLOW_LOGS)
+	ODB=$(HANDOFF_ODB) SDC=constraints/func.sdc SPEF=$(SIGNOFF_SPEF)/$*.spef CORNER=$* LIB=$@ \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff_liberty.tcl \
+	  > $(FLOW_LOGS)/handoff_liberty_$*.log 2>&1 || { tail -5 $(FLOW_LOGS)/handoff_liberty_$*.log; exit 1; }
+	@grep "^model" $(FLOW_LOGS)/handoff_liberty_$*.log
+
+# Timing and IR come from the sign-off run's own reports. A worst path that
+# its reports leave out is reported again by flow/handoff_paths.tcl.
+handoff-reports: handoff-inputs
+	@rm -rf $(HANDOFF)/reports
+	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff_timing.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(SIGNOFF_SPEF) \
+	  $(HANDOFF)/reports/timing
+	python3 flow/handoff_ir.py $(SIGNOFF_RUN)/ir $(HANDOFF)/reports/ir
+
+handoff-pad-map: handoff-inputs
+	@rm -rf $(HANDOFF)/pad_map
+	@mkdir -p $(HANDOFF)/pad_map $(FLOW_LOGS)
+	ODB=$(HANDOFF_ODB) RST=$(HANDOFF)/pad_map/pad_map.rst TSV=$(HANDOFF)/pad_map/pads.tsv \
+	  $(OPENROAD) flow/pad_map.tcl > $(FLOW_LOGS)/pad_map.log 2>&1 || { tail -5 $(FLOW_LOGS)/pad_map.log; exit 1; }
+	@grep "^pad map" $(FLOW_LOGS)/pad_map.log
+	python3 flow/pad_ring.py $(HANDOFF)/pad_map/pads.tsv $(HANDOFF)/pad_map/pad_ring.png
+
+# The pad map in doc/ is generated, and is renewed from the signed-off database.
+pad-map: handoff-pad-map
+	cp $(HANDOFF)/pad_map/pad_map.rst doc/pad_map.rst
+	cp $(HANDOFF)/pad_map/pad_ring.png doc/pad_ring.png
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -3,6 +3,11 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] spares_place.tcl]
+
+# Same padding as in clock_gates.tcl, for this session's legalizations. It
+# is set once the spare cells stand in their reserved sites, whose check
+# would otherwise fail on a multiplexer beside them.
+set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 source [file join [file dirname [info script]] repair.tcl]
 
 # ------------------------------------------------------------------------------
@@ -30,8 +35,10 @@ source [file join [file dirname [info script]] hold_inputs.tcl]
 # 140 gcells one to three tracks short at that headroom. Metal2 keeps most of
 # its headroom for pin access: run 12, routed globally with 0.5 there, left
 # detailed routing with 36,363 violations after its first pass, two thirds
-# of them Metal2 shorts and spacing.
+# of them Metal2 shorts and spacing. Run 14's first global route, with 0.3
+# on Metal3, ended with 50 gcells of overflow in the channel east of the
+# south latency-buffer row, where legalization had pushed clock buffers.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05

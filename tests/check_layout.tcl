@@ -320,6 +320,59 @@ if {$inputs == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Top layers
+# ------------------------------------------------------------------------------
+
+# Signals and clocks route on Metal1 to Metal5 only. The bond pads of the
+# ports lie on TopMetal2 inside the pad cells, which are no wires, so only
+# routed wires and vias of signal and clock nets count here.
+if {$::env(STAGE) eq "final"} {
+  set top_layers {TopVia1 TopMetal1 TopVia2 TopMetal2}
+  set nets_above {}
+  set shapes_above 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    set above 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set layers [list [[$decoder getLayer] getName]]
+      }
+      if {[lindex $layers 0] in $top_layers || [lindex $layers end] in $top_layers} {
+        incr above
+      }
+    }
+    if {$above} {
+      incr shapes_above $above
+      lappend nets_above [$net getName]
+    }
+  }
+  if {$routed == 0} {
+    check top_layer 0 "no routed signal or clock net found"
+  } else {
+    check top_layer [expr {[llength $nets_above] == 0}] \
+      [format "%d wire or via shapes above Metal5 on %d of %d routed signal and clock nets%s" \
+         $shapes_above [llength $nets_above] $routed \
+         [expr {[llength $nets_above] ? " ([join [lrange $nets_above 0 4] {, }])" : ""}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

@@ -80,3 +80,17 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# one signal net routed on TopMetal1 instead
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set tech    [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    $encoder newPath [$tech findLayer TopMetal1] ROUTED
+    $encoder addPoint 700000 700000
+    $encoder addPoint 720000 700000
+    $encoder end
+    break
+  }
+}

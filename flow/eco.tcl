@@ -1,0 +1,227 @@
+# ==============================================================================
+# eco.tcl : timing, slew and antenna repair on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set modes   {func shift bist}
+set corners {slow fast}
+
+# ------------------------------------------------------------------------------
+# Libraries, database and modes
+# ------------------------------------------------------------------------------
+
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The mode constraints source each other by paths from the project folder.
+set here [pwd]
+cd $project
+foreach mode $modes {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+cd $here
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Extraction with the kit's pattern rules and its cut resistances, as the
+# sign-off run extracts, so that repair sees the same wires.
+proc ::nufenen::extract {name} {
+  set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  return $spef
+}
+
+# One scene for each mode and corner, all on the extracted wires
+set spef [::nufenen::extract 5_4_eco_before]
+read_spef -name routed $spef
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef routed
+  }
+}
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# Wire resistance and capacitance for the nets that repair changes, set once
+# every scene exists
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc ::nufenen::eco_report {label} {
+  foreach scene [lsort [sta::scenes]] {
+    if {$scene eq "default"} {
+      continue
+    }
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold  [sta::worst_slack -min -scene $scene]
+    utl::info FLW 970 [format "%-12s %-10s setup %8.3f ns  hold %8.3f ns" $label $scene $setup $hold]
+  }
+  utl::info FLW 971 [format "%-12s slew misses %d, capacitance misses %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+::nufenen::eco_report "routed"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Every cell as it stands, to find what repair adds, resizes or moves
+proc ::nufenen::cell_states {} {
+  set states [dict create]
+  foreach inst [[::nufenen::block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+global_route -start_incremental
+set before [::nufenen::cell_states]
+
+# The input hold chains of hold_inputs.tcl are delay cells, which repair
+# would otherwise take for slow buffers.
+set_dont_touch [get_cells -quiet holdin_*]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -max_passes 6 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.03 -max_passes 6
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# New and resized cells take room from the decap around them. Every other
+# cell stays locked, so that only those cells move and only their nets are
+# routed again.
+set changed {}
+foreach inst [[::nufenen::block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set window [::nufenen::dbu 6.0]
+set freed 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach decap [[::nufenen::block] getInsts] {
+    if {![string match DECAP_* [$decap getName]]} {
+      continue
+    }
+    set other [$decap getBBox]
+    if {[$other xMax] > [$box xMin] - $window && [$other xMin] < [$box xMax] + $window &&
+        [$other yMax] > [$box yMin] - $window && [$other yMin] < [$box yMax] + $window} {
+      odb::dbInst_destroy $decap
+      incr freed
+    }
+  }
+}
+
+set locked {}
+foreach inst [[::nufenen::block] getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+utl::info FLW 972 "cells added or resized [llength $changed], decap cells removed $freed"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Wires of every net on a changed or moved cell go, and those nets are
+# routed again.
+set after [::nufenen::cell_states]
+set nets [dict create]
+foreach inst [[::nufenen::block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# The router cannot take up a routed wire at a macro or pad pin, which lies
+# off its grid: on run 13's routes it stopped with DRT-1010 (non-orthogonal
+# wire) on such nets that repair had not touched. Those nets are routed
+# again too.
+set off_grid 0
+foreach inst [[::nufenen::block] getInsts] {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    incr off_grid
+  }
+}
+utl::info FLW 974 "nets on macro and pad pins routed again: $off_grid"
+
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 973 "nets routed again [dict size $nets]"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+foreach round {1 2} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set spef [::nufenen::extract 5_4_eco_after]
+read_spef -name eco $spef
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef eco
+  }
+}
+::nufenen::eco_report "after eco"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

@@ -1,0 +1,64 @@
+# ==============================================================================
+# grt_repair.tcl : repair on global-route parasitics
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_unrepaired.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+
+# Run 13 read -5.15 ns of setup, 107 slew and 19 capacitance misses on the
+# global routes, against -0.44 ns, 30 and 7 on the estimate after the tree:
+# the router's detours around the crowded strip beside the derandomizer made
+# nets of up to 2 mm. The flow's own repair at this point is skipped
+# (SKIP_INCREMENTAL_REPAIR), since its unbounded passes did not end within
+# half an hour, and the same repair in its hook stopped on EST-0104. This
+# session starts from the routed guides that the stage saved, and is bounded
+# in passes.
+proc ::nufenen::grt_report {label} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  utl::info FLW 960 [format "%-16s setup %.3f ns, hold %.3f ns, slew misses %d, cap misses %d" \
+    $label $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Each repair runs inside an incremental global route, so that the nets it
+# changes are routed again before the next timing report.
+proc ::nufenen::grt_repair {label command} {
+  global_route -start_incremental
+  uplevel #0 $command
+  detailed_placement
+  global_route -end_incremental
+  grt_report $label
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
+::nufenen::grt_report "before repair"
+
+# ------------------------------------------------------------------------------
+# Slew, capacitance, setup and hold
+# ------------------------------------------------------------------------------
+
+::nufenen::grt_repair "after design" {repair_design -slew_margin 10 -cap_margin 10}
+# Setup repair keeps every buffer and leaves the delay chains of
+# hold_inputs.tcl alone. Removing or resizing them took the hold delay off
+# the scan inputs (on run 13's routes hold there fell from -0.42 to -2.32 ns,
+# and on run 14's from -0.16 to -1.77 ns), past what hold repair mends at an
+# input. Their setup misses in this view are those of the merged flow
+# constraints, where the front-end flops also take clk_core, and the mode
+# constraints of the post-route stage time them as they are.
+set_dont_touch [get_cells -quiet holdin_*]
+::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.05 -max_passes 8 -repair_tns 50 -skip_buffer_removal}
+::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.05 -max_passes 8}
+
+# ------------------------------------------------------------------------------
+# Antennas and supplies
+# ------------------------------------------------------------------------------
+
+repair_antennas -iterations 3
+check_antennas
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
