@@ -72,7 +72,8 @@
       "+test=overflow",
       "+test=phase",
       "+test=spi",
-      "+test=conflicts"
+      "+test=conflicts",
+      "+test=bist_fault +sram_fault=lb_sram2 +sram_fault_bit=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,22 +43,34 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's behavioural core, with a read fault that the bench can place on one
+# macro by plusargs
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
 # The core is fed by its ten supply pads alone (five VDD, five VSS), whose
-# current enters the pad ring's rail and reaches the core ring over the
-# TopMetal2 straps that pdn.tcl draws to the pads of the east and west
-# edges. Each pad is given the strap nearest to it on that rail: the
-# east and west pads a strap at most 75 um from their edge, the north and
-# south pads, which have no strap of their own, the nearest west-edge strap
-# (about 800 um along the rail). The pad ring's own rail is not modelled.
+# current enters the pad ring's rail and reaches the core ring over straps:
+# TopMetal2 straps that pdn.tcl draws to the pads of the east and west edges,
+# and the straps of pad_straps.tcl on the north and south edges (VDD on
+# TopMetal2, VSS on TopMetal1). The east and west pads are each given the
+# strap nearest to them on the rail (at most 75 um from their edge), the
+# north and south pads a point on their own strap where it meets their rail.
+# The pad ring's own rail is not modelled.
 [power]
 sources.VDD = [["TopMetal2", 1855.59, 1052.0], ["TopMetal2", 303.21, 428.0],
-               ["TopMetal2", 303.21, 1100.0], ["TopMetal2", 303.21, 1772.0]]
+               ["TopMetal2", 303.21, 1100.0], ["TopMetal2", 932.0, 1870.0],
+               ["TopMetal2", 932.0, 290.0]]
 sources.VSS = [["TopMetal2", 1842.09, 1078.66], ["TopMetal2", 316.71, 454.66],
-               ["TopMetal2", 316.71, 1126.66], ["TopMetal2", 316.71, 1798.66],
-               ["TopMetal2", 316.71, 354.0]]
+               ["TopMetal2", 316.71, 1126.66], ["TopMetal1", 1056.0, 1850.0],
+               ["TopMetal1", 1056.0, 308.0]]
 
 # ------------------------------------------------------------------------------
 # Timing

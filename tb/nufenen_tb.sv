@@ -1368,6 +1368,76 @@ module nufenen_tb;
     check_counters();
   endtask
 
+  // Start BIST under core_reset and poll STATUS until bist_busy falls
+  task automatic run_bist(output logic [31:0] status);
+    int polls;
+    spi_write(COMMAND, 32'h1);
+    #(1000.0);
+    spi_expect(STATUS, 32'h07, 32'h3F);
+    polls = 0;
+    do begin
+      #(10000.0);
+      spi_read(STATUS, status);
+      polls++;
+      if (polls > 12)
+        fail("BIST did not finish");
+    end while (status[2]);
+  endtask
+
+  // Read fault on the macro that +sram_fault names, then a clean BIST and
+  // traffic. The macro model holds the fault for the first BIST run only.
+  task automatic test_bist_fault();
+    string       names[6] = '{"lb_sram0", "lb_sram1", "lb_sram2", "lb_sram3", "dr_sram0", "dr_sram1"};
+    string       target;
+    int          faulty;
+    int          received;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    faulty = -1;
+    if (!$value$plusargs("sram_fault=%s", target))
+      fail("bist_fault needs +sram_fault=NAME");
+    foreach (names[i])
+      if (names[i] == target)
+        faulty = i;
+    if (faulty < 0)
+      fail($sformatf("+sram_fault=%s names no macro", target));
+
+    power_up(20, $urandom_range(0, 1));
+    frame_mode = FRAME_RANDOM;
+    wait_buffer_filled();
+    gap_min = 4;
+    gap_max = 60;
+    trigger_enable = 1'b1;
+    wait_crossings(60);
+    core_reset_begin();
+
+    // March C- meets a stuck data bit first at address 0, in the r0 of the
+    // second element when stuck at 1 or the r1 of the third when stuck at 0.
+    step($sformatf("BIST with %s faulty", target));
+    run_bist(value);
+    check(value[6:0] == 7'h0B, $sformatf("STATUS %h after the failing BIST", value));
+    expected = {1'b1, 13'd0, 9'd0, 3'(faulty), 6'(1 << faulty)};
+    spi_expect(BIST_RESULT, expected, 32'hFFFF_FFFF);
+
+    step("BIST again, now clean");
+    run_bist(value);
+    check(value[6:0] == 7'h1B, $sformatf("STATUS %h after the clean BIST", value));
+    spi_expect(BIST_RESULT, 32'h0, 32'hFFFF_FFFF);
+
+    step("traffic after BIST");
+    core_reset_end(1'b0);
+    spi_expect(STATUS, 32'h19, 32'h3F);
+    received = board.received;
+    gap_max  = 20;
+    wait_buffer_filled();
+    trigger_enable = 1'b1;
+    wait_crossings(200);
+    drain(150000.0);
+    check(board.received >= received + 8, $sformatf("%0d events after BIST", board.received - received));
+    check_counters();
+  endtask
+
   // Requests that meet: soft reset with counter clear, starts and resets during BIST
   task automatic test_conflicts();
     logic [31:0] value;
@@ -2017,14 +2087,15 @@ module nufenen_tb;
     real limit;
     #(0.01);
     case (test_name)
-      "bist":      limit = 400000.0;
-      "caps":      limit = 450000.0;
-      "conflicts": limit = 400000.0;
-      "ecc":       limit = 350000.0;
-      "spi":       limit = 600000.0;
-      "resets":    limit = 500000.0;
-      "overflow":  limit = 350000.0;
-      default:     limit = 250000.0;
+      "bist":       limit = 400000.0;
+      "bist_fault": limit = 400000.0;
+      "caps":       limit = 450000.0;
+      "conflicts":  limit = 400000.0;
+      "ecc":        limit = 350000.0;
+      "spi":        limit = 600000.0;
+      "resets":     limit = 500000.0;
+      "overflow":   limit = 350000.0;
+      default:      limit = 250000.0;
     endcase
     #(limit);
     fail("watchdog: the run did not finish");
@@ -2034,18 +2105,19 @@ module nufenen_tb;
     #(0.01);
     $display("test %s, core period %0.3f ns", test_name, core_period);
     case (test_name)
-      "workload":  test_workload();
-      "rate750":   test_rate750();
-      "resets":    test_resets();
-      "bist":      test_bist();
-      "conflicts": test_conflicts();
-      "ecc":       test_ecc();
-      "caps":      test_caps();
-      "latency":   test_latency();
-      "overflow":  test_overflow();
-      "phase":     test_phase();
-      "spi":       test_spi();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "rate750":    test_rate750();
+      "resets":     test_resets();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "conflicts":  test_conflicts();
+      "ecc":        test_ecc();
+      "caps":       test_caps();
+      "latency":    test_latency();
+      "overflow":   test_overflow();
+      "phase":      test_phase();
+      "spi":        test_spi();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("events %0d (truncated %0d, stale %0d, ecc %0d, capped %0d), skipped %0d killed %0d dropped, %0d idle words, %0.0f ns",
              board.received, board.received_truncated, board.received_stale, board.received_ecc, board.received_capped,
