@@ -29,8 +29,8 @@ CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clo
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
                    flow/global_route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
-ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/eco.tcl \
-                   $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc)
+ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl \
+                   $(if $(filter 1,$(ECO)),flow/eco.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
 FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/finish.tcl flow/final_names.tcl flow/pad_straps.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish FORCE
@@ -108,11 +108,22 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/grt
 $(RESULTS)/5_2_route.odb: $(KEYS)/route
 	$(ORFS) do-5_2_route
 
-# Repair on the extracted routes in every mode, then filler. The stage writes
-# the database that the flow's fill step would.
+# Repair on the extracted routes in every mode, then filler; the stage
+# writes the database that the flow's fill step would. With ECO=0 the routed
+# database goes to the fill step as it is. The stage is off by default: its
+# repair and legalization work, but its router takes every net's guides and
+# routes the whole chip again over the old wires (215,966 violations half
+# way through its first round on run 14), so the routed layout of run 14 was
+# signed off without it.
+ECO ?= 0
+
 $(RESULTS)/5_route.odb: $(KEYS)/eco
+ifeq ($(ECO),1)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) do-5_route do-5_route.sdc
+else
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish
 	$(ORFS) do-finish

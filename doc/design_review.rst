@@ -16,10 +16,16 @@ design's own hazards. Only faults shown by a failing case were recorded.
 DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
 plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
 first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
-it, DR-26 to DR-30 in a review of the clock and scan structure, and DR-31 to
-DR-33 in the timing and grid of run 13. The fixes of DR-01 to DR-18, DR-21
-to DR-25, DR-27, DR-28 and DR-31 are part of the specification. DR-26,
-DR-29, DR-32 and DR-33 are open. The table below gives each case, its severity, the fix, and
+it, DR-26 to DR-30 in a review of the clock and scan structure, DR-31 to
+DR-33 in the timing and grid of run 13, DR-34 to DR-46 in a review of run
+13's records, reports, scripts and layout pictures (nothing was run for it),
+and DR-47 to DR-50 in a review of the clock and floorplan changes that
+followed, made from the requirements, the specification and the changes
+alone. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
+DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
+(routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
+shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
+table below gives each case, its severity, the fix, and
 the testbench run (by its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
@@ -349,6 +355,156 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
      - medium
      - Open. Draw straps from the ring to each supply pad on every edge.
      - IR drop fed from the ten pads
+
+   * - DR-34
+     - The 1,719 clock-gate copies of run 13 each drive up to eight flops
+       directly, and the kit's gate has drive 1 only: clock-pin slew reaches
+       727 ps at the typical corner against 150 ps, 2,529 clock buffers (1,519
+       of them delay cells) balance them, and the clock network takes 33.9 of
+       52.3 mW.
+     - high
+     - Copies per cluster of at most 48 registers within 300 um, one buffer
+       at each copy's output and leaf buffers of eight below it, resized to
+       ``sg13g2_buf_8`` and ``sg13g2_buf_4`` at the centre of their loads
+       (section 9.4), so no gate drives a register and fewer cells switch
+       every cycle.
+     - Sign-off ``clocks``, clock check at every corner
+   * - DR-35
+     - Detailed routing did not converge in the strip x 1,100 to 1,400 um, y
+       600 to 1,300 um (die), beside the derandomizer: cells covered 55% there
+       after placement and 68 to 80% after the tree and repair, with about 0.2
+       pins per um2 against 0.13 to 0.15 elsewhere, about 900 of them
+       ``sg13g2_a22oi_1`` image read multiplexers and 131 ``sg13g2_buf_16``
+       clock buffers.
+     - high
+     - The derandomizer pair stands against the east core edge (the band's
+       east end gains 72 um), the multiplexers keep one free site on each side
+       in every legalization after placement, and DR-34 removes most clock
+       cells there. Detailed routing is no longer time-boxed.
+     - Sign-off ``routing``, ``drc``, ``lvs``
+   * - DR-36
+     - No timing repair ran after global routing. Run 13 read -5.15 ns there,
+       107 slew and 19 capacitance misses, and sign-off found -5.43 ns at slow
+       on nets the router made long (a ``nand4_1`` driving 354 fF). The reset
+       fan-out reached recovery -0.61 ns through a chain of ``buf_1``.
+     - high
+     - Repair of slew, capacitance, setup and hold on the global routes in a
+       bounded session after the stage (``flow/grt_repair.tcl``), then a post-
+       route stage on the extracted routes (``flow/eco.tcl``) in every mode
+       and at both corners, which routes the changed nets again.
+     - Sign-off ``slack``, ``electrical``
+   * - DR-37
+     - Hold in ``shift`` is never repaired: the flow's merged constraints
+       false-path the front-end and SPI inputs and the crossings against
+       ``clk_core``, which hides every shift hold path (``spi_mosi`` to
+       ``u_spi_regs.shift_in[0]`` -1.34 ns at slow).
+     - high
+     - The post-route stage loads ``func``, ``shift`` and ``bist`` as modes,
+       each at the slow and fast corner, and repairs hold in all six scenes at
+       once.
+     - Sign-off hold in ``shift`` at every corner
+   * - DR-38
+     - The core ring meets the pad ring only on the east and west edges, so
+       the north and south supply pads feed the core through the pad ring's
+       rail, and the IR run of run 13 fed them at a west-edge strap about 800
+       um away.
+     - high
+     - Straps from the ring to every I/O cell on the north and south edges
+       (``flow/pad_straps.tcl``, one VDD strap on TopMetal2 and one VSS strap
+       on TopMetal1 per cell, each good for 150 mA against 10.8 mA per pad at
+       1.25 times the workload), and ``[power] sources`` at the five straps of
+       each net's pads. This closes DR-33.
+     - Sign-off ``grid`` and ``ir``
+   * - DR-39
+     - ``u_mbist.bist_addr`` to the macros' ``A_BIST_ADDR`` misses hold by up
+       to 0.29 ns in ``func`` and ``bist`` at every corner, since repair after
+       the tree did not reach the macro pins.
+     - medium
+     - Hold repair on the global routes and in the post-route stage, whose
+       ``bist`` scenes time these pins (on run 13's routes it mended them from
+       -0.36 ns).
+     - Sign-off hold in ``bist`` and ``func``
+   * - DR-40
+     - Chains 2 and 3 start on a core flop (DR-32).
+     - medium
+     - Every chain starts on front-end flops, and the floorplan and scan check
+       requires it (``scan_chain_starts``). This closes DR-32.
+     - Floorplan and scan check, setup from ``fe_data[39]``
+   * - DR-41
+     - ``spi_miso`` misses output setup by 0.24 ns at slow: its register's
+       output also feeds the next scan flop far away (453 fF, 2.19 ns) ahead
+       of the pad. In ``shift`` the register sits 1.53 ns from the mean clock
+       arrival.
+     - medium
+     - Repair of capacitance and setup after global routing and after the
+       route separates the scan load from the pad path.
+     - Sign-off ``output_setup``, ``port_skew``
+   * - DR-42
+     - 24 nets break the antenna ratio (worst 248 against 200), since repair
+       after the route was skipped.
+     - medium
+     - Antenna repair after global routing, after the route (three rounds) and
+       in the post-route stage.
+     - Sign-off ``antenna``
+   * - DR-43
+     - 22 fill windows lie under the kit's minimum density (M2.j, M2Fil.h to
+       M5Fil.h).
+     - medium
+     - Open in this review; the tiled fill of ``flow/gds_finish.py`` is judged
+       on the next layout.
+     - Sign-off ``drc``
+   * - DR-44
+     - The SPI shifter's asynchronous clear comes from ``spi_cs_n`` in test
+       mode too, so a tester pin can clear scan flops while they shift, and
+       the macros are read and written at random addresses during shift.
+     - medium
+     - In test mode a high ``spi_cs_n`` clears the frame synchronously on
+       ``clk``, and both macro ports are disabled while ``scan_en`` is high
+       (RTL change after freeze).
+     - Scan shift simulation with ``spi_cs_n`` toggling and the macro enable
+       assertion
+   * - DR-45
+     - ``top_layer`` counts the 55 port nets, whose pins are their bond pads
+       on TopMetal2, while no signal wire lies above Metal5.
+     - low
+     - Listed as a fault of the command for a padded chip; the layout check's
+       ``top_layer`` item finds no signal or clock wire or via above Metal5
+       and fails on a damaged copy.
+     - Layout check ``top_layer``
+   * - DR-46
+     - 49,647 placed cells against about 31,000 planned, with two row units.
+     - medium
+     - Open in this review: the planned size is corrected from the measured
+       counts per unit and per cause.
+     - Cell count of the next layout
+   * - DR-47
+     - Review of DR-34: an ungated leaf group needs a 0.54 ns chain, a single
+       delay cell, which then drives the flops (0.17 ns slew at typical with 7
+       flops and 100 um).
+     - high
+     - A chain in front of sink pins ends in a ``sg13g2_buf_4``, and the chain
+       cells are sized from their slow-corner delays.
+     - Sign-off ``clocks``
+   * - DR-48
+     - Review of DR-35: the strip was no fuller than the band after placement,
+       so moving the macros alone frees area where the added cells do not go.
+     - medium
+     - The multiplexer padding of DR-35 applies in every legalization after
+       placement, where those cells are added.
+     - Placed density map after the tree
+   * - DR-49
+     - Review of DR-34: a 64-register cluster can need nine leaf buffers, one
+       more than the fanout limit.
+     - low
+     - Clusters of at most 48.
+     - Electrical fanout
+   * - DR-50
+     - Review of DR-34: a cluster can straddle a macro and place its copy
+       inside it.
+     - low
+     - None. Legalization moves the copy beside the macro, 37 to 58 um at
+       most.
+     - Clock check
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

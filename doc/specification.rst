@@ -113,7 +113,8 @@ released by ``rst_n`` directly, because ``spi_sclk`` is stopped while
 ``spi_cs_n`` is high and a synchronizer would swallow the first two bits of
 the first frame. For this reason the interface specification sets a minimum
 time from ``rst_n`` rising to the first frame. In ``test_mode`` the
-synchronizers are bypassed and ``rst_n`` drives every reset directly.
+synchronizers are bypassed and ``rst_n`` drives every reset directly, the
+SPI shifter's clear included.
 
 Two bits of the CONTROL register each hold one domain's datapath in reset
 while the rest of the chip runs on. The table below lists what each reset
@@ -251,6 +252,31 @@ once the ABC buffers were removed, before clock tree and hold repair, which is
 already above the 31,000 placed instances planned. The engine meets its
 10-cycle bound for any ``ROW_UNITS`` from 2 to 8 (section 6.4), so two units
 are enough.
+
+The planned size is corrected from the counts of the final database of run
+14, listed below (``runs/cell_count.tcl``). Synthesis gives 6,755 flops, 64
+clock gates and 25,207 other cells, about 32,000 instances, close to the
+sum of the unit estimates once the image (2,069 flops, 11,552 other cells)
+and the latency-buffer control (727 flops, 2,461 other cells) are taken at
+their measured size. The flow adds about 17,000 cells, most of them to keep
+every net within the Liberty fanout limit of 8 (the image's row selects, the
+scan enable, the resets and the gate enables), so about 49,000 standard
+cells are placed, within the limit of 62,000.
+
+=================================================  ======  ============
+Kind (run 14, final database)                      Cells   Area (um2)
+=================================================  ======  ============
+flops (all scan flops)                             6,755   429,022
+clock gates and their copies                       574     17,705
+synthesis logic                                    25,207  239,045
+clock tree buffers                                 2,522   51,104
+clock balance delay cells                          635     6,385
+repair after placement (fanout, slew, length)      10,633  118,878
+repair for setup                                   133     1,272
+repair for hold, input hold chains included        1,243   20,241
+tie cells, lockup latches, spares, diodes          1,434   15,755
+placed standard cells (no decap, fill, tap)        49,136  899,409
+=================================================  ======  ============
 
 5 Memories and protection
 =========================
@@ -473,8 +499,12 @@ add no shift cycle. The flow writes the chains of each build to
 
 Shift runs at 20 MHz from ``clk``. ``test_mode`` switches the front-end and
 SPI clock roots to ``clk`` and bypasses the reset synchronizers.
-``spi_cs_n`` must be held low during shift, because a high level clears the
-SPI shifter asynchronously in test mode too.
+Every asynchronous clear then comes from ``rst_n``. A high ``spi_cs_n``
+clears the SPI shifter synchronously on ``clk`` in test mode, which the scan
+path bypasses, so the tester may leave ``spi_cs_n`` at any value during
+shift. While ``scan_en`` is 1 both ports of every SRAM macro are disabled,
+so the macros stay idle while the chains carry random data into their
+enables.
 
 8.2 Clock gating
 ----------------
@@ -553,18 +583,21 @@ Instance        Orientation  Lower left (x, y)   Pins face
 ``u_lb_sram1``  MX           497.22, 41.58       north, the band
 ``u_lb_sram2``  R0           40.26, 1,251.18     south, the band
 ``u_lb_sram3``  R0           497.22, 1,251.18    south, the band
-``u_dr_sram0``  R0           953.70, 529.20      south, east column
-``u_dr_sram1``  MX           953.70, 759.78      north, east column
+``u_dr_sram0``  R0           1,025.70, 529.20    south, east column
+``u_dr_sram1``  MX           1,025.70, 759.78    north, east column
 ==============  ===========  ==================  =================
 
 The two latency-buffer rows span x = 40 to 913 um with a 40 um gap between
 the macros of a row, 40 um from the core edges. The south row ends at
 y = 233 um and the north row starts at y = 1,251 um. The two derandomizer
 macros stand back to back with a 40 um gap, centred on the band and 40 um
-east of the rows (y = 529 to 951 um). Each one's 188 signal pins face open logic
-area, the lower macro's to the south and the upper macro's to the north. The
-pair ends at x = 1,370 um, which leaves a column of about 112 um between it
-and the east edge of the core.
+from the east edge of the core (y = 529 to 951 um, x = 1,026 to 1,442 um).
+Each one's 188 signal pins face open logic area, the lower macro's to the
+south and the upper macro's to the north. The 112 um between the rows and
+the pair widen the band's east end, where the image read multiplexers meet
+the row units. In run 13, with the pair 40 um east of the rows, cells covered
+68 to 80% of that end after the tree and detailed routing did not converge
+there. The 40 um east margin holds no cells.
 
 9.3 Regions and channels
 ------------------------
@@ -576,8 +609,8 @@ Region                   Extent                          Contents
 =======================  ==============================  ================================================================
 band                     x 40 to 913, y 233 to 1,251     receiver, crossing FIFO, encoders, read capture registers,
                                                          decoders, window, image, row units
-east column              x 953 to 1,482                  builder, derandomizer pointers and capture, serializer, SPI,
-                                                         configuration, status, reset synchronizers, ``mbist``
+east column              x 913 to 1,442, north and       builder, derandomizer pointers and capture, serializer, SPI,
+                         south of the derandomizer       configuration, status, reset synchronizers, ``mbist``
 =======================  ==============================  ================================================================
 
 The band is 873 by 1,018 um, 889,000 um2, of which 872,600 um2 lie outside
@@ -588,19 +621,21 @@ receiver and the crossing FIFO, 54% of the placeable area. This is the congestio
 from there into the row units.
 
 The 40 um margins between the rows and the core edges, the 40 um gap in each
-row and the gap between the derandomizer macros hold no cells. Only the
+row, the gap between the derandomizer macros and their east margin hold no
+cells. Only the
 front-end lanes of the south and north pads, and four west-edge signals
 that enter beside a row (``fe_data[0]``, ``fe_data[11]``, ``fe_trig`` and
 ``fe_clk``), run through them. Vertical
 tracks are counted on Metal2 and Metal4 together (0.48 um pitch).
 
-=========================================  =====  ===========  ======================================================
-Channel                                    Width  Tracks       Use
-=========================================  =====  ===========  ======================================================
-west edge to the rows (x 0 to 40)          40 um  about 166    lanes and fe_clk at the west end of the rows
-gap in each row (x 457 to 497)             40 um  about 166    south and north lanes into the band
-east of the rows (x 913 to 953)            40 um  about 166    band to the east column
-=========================================  =====  ===========  ======================================================
+===========================================  ======  =========  ===================================================
+Channel                                      Width   Tracks     Use
+===========================================  ======  =========  ===================================================
+west edge to the rows (x 0 to 40)            40 um   about 166  lanes and fe_clk at the west end of the rows
+gap in each row (x 457 to 497)               40 um   about 166  south and north lanes into the band
+east of the rows (x 913 to 1,026)            112 um  about 466  band to the east column, image to row units
+east of the derandomizer (x 1,442 to 1,482)  40 um   about 166  ``scan_en`` and two output lanes from the east pads
+===========================================  ======  =========  ===================================================
 
 9.4 Clock tree
 --------------
@@ -618,11 +653,44 @@ Most registers sit behind one of 64 clock gates, each of which drives up to
 300 registers spread over the band. Left as they are, every gated net gets a
 tree of its own below its gate, and the gated registers end up 1 to 2 ns
 later than the ungated ones. Before the tree is built each gate is therefore
-copied once for every cluster of at most eight of its registers within
-80 um, and the copy is placed beside them. The copies share the gate's clock,
-enable and test-enable nets. After the tree is built, the buffers that the
-builder put below each copy are removed, so each copy drives its registers
-directly.
+copied once for every cluster of at most 48 of its registers within 300 um
+(width plus height), and the copy is placed at the cluster's centre. The
+copies share the gate's clock, enable and test-enable nets. The kit's clock
+gate (``sg13g2_slgcp_1``) has drive 1 only, so no copy drives a register:
+the tree builder puts one buffer at each copy's output and leaf buffers of
+at most eight registers below it, within the Liberty fanout limit of 8.
+
+The tree builder knows only ``sg13g2_buf_16``. Its first tree on this
+floorplan held 2,521 of them (113,000 um2), and legalization pushed many out
+of the band into the channel east of the south latency-buffer row, where
+global routing then overflowed. Every buffer that drives only register clock
+pins is therefore resized to ``sg13g2_buf_4`` and moved to the centre of its
+pins, and every buffer that drives only such leaves to ``sg13g2_buf_8`` at
+the centre of its leaves, before the tree is legalized and balanced. The
+builder's dummy loads are not used. The levels from the pad are as follows.
+
+=====================  ========================  ====================================================
+Level                  Cell                      Fanout
+=====================  ========================  ====================================================
+pad buffer             ``sg13g2_buf_16``         1, the 1,200 um run to the root
+core tree              ``sg13g2_buf_16``         2 to 8, buffers at most 300 um apart
+gate copy              ``sg13g2_slgcp_1``        1, its root buffer
+copy root buffer       ``sg13g2_buf_8``          up to 6 leaf buffers
+leaf buffer            ``sg13g2_buf_4``          up to 8 registers within 100 um
+balance chain          ``sg13g2_dlygate4sd*``    in front of a tree cell, or ending in a
+                                                 ``sg13g2_buf_4`` where it drives clock pins
+=====================  ========================  ====================================================
+
+The gated path is longer than the ungated one by the copy and a buffer
+level, about 0.5 ns at the slow corner, and the balance below makes up the
+difference on the ungated branches. Every clock pin is driven by a
+``sg13g2_buf_4`` at a few tens of femtofarads, whose output slew stays under
+0.1 ns at every corner, against the sign-off limit of 0.15 ns. With about
+570 copies in place of 1,719, the part of the tree that switches every cycle
+ends at the copies' clock pins, the ungated registers and the macros. After
+the tree on placement parasitics (run 14), the arrivals at the 5,904 sinks
+of the core tree span 2.809 to 3.024 ns at the slow corner, with 635 delay
+cells.
 
 The tree is then balanced with delay cells. Every sink (each register clock
 pin, the falling-edge ``out_clk`` register behind its clock inverter counted
@@ -630,9 +698,10 @@ from the falling edge, and both clock pins of each macro) is early by its
 gap to the latest sink. A chain of delay cells goes in front of the highest
 tree cell whose whole subtree is early by at least 0.2 ns, sized to that
 subtree's least gap less 0.05 ns, so one chain serves every sink below it
-and no other sink moves; sinks hanging directly on a net share one chain in
-front of their own pins. Three rounds on fresh arrivals make up for chains
-that fall short.
+and no other sink moves. Sinks hanging directly on a net share one chain in
+front of their own pins, which ends in a ``sg13g2_buf_4``. The chain cells
+are sized from their delays at the slow corner, and three rounds on fresh
+arrivals make up for chains that fall short.
 
 The insertion delay from the pad must stay within 3.5 ns and the skew within
 0.6 ns, macro clock pins included. Measured figures are given in the run
@@ -657,10 +726,13 @@ after routing. The seal ring and density fill are added to the GDS.
 The core is fed from the ten core supply pads alone (five VDD, five VSS),
 and the I/O pairs supply only the pads' I/O rails. The core pads' current
 enters the pad ring's core rail, which runs through every I/O cell, and
-reaches the core ring over TopMetal2 straps drawn to the pads of the east
-and west edges (32 for each net). The north and south supply pads have no
-strap of their own: their current reaches the ring along the pad ring's
-rail. TopMetal1 and TopMetal2 carry the core straps. Over the macros the grid drops to Metal5 straps that
+reaches the core ring over straps drawn to every I/O cell: on the east and
+west edges TopMetal2 straps of the grid generator (32 for each net), on the
+north and south edges one VDD strap on TopMetal2 and one VSS strap on
+TopMetal1 for each cell (18 of each per edge), 10 um wide and joined to the
+ring by TopVia2 arrays. Each strap carries 150 mA or more against 10.8 mA,
+one pad's share of 1.25 times the workload's current, at the kit's DC
+current limits. TopMetal1 and TopMetal2 carry the core straps. Over the macros the grid drops to Metal5 straps that
 cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and
 signals route on Metal1 to Metal5.
 
@@ -683,11 +755,12 @@ The chip is one flat level, so the whole budget belongs to it. The power comes
 from the activity of the testbench's sustained workload run
 (``+test=workload``).
 
-The sign-off run feeds each supply net at the strap nearest to each of its
-pads on that rail (``[power]`` in ``signoff/nufenen.toml``): within 75 um of
-the pad for the east and west pads, about 800 um along the rail for the
-north and south ones. The rail's own resistance is not modelled, so the
-drop is that of the core grid alone.
+The sign-off run feeds each supply net at one point for each of its pads
+(``[power]`` in ``signoff/nufenen.toml``): the strap nearest to the pad,
+within 75 um of it, on the east and west edges, and the pad's own strap
+where it meets the pad's rail on the north and south edges. The rail's own
+resistance is not modelled, so the drop is that of the core grid and its
+straps alone.
 
 11 Sign-off
 ===========
@@ -706,7 +779,7 @@ hold uncertainty                       0.05 ns
 clock-domain crossings                 8.51 ns
 static IR drop                         1.6% at the workload's power
 routing                                Metal5 top signal layer, TopMetal2 top supply layer
-size                                   62,000 instances at most (31,000 planned)
+size                                   62,000 instances at most (about 49,000 planned)
 goal ``bench_event_cycles``            at most 11
 goal ``bench_trigger_latency_cycles``  at most 24
 =====================================  =========================================================================

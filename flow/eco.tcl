@@ -91,12 +91,30 @@ proc ::nufenen::cell_states {} {
   return $states
 }
 
+# Routing layers and headroom as for the stage's global route. Without them
+# the incremental route and the router take every layer, Metal1 included,
+# and the router met 815,455 violations in its first round.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+
 global_route -start_incremental
 set before [::nufenen::cell_states]
 
 # The input hold chains of hold_inputs.tcl are delay cells, which repair
 # would otherwise take for slow buffers.
 set_dont_touch [get_cells -quiet holdin_*]
+# The worst routed paths of run 14 ran through single-drive gates on long
+# routes (a nand4_1 at 2.45 ns of slew into 138 fF, a nand3_1 at 2.72 ns into
+# 201 fF), close to the Liberty limit of 2.51 ns. Setup repair could not
+# buffer them on the extracted wires (RSZ-0075), so design repair is held to
+# 1.2 ns of slew here, which buffers such nets.
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition 1.2 [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -max_passes 6 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -max_passes 6
@@ -106,8 +124,7 @@ repair_timing -hold -hold_margin 0.03 -max_passes 6
 # ------------------------------------------------------------------------------
 
 # New and resized cells take room from the decap around them. Every other
-# cell stays locked, so that only those cells move and only their nets are
-# routed again.
+# cell stays locked, so that only those cells move.
 set changed {}
 foreach inst [[::nufenen::block] getInsts] {
   set name [$inst getName]
@@ -151,50 +168,25 @@ utl::info FLW 972 "cells added or resized [llength $changed], decap cells remove
 # Routing
 # ------------------------------------------------------------------------------
 
-# Wires of every net on a changed or moved cell go, and those nets are
-# routed again.
-set after [::nufenen::cell_states]
-set nets [dict create]
-foreach inst [[::nufenen::block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+# Every wire goes, and the router routes the whole chip again from the
+# global routes, which the incremental route has brought up to date for the
+# changed nets. Routing only the changed nets over the old wires failed: the
+# router took every net's guide and met 215,966 violations half way through
+# its first round (run 14), and it cannot take up a wire at an off-grid
+# macro or pad pin (DRT-1010 on run 13's routes).
+global_route -end_incremental
+set destroyed 0
+foreach net [[::nufenen::block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-# The router cannot take up a routed wire at a macro or pad pin, which lies
-# off its grid: on run 13's routes it stopped with DRT-1010 (non-orthogonal
-# wire) on such nets that repair had not touched. Those nets are routed
-# again too.
-set off_grid 0
-foreach inst [[::nufenen::block] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    dict set nets [$net getName] $net
-    incr off_grid
-  }
-}
-utl::info FLW 974 "nets on macro and pad pins routed again: $off_grid"
-
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 973 "nets routed again [dict size $nets]"
-global_route -end_incremental
+utl::info FLW 973 "wires removed for routing again: $destroyed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -210,14 +202,12 @@ foreach round {1 2} {
 # Result
 # ------------------------------------------------------------------------------
 
+# The routed figures are read again on fresh extraction. Sign-off judges
+# them; a failure to read them here is only reported.
 set spef [::nufenen::extract 5_4_eco_after]
-read_spef -name eco $spef
-foreach mode $modes {
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef eco
-  }
+if {[catch {read_spef -name routed $spef; ::nufenen::eco_report "after eco"} message]} {
+  utl::warn FLW 976 "no timing report after the ECO: $message"
 }
-::nufenen::eco_report "after eco"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -73,7 +73,9 @@ def main():
     checks = report["checks"]
     if "slack" not in checks:
         fail(f"{report_json} has no slack check")
-    items = {item["name"]: item for item in checks["slack"]["items"]}
+    # Items named pending/... judge the pending list, not a timing check.
+    items = {item["name"]: item for item in checks["slack"]["items"]
+             if not item["name"].startswith("pending/")}
 
     # Reports of the sign-off run
     reports = {}

@@ -27,6 +27,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 11     global route        +0.127     0.0         met        99 / 143        not run   n/a
 12     detailed route      -1.08      -40.96      -1.18      0 / 0           4,648     932,264
 13     GDS, sign-off       -5.43      -1,160      -0.22      0 / 0           2,054     912,242
+14     GDS, sign-off       -2.22      -170.5      -0.06      0 / 0           0         899,409
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -52,5 +53,7 @@ rounds, when the route was stopped unfinished. Run 13 is read from its whole sig
 every endpoint that misses, its hold column is the fast corner's (the
 slow corner and ``shift`` mode miss by more, see its record), its DRC column
 gives the router's violations after the eight rounds it was allowed, and
-its area leaves fill and decap out. The picture ``nufenen_placed.png`` shows
-run 12 after detailed placement, ``nufenen_routed.png`` run 13 routed.
+its area leaves fill and decap out. Run 14 is read the same way; its route
+converged, and its DRC column gives the router's violations at the end.
+The picture ``nufenen_placed.png`` shows run 12 after detailed placement,
+``nufenen_routed.png`` run 14 routed.
