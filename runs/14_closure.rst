@@ -143,6 +143,9 @@ What failed or was not checked
   arrival, as sign-off's SDC helper ``at_mean_arrival`` gives it, would let
   repair see them.
 - The north and south pad straps were drawn to the LEF's rules and checked
-  for connection only; the deck found 20 markers where they cross the ring.
+  for connection only; the deck found 20 markers where they cross the ring,
+  where the script, which keeps clear of other nets' shapes only, put a VSS
+  strap 1.18 um from a core stripe of its own net and strap vias over the
+  stripes' own via arrays.
 - The density fill is unchanged from run 13.
 - The post-route stage has not run to the end on this layout.

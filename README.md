@@ -88,7 +88,7 @@ each item with its figure and cause.
   (DR-26). One SPI register's clock pin reaches 177.8 ps against 150 ps at
   the typical corner, and `spi_miso`'s register sits 1.62 ns from the mean
   clock arrival in `shift` (limit 1.5 ns).
-- DRC: the tiled metal fill leaves Metal2 at 27.1% over the die (35% asked) and 18 windows of Metal2 to Metal5 under 25%, and the north and south pad straps give 20 TopMetal1 spacing and TopVia2 markers where they cross the core ring (they were drawn to the LEF's rules, not checked against the deck before the run).
+- DRC: the tiled metal fill leaves Metal2 at 27.1% over the die (35% asked) and 18 windows of Metal2 to Metal5 under 25%, and the north and south pad straps give 20 TopMetal1 spacing and TopVia2 markers where they cross the core ring: the strap script keeps clear of other nets' shapes only, so a VSS strap stands 1.18 um from a core stripe of its own net and some strap vias lie over the stripes' own via arrays.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
