@@ -6,8 +6,23 @@
 Nufenen-L1DC integration notes
 ==============================
 
-1 Supplies and power-up
-=======================
+Nufenen-L1DC is a 2,160 by 2,160 um IHP SG13G2 die with 71 pads: 55 signal
+pads, ten core supply pads and six I/O supply pads. It receives crossings
+from a front end on 41 lanes with a forwarded clock, sends triggered events
+on four lanes with a forwarded clock, and is configured over SPI. The ports
+and registers are specified in the interface specification, the pad order
+and bond-pad coordinates in the pad map (``pad_map.rst``).
+
+The figures in this note are taken from run 14, the latest layout run, and
+from its whole sign-off run with extracted parasitics, unless a section says
+otherwise. Run 14 is not signed off, and section 12 lists what is still
+open.
+
+1 Supplies and power
+====================
+
+1.1 Supplies
+------------
 
 Nufenen-L1DC has a core supply and an I/O supply. The five VDD and five VSS
 pads feed the core alone, and the three IOVDD and IOVSS pairs feed the pad
@@ -21,8 +36,48 @@ VDD        1.2 V     1.08 to 1.32 V    sign-off corners
 IOVDD      3.3 V     3.0 to 3.6 V      corners of the IHP SG13G2 pad library
 =========  ========  ================  ==============================================
 
-All signal pads switch at IOVDD levels. The power-up and reset sequence is as
-follows.
+All signal pads switch at IOVDD levels.
+
+1.2 Supply current
+------------------
+
+The sign-off run of run 14 computed 31.58 mW for the testbench's sustained
+workload (``+test=workload``, triggers at the minimum spacing with full
+frames) in ``func`` mode at the typical corner, with extracted parasitics.
+Of this, 8.65 mW is dissipated in the pads, almost all of it by the five
+output pads driving 5 pF each, and is drawn from IOVDD. The remaining
+22.9 mW is the core's, 13.3 mW of it in the clock network, and is drawn from
+VDD. This is the split that the sign-off IR analysis uses.
+
+The power figures are estimates. They were computed at the typical corner
+only, with activity from a simulation without cell delays, so glitch power
+is left out. The currents below follow from them at the nominal supplies and
+are averages over the workload, so they are estimates as well. The split
+between the pads of one supply assumes an even share, because the pad
+ring's rail was not analysed.
+
+=======  ====  ================  ================  =============  ===============
+Supply   Pads  Current, all      Current, all      Per pad        Per pad
+               pads              pads at 1.25 x                   at 1.25 x
+=======  ====  ================  ================  =============  ===============
+VDD      5     19.1 mA           23.9 mA           3.8 mA         4.8 mA
+VSS      5     19.1 mA           23.9 mA           3.8 mA         4.8 mA
+IOVDD    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
+IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
+=======  ====  ================  ================  =============  ===============
+
+The 1.25 x column is the margin on which the IR budget of the specification
+(section 10) is set. In run 14 the static drop at the workload was 2.73 mV
+(0.228%) on VDD and 2.57 mV (0.215%) on VSS against 1.6%, so about 3.4 mV
+(0.28%) and 3.2 mV (0.27%) at 1.25 times the power against the 2% limit.
+The analysis feeds each rail at the strap of each of its five pads. Since
+run 14 the north and south pads have straps of their own. The drop rests on
+the estimated core power above and is an estimate too.
+
+2 Power-up and reset
+====================
+
+The power-up and reset sequence is as follows.
 
 1. While the supplies ramp, hold ``rst_n`` low, ``test_mode``, ``scan_en``,
    ``spi_sclk`` and ``fe_trig`` low, and ``spi_cs_n`` high.
@@ -31,33 +86,95 @@ follows.
    front-end domains on the second rising edge of their own clock, so a
    stopped clock keeps its domain in reset.
 4. After at least 200 ns, read CHIP_ID over SPI and check 0x4E31_4443.
-5. Program the registers (section 5), then align the front end (section 3)
-   and the output receiver (section 4).
+5. Program the registers (section 7), then align the front end (section 5)
+   and the output receiver (section 6).
 
-2 Clocking at the board
-=======================
+``spi_sclk`` must stay low while ``rst_n`` is low, because the SPI domain is
+released by ``rst_n`` directly. ``test_mode`` and ``scan_en`` must be 0 in
+operation.
+
+3 Clocks
+========
 
 The three input clocks have no phase or frequency relation to each other.
-Their sources and board rules are listed below.
+``out_clk`` is forwarded by the chip at half the ``clk`` rate. The clocks
+and the edges that carry data are listed below.
 
-==============  ========================  ===========  ================================================
-Clock           Source                    Frequency    Board rule
-==============  ========================  ===========  ================================================
-``clk``         module clock              117.5 MHz    20 MHz at most in scan shift
-``fe_clk``      front end, with lanes     80 MHz       lanes change 0 to 5.6 ns after its rising edge
-                                                       at the pins
-``spi_sclk``    SPI master                10 MHz max   idles low (mode 0)
-``out_clk``     this chip, with lanes     58.75 MHz    receiver samples ``out_data`` on its rising edge
-==============  ========================  ===========  ================================================
+==============  ========================  ===========  ===========  ==================================================
+Clock           Source                    Frequency    Period       Data
+==============  ========================  ===========  ===========  ==================================================
+``clk``         module clock              117.5 MHz    8.51 ns      core registers on the rising edge, 20 MHz at most
+                                                                    in scan shift
+``fe_clk``      front end, with lanes     80 MHz       12.5 ns      lanes sampled on the rising edge, two bits per
+                                                                    crossing
+``spi_sclk``    SPI master                10 MHz max   100 ns min   mode 0, idles low, MOSI sampled on the rising
+                                                                    edge, MISO changed on the falling edge
+``out_clk``     this chip, with lanes     58.75 MHz    17.02 ns     receiver samples ``out_data`` on the rising edge
+==============  ========================  ===========  ===========  ==================================================
+
+``out_clk`` comes from a register on the falling edge of ``clk``. The lanes
+change on rising ``clk`` edges in every second cycle, and ``out_clk`` rises
+12.77 ns after each lane change and 4.26 ns before the next one.
+
+4 Board timing at the pins
+==========================
+
+The requirements below are those of the sign-off constraints (``func`` and
+``bist`` mode) and of the interface specification (sections 1 and 7.3).
+Every input sees a 0.5 ns transition, and every output drives 5 pF. The
+margin column gives the worst slack that the sign-off run of run 14 found at
+the pins in ``func`` mode over its three corners. Every margin below is met.
+
+==========================  ====================  ========================================  ==================================
+Ports                       Reference             Requirement                               Margin in run 14
+==========================  ====================  ========================================  ==================================
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 0.82 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.21 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.82 ns (slow), hold 3.40 ns
+                                                  after it                                  (typical)
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 2.76 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 4.76 ns (slow) and
+                                                                                            removal 0.78 ns (fast, both
+                                                                                            ``spi_cs_n``)
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 0.41 ns (slow), hold 53.1 ns
+                                                  the next rising edge, held 0 ns after it  (fast)
+``rst_n``                   none                  asynchronous, active low                  not a pin requirement
+``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
+==========================  ====================  ========================================  ==================================
 
 Route ``fe_clk`` with the 41 lanes so that the lanes never lead the clock
 edge that launched them and settle within 5.6 ns of it at the pins. Route
-``out_clk`` with ``out_data``. At its pins the chip guarantees 8.5 ns of
-setup and 0 ns of hold for the lanes against each rising ``out_clk`` edge,
-and the board skew between clock and lanes comes out of these margins. Every output pad drives
-at most 5 pF.
+``out_clk`` with ``out_data``, since the board skew between them comes out
+of the margins above. The chip samples the lanes 12.5 ns after the
+launching ``fe_clk`` edge and allows 0.38 ns of clock uncertainty within that
+period.
 
-3 Front-end alignment
+The ``fe_data`` margin is that of the receiver registers. The scan inputs
+``fe_data[13]`` and ``fe_data[26]`` also reach the scan data pins of front-end
+FIFO flops, the first flops of chains 1 and 2 (section 9). In run 14 these
+paths met setup by 0.91 ns at the slow corner and hold by 1.48 ns at the fast
+corner.
+
+``spi_miso`` met its 40 ns output budget by only 0.41 ns at the slow corner in
+run 14, so a master that samples exactly 40 ns after the falling edge has
+little margin there. The SPI frame timing is listed below.
+
+=============================================  ========  ========
+Parameter                                      Min       Max
+=============================================  ========  ========
+``spi_sclk`` frequency                                   10 MHz
+``rst_n`` rising to ``spi_cs_n`` falling       200 ns
+``spi_cs_n`` falling to first rising edge      50 ns
+``spi_cs_n`` high between frames               200 ns
+40th rising edge to effect of a write                    1 us
+=============================================  ========  ========
+
+A frame holds 40 bits, MSB first: a write flag, a 7-bit address and 32 data
+bits. The frame and the register map are given in the interface
+specification (sections 7 and 8), and the programming order in section 7
+below.
+
+5 Front-end alignment
 =====================
 
 The receiver learns the crossing phase from the first 1 it samples on
@@ -80,7 +197,7 @@ off. Every frame then mixes two crossings and L1A and BCR swap places, while
 STATUS.fe_aligned still reads 1. Step 1 must therefore hold from the release
 until the BCR.
 
-4 Output receiver alignment
+6 Output receiver alignment
 ===========================
 
 While the core datapath is in reset ``out_clk`` stays low. On release the
@@ -102,30 +219,34 @@ idle words even if it starts late. The procedure is as follows.
 5. Realign after every ``rst_n``, ``core_reset`` and BIST, because the lanes
    may stop within a word.
 
-5 Register programming order
+7 Register programming order
 ============================
 
-The registers are best written while both domains are held in reset, so that
-no event is built from a partial configuration. The order is as follows.
+The register map, with addresses, reset values and fields, is given in the
+interface specification (section 8). The registers are best written while
+both domains are held in reset, so that no event is built from a partial
+configuration. The order is as follows.
 
 1. Write CONTROL = 0x3 to hold the front-end and core domains in reset.
-2. Run BIST if wanted (section 6).
+2. Run BIST if wanted (section 8).
 3. Write LATENCY, CAPS, PIXEL_MASK0 to 3 and STRIP_MASK0 to 3, and read them
    back. LATENCY and CAPS read back clamped.
 4. Write COMMAND = 0x2 to clear the counters and monitors.
 5. Write CONTROL = 0x0 to release both domains.
-6. Align the front end (section 3) and the output receiver (section 4).
+6. Align the front end (section 5) and the output receiver (section 6).
 
 Registers can also be written while triggers run. An event whose trigger
 comes within 1 us of a write may then use either value, so LATENCY and the
 masks are best changed with triggers paused. Counters can be read at any
 time, and each read returns the value at the start of its frame.
 
-6 BIST procedure
-================
+8 BIST
+======
 
-BIST is accepted only while ``core_reset`` is set, and it runs for 10,244
-core cycles (about 87 us). The procedure is as follows.
+BIST runs March C- with a solid and a checkerboard background on all six
+SRAM macros in parallel. It is accepted only while ``core_reset`` is set,
+and it runs for 10,244 core cycles (87.2 us at 117.5 MHz). The procedure is
+as follows.
 
 1. Write CONTROL = 0x2 (or 0x3 to hold the front end as well).
 2. Wait at least 1 us.
@@ -134,52 +255,188 @@ core cycles (about 87 us). The procedure is as follows.
 5. Poll STATUS until bist_done is 1. Do not write COMMAND.bist_start again
    while bist_busy is 1.
 6. Read bist_pass and BIST_RESULT.
-7. Write CONTROL = 0x0, then align the output receiver again (section 4).
+7. Write CONTROL = 0x0, then align the output receiver again (section 6).
    The front end stays aligned unless fe_reset was set.
 
+A failure reads back as shown below. When several macros fail first in the
+same cycle, the lowest macro index is reported.
+
+=========================  ========  ==========================================================
+Field                      Bits      Reading after a failure
+=========================  ========  ==========================================================
+STATUS.bist_pass           [4]       0
+BIST_RESULT.fail           [5:0]     one bit per failing macro, lb0 to lb3 in bits 0 to 3,
+                                     dr0 and dr1 in bits 4 and 5
+BIST_RESULT.first_macro    [8:6]     first failing macro, 0 to 5 in the same order
+BIST_RESULT.first_address  [17:9]    first failing address
+BIST_RESULT.any_fail       [31]      1
+=========================  ========  ==========================================================
+
 BIST leaves the buffer contents undefined and the fill count cleared, so
-events are flagged ``stale`` until L+2 crossings have been written.
+events are flagged ``stale`` until L+2 crossings have been written. The
+results stay until the next accepted start or ``rst_n``.
 
-7 Scan test hook-up
-===================
+9 Scan test
+===========
 
-Scan uses four chains that share the front-end and output lane pads. Chain k
-(k = 0 to 3) enters on ``fe_data[13k]`` and leaves on ``out_data[k]``. The
-pins are set as below during shift.
+Every flop is a scan flop, stitched into four chains that share the
+front-end and output lane pads. ``test_mode`` = 1 switches the front-end and
+SPI clock roots to ``clk``, bypasses the reset synchronizers so that
+``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
+``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
+runs at 20 MHz at most. The chains below are those of the scan insertion
+report (``scan_chains.rpt``) of run 14. Every chain starts on a front-end
+flop. Lockup latches and falling-edge flops add no shift cycle.
 
-===============================================  ==============================================
-Pin                                              Shift
-===============================================  ==============================================
+=====  ===============  ================  =====  =======  ============
+Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
+=====  ===============  ================  =====  =======  ============
+0      ``fe_data[0]``   ``out_data[0]``   1,689  2        1,688
+1      ``fe_data[13]``  ``out_data[1]``   1,689  1        1,689
+2      ``fe_data[26]``  ``out_data[2]``   1,689  1        1,688
+3      ``fe_data[39]``  ``out_data[3]``   1,688  1        1,688
+=====  ===============  ================  =====  =======  ============
+
+The tester holds the pins as below during shift. Its timing against the
+rising edge of ``clk`` is that of the ``shift`` constraints: inputs change 0
+to 10 ns after the edge, and outputs are valid 10 ns before the next edge and
+held 0 ns after it.
+
+===============================================  ==================================================
+Pin                                              During shift
+===============================================  ==================================================
 ``test_mode``                                    1
-``scan_en``                                      1
+``scan_en``                                      1 (0 in capture cycles)
 ``clk``                                          scan clock, 20 MHz at most
 ``rst_n``                                        1, because every flop has an asynchronous reset
 ``fe_data[0]``, ``[13]``, ``[26]``, ``[39]``     scan inputs of chains 0 to 3
 ``out_data[0]`` to ``out_data[3]``               scan outputs of chains 0 to 3
 ``fe_clk``, ``spi_sclk``                         0, both roots are taken from ``clk``
-``spi_cs_n``                                     0
-===============================================  ==============================================
+``spi_cs_n``                                     0 or 1, see below
+===============================================  ==================================================
 
-With ``test_mode`` = 1 the reset synchronizers are bypassed and ``rst_n``
-acts directly. A shift test loads a pattern longer than the longest chain and
-compares it at the outputs after the chain length. The chain lengths are
-those of the scan insertion report.
+In test mode ``spi_cs_n`` no longer clears the SPI frame shifter
+asynchronously. A high level clears it synchronously on the next ``clk``
+edge instead, which the scan path bypasses while ``scan_en`` is 1, so
+``spi_cs_n`` does not disturb a shift. In a capture cycle a high level
+clears the shifter, which the patterns must expect. Both ports of every SRAM
+macro are disabled while ``scan_en`` is 1, because the enables then carry
+scan data, so a shift neither reads nor writes the macros. A capture cycle
+can, and the macro contents are undefined after a scan test.
 
-8 Hand-off views
-================
+A shift test loads a pattern longer than the longest chain and compares it at
+the outputs after the chain length.
 
-The Makefile builds every hand-off view from a clean checkout. The views are
-build outputs and are not kept in the repository. They are listed below.
+10 Sign-off coverage
+====================
 
-=============  ===========================================================================
-View           Content
-=============  ===========================================================================
-GDS            final layout with seal ring and density fill, DRC and LVS clean
-LEF            abstract of the die with pad pins and blockages
-Liberty        timing model of the chip ports
-netlist        gate-level Verilog of the final design, and the netlist that LVS compares
-SPEF           parasitics extracted from the final layout
-SDC            constraints for the ``func``, ``shift`` and ``bist`` modes
-pad map        pad order per edge, as in the specification (section 3.2)
-reports        timing in every mode and corner, static IR drop
-=============  ===========================================================================
+The chip is signed off as one flat level in the ``func``, ``shift`` and
+``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
+25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 14 ended
+with SIGNOFF FAIL. Its checks are summarized below.
+
+==============================================  ====================================================
+Checks                                          Result in run 14
+==============================================  ====================================================
+lock, design, bench, coverage, mutants,         passed (22 checks)
+gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, ir,
+corners, parasitics, sdc, constrained,
+exceptions, goals
+routing                                         failed: the top-layer item counts the 55 port nets,
+                                                whose pins are the bond pads on TopMetal2 (0 opens,
+                                                shorts and rule violations)
+antenna                                         failed on a stale pending row only, 0 nets over
+                                                the ratio
+drc                                             failed: metal fill density (Metal2 over the die
+                                                under 35%, 18 windows of Metal2 to Metal5 under
+                                                25%) and 20 TopMetal1 and TopVia2 markers at the
+                                                north and south pad straps
+lvs                                             failed on a stale pending row only, layout and
+                                                netlist match
+slack                                           failed: setup -2.22 ns at the slow corner in
+                                                ``func`` and ``bist`` (485 endpoints), hold
+                                                -0.156 ns in ``func``, hold -1.97 ns in ``shift``
+electrical                                      failed: slew (18 pins) and capacitance (6 pins) at
+                                                the slow corner, one SRAM pin's slew at typical
+clocks                                          open: clock-pin slew 177.8 ps against 150 ps at
+                                                typical, port skew 1.62 ns against 1.5 ns in
+                                                ``shift``
+frozen, rebuilt, levels, faults, record         not applicable
+==============================================  ====================================================
+
+A check whose failing items all have a row in ``signoff/pending`` ends open,
+and a row under which nothing fails any more fails its check. The run read
+the pending list of run 13, whose rows for the routing strip, the antennas
+and the LVS shorts no longer fail; those rows alone failed antenna and lvs.
+The pending list now holds exactly what run 14 missed.
+
+The following was not covered by sign-off, or only as an estimate.
+
+- The SRAM macro has no -40 C Liberty view. Its fast view at 1.32 V -55 C
+  stands in at the fast corner, in sign-off and in the hand-off Liberty.
+- The extraction rules are nominal only. The max and min RC corners are the
+  nominal capacitance times 1.12 and 0.88.
+- Power, the supply currents and the IR drop are from the typical corner
+  alone, with activity from a simulation without cell delays, so glitch power
+  is left out. They are estimates.
+- The static IR analysis feeds the core grid at each core supply pad's own
+  strap, with ideal supplies. The pad ring's rail, the pads' own current and
+  the IOVDD and IOVSS nets were not analysed, and the solver's
+  electromigration figures were not judged.
+- The output pads' Liberty limit is 2.1 pF, below the 5 pF board load. Their
+  delay tables reach 5 pF and were used, but the load itself is beyond the
+  characterized limit.
+- The SRAM macros, I/O cells and bond pads are the kit's and are black boxes
+  in LVS. Only their pins are compared.
+- The hand-off Liberty is an abstract model of the ports extracted in
+  ``func`` mode, and its figures are estimates against the full netlist.
+- Signal integrity (crosstalk delay and noise) was not analysed.
+
+11 Hand-off views
+=================
+
+The hand-off views are built from the files that the last sign-off run
+checked, with ``make handoff`` after ``make signoff``. The build first
+compares the final database, the GDS and the mode constraints with the
+SHA-256 recorded by the sign-off run, and stops with an error if any differs
+or if a view cannot be written. The views are build outputs in
+``build/handoff`` and are not kept in the repository. They are listed below.
+
+==================  ========================================  ============================================================
+View                Files                                     Content
+==================  ========================================  ============================================================
+GDS                 ``gds/nufenen.gds``                       final layout with seal ring and density fill, the file that
+                                                              sign-off checks
+netlist             ``netlist/nufenen.v``                     gate-level Verilog of the final design, for simulation
+LVS netlist         ``netlist/nufenen.pg.v``                  Verilog with supply connections that sign-off writes from
+                                                              the checked database (``layout/final.pg.v`` of its run),
+                                                              whose pins the lvs check compares with the extracted GDS
+LEF                 ``lef/nufenen.lef``                       die outline, a pin on every bond pad by port name (every
+                                                              supply pad on its supply pin), obstructions per layer
+Liberty             ``lib/nufenen_<corner>.lib``              timing model of the ports in ``func`` mode, one per corner,
+                                                              on that corner's extracted parasitics
+SPEF                ``spef/<corner>.spef``                    parasitics of the sign-off run, one per corner
+SDC                 ``sdc/constraints/*.sdc``                 ``func``, ``shift`` and ``bist`` as signed off, with
+                                                              ``common.sdc``, read from ``build/handoff/sdc``
+timing reports      ``reports/timing``                        summary of every mode, corner and check, the worst path of
+                                                              each check, the sign-off run's path reports
+IR reports          ``reports/ir``                            worst static drop per rail and where, map of the drop
+pad map             ``pad_map``                               table of the 71 pads and a picture of the ring
+==================  ========================================  ============================================================
+
+The Liberty models are written in one OpenROAD session per corner, because
+with several corners loaded the fast model would get slow delays. A worst
+path that the sign-off run's reports leave out (they list five paths per
+path group) is reported again with the same libraries, parasitics and
+constraints, and must match the sign-off slack. ``make pad-map`` renews the
+pad map and ring picture in ``doc`` from the same database.
+
+12 Open items
+=============
+
+Run 14 is the latest layout run, and the chip is not signed off. Its
+sign-off run failed the checks of section 10, and every open item is listed
+with its figure and cause in ``signoff/pending`` and, by class, in the
+README. The supply currents, IR drop, pin margins and scan chains above are
+those of run 14 and will change with the run that is signed off.
