@@ -13,9 +13,13 @@ BIST and full scan.
 
 The chip is **not signed off**. Run 14 (flow of commit `09fb57b`) is the
 first layout whose detailed route converged (0 violations), and its whole
-sign-off run ended `SIGNOFF FAIL`: routing, antenna, LVS, IR, power, the
-gate-level simulations and equivalence pass, and slack, electrical, clocks,
-DRC and the top-layer item of routing fail. Setup at the slow corner misses
+sign-off run ended `SIGNOFF FAIL` with 22 checks passed: routing, antenna,
+DRC, LVS, slack and electrical failed, and clocks is open. Routing, antenna
+and LVS failed only on rows of run 13's pending list under which nothing
+fails any more and, for routing, on the top-layer item of the 55 bond pads:
+the route has no marker, no net breaks an antenna rule and the layout
+matches its netlist. IR, power, the gate-level simulations and equivalence
+pass. Setup at the slow corner misses
 on 485 endpoints (worst -2.22 ns, image into the row units), hold misses at
 the SPI input in `shift`, and the metal fill leaves density windows under
 the kit's minimum. What fails, by class, is listed under open items and,
