@@ -789,12 +789,18 @@ event_cycles`` and ``FIGURE trigger_latency_cycles``. It reads them from
 PERF_ENGINE_MAX and PERF_LATENCY_MAX over SPI and cross-checks them against
 its own timing at the ports.
 
-The project's own scripts must cover what the sign-off command does not
-measure: utilization, clock insertion delay from the ``clk`` pad and skew,
-scan shift through every chain on the final netlist, a four-state reset
-simulation, the decap share, the spare-cell distance and the IR drop fed from
-the ten core pads alone. The floorplan check in CI already compares the
-floorplan and the placed design against their targets (starting utilization,
-square core, macro orientation and clearance, keep-outs, pad counts and
-sides, scan flops and routing layers). The other checks are still to be
-written.
+The project's own scripts cover what the sign-off command does not
+measure, each with a damaged input on which it must fail. The floorplan and
+scan check (in CI) compares the floorplan and the placed design against
+their targets: starting utilization, square core, macro orientation and
+clearance, keep-outs, pad counts and sides, scan flops, chains that each
+start on front-end flops, and routing layers. The layout check gives the
+utilization at the start and the end, the decap share, the spare groups,
+their distance and tied inputs, and that no signal or clock wire or via
+lies above Metal5. The clock check gives insertion delay from the ``clk``
+pad and skew at each corner on the sign-off run's parasitics. The scan shift
+simulation shifts every chain of the final netlist with ``spi_cs_n``
+toggling and checks that no SRAM is enabled while ``scan_en`` is high, and
+the four-state reset simulation checks that no control output is unknown
+after reset. The IR drop fed from the ten core pads alone is the sign-off
+run's own, with ``[power] sources`` at the pads' straps.
