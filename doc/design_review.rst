@@ -19,9 +19,9 @@ first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
 it, DR-26 to DR-30 in a review of the clock and scan structure, DR-31 to
 DR-33 in the timing and grid of run 13, DR-34 to DR-46 in a review of run
 13's records, reports, scripts and layout pictures (nothing was run for it),
-and DR-47 to DR-50 in a review of the clock and floorplan changes that
+DR-47 to DR-50 in a review of the clock and floorplan changes that
 followed, made from the requirements, the specification and the changes
-alone. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
+alone, and DR-51 and DR-52 in run 14. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
 DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
 (routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
 shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
@@ -505,6 +505,28 @@ the testbench run (by its ``+test`` name) or the flow step that covers it.
      - None. Legalization moves the copy beside the macro, 37 to 58 um at
        most.
      - Clock check
+
+   * - DR-51
+     - Run 14's first tree kept the builder's buffers below the copies, all
+       sg13g2_buf_16 (2,521, 113,000 um2); legalization pushed 482 of them
+       into the channel east of the south latency-buffer row, which then held
+       84 to 96% cells, and global routing overflowed by 50 gcells there.
+     - high
+     - Fixed in run 14: leaf buffers resized to sg13g2_buf_4 and the level
+       above to sg13g2_buf_8, each moved to the centre of its loads before
+       legalization; global route then 0 overflow at 23.3%.
+     - Global route of run 14
+   * - DR-52
+     - The merged flow constraints let the front-end flops take clk_core
+       through the test multiplexers, so at global route the scan inputs read
+       -4.5 ns against the 8.51 ns crossing bound. Repair chased those,
+       resized the hold chains into buffers (hold -1.77 ns), and never reached
+       the image-to-row-unit paths that sign-off then found at -2.22 ns.
+     - high
+     - The hold chains are dont_touch for repair. Open: repair against the
+       mode constraints on the extracted routes (post-route stage), or flow
+       constraints without the artefact.
+     - Sign-off setup in func and bist
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger
