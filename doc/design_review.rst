@@ -12,21 +12,21 @@ Nufenen-L1DC design review
 The plan was checked against the requirements by working concrete cases
 through it step by step: area and pad counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Only faults shown by a failing case were recorded.
-DR-01 to DR-12 were found in the first plan, DR-13 to DR-18 in the revised
-plan, DR-19 and DR-20 in the implementation, DR-21 in a global route of the
-first floorplan, DR-22 to DR-25 in a review of the floorplan that replaced
-it, DR-26 to DR-30 in a review of the clock and scan structure, DR-31 to
-DR-33 in the timing and grid of run 13, DR-34 to DR-46 in a review of run
-13's records, reports, scripts and layout pictures (nothing was run for it),
-DR-47 to DR-50 in a review of the clock and floorplan changes that
-followed, made from the requirements, the specification and the changes
-alone, and DR-51 and DR-52 in run 14. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
+design's own hazards. Only faults shown by a failing case were recorded. DR-01
+to DR-12 were found in the first plan, DR-13 to DR-18 in the revised plan,
+DR-19 and DR-20 in the implementation, DR-21 in a global route of the first
+floorplan, DR-22 to DR-25 in a review of the floorplan that replaced it, DR-26
+to DR-30 in a review of the clock and scan structure, DR-31 to DR-33 in the
+timing and grid of run 13, DR-34 to DR-46 in a review of run 13's records,
+reports, scripts and layout pictures (nothing was run for it), DR-47 to DR-50
+in a review of the clock and floorplan changes that followed, made from the
+requirements, the specification and the changes alone, and DR-51 and DR-52 in
+run 14. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
 DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
 (routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
 shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
-table below gives each case, its severity, the fix, and
-the testbench run (by its ``+test`` name) or the flow step that covers it.
+table below gives each case, its severity, the fix, and the testbench run (by
+its ``+test`` name) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
