@@ -22,6 +22,12 @@ foreach port [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}] {
 }
 set_false_path -from $other_inputs -to [get_clocks clk_core]
 set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports $scan_inputs]
+
+# Their clk_fe budget would otherwise be timed into the fe flops' clk_core
+# branch against the 8.51 ns crossing bound, through the hold delay chains
+# at the slow corner. No mode has that path, and in shift the tester has
+# 10 ns of a 50 ns cycle. Repair chased it and left the real core paths.
+set_false_path -setup -from [get_ports $scan_inputs] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 
 # ------------------------------------------------------------------------------
@@ -35,3 +41,13 @@ set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 # their setup. Lane hold is judged by the mode constraints, one corner at a
 # time.
 set_false_path -hold -to [get_ports {out_data[*]}]
+
+# ------------------------------------------------------------------------------
+# Design rules in the flow
+# ------------------------------------------------------------------------------
+
+# Repair holds every net to 1.0 ns of slew, well inside Liberty's limits.
+# On run 14 single-drive gates that global route estimated at 1.7 to 2.0 ns
+# and 130 fF came out of detailed routing at 3.0 ns and 224 fF, and the
+# image-to-row-unit paths through them missed setup by 2.2 ns.
+set_max_transition 1.0 [current_design]

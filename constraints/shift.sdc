@@ -30,10 +30,16 @@ set_load             5.0 [get_ports {out_data[*] out_clk spi_miso}]
 # Tester ports (clk_core)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_core -max 10.0 [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
-set_input_delay  -clock clk_core -min 0.0  [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
-set_output_delay -clock clk_core -max 10.0 [get_ports {out_data[*] out_clk spi_miso}]
-set_output_delay -clock clk_core -min 0.0  [get_ports {out_data[*] out_clk spi_miso}]
+# The tester's edges are taken at the mean clock arrival of the registers,
+# since the scan clock reaches them through the whole tree, the fe and spi
+# branches behind their test multiplexers included.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival clk_core]
+
+set_input_delay  {*}$tester -max 10.0 [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
+set_input_delay  {*}$tester -min 0.0  [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
+set_output_delay {*}$tester -max 10.0 [get_ports {out_data[*] out_clk spi_miso}]
+set_output_delay {*}$tester -min 0.0  [get_ports {out_data[*] out_clk spi_miso}]
 
 # ------------------------------------------------------------------------------
 # Reset
