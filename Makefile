@@ -25,7 +25,8 @@ SYNTH_INPUTS     = $(RTL) constraints/nufenen.sdc constraints/common.sdc $(CONFI
 FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tcl tracks.tcl fastroute.tcl \
                      scan.tcl macros.tcl pdn.tcl spares.tcl)
 PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/place.tcl flow/report.tcl flow/image.tcl
-CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts.tcl
+CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_mux_tap.tcl \
+                   flow/cts.tcl
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
                    flow/global_route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl

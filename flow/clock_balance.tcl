@@ -62,7 +62,12 @@ foreach inst [$balance_block getInsts] {
     lappend leaves $inst
   }
 }
+# A buffer that drives leaf buffers and register clock pins together keeps
+# its size but moves to the centre of its loads too. Run 14 left one at the
+# tree builder's branch point, 700 um from its loads, and the register on
+# that net saw 178 ps of clock slew at the typical corner.
 set branches 0
+set mixed    0
 foreach inst [$balance_block getInsts] {
   if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
     continue
@@ -71,21 +76,26 @@ foreach inst [$balance_block getInsts] {
   if {![llength $loads]} {
     continue
   }
-  set all_leaves 1
+  set leaf_loads     0
+  set register_loads 0
   foreach iterm $loads {
-    if {[$iterm getInst] ni $leaves} {
-      set all_leaves 0
-      break
+    if {[$iterm getInst] in $leaves} {
+      incr leaf_loads
+    } elseif {[regexp {^sg13g2_(sdf|df|dl)} [[[$iterm getInst] getMaster] getName]]} {
+      incr register_loads
     }
   }
-  if {$all_leaves} {
+  if {$leaf_loads == [llength $loads]} {
     $inst swapMaster $branch_master
     ::nufenen::move_to_loads $inst $loads
     incr branches
+  } elseif {$register_loads > 0 && $leaf_loads + $register_loads == [llength $loads]} {
+    ::nufenen::move_to_loads $inst $loads
+    incr mixed
   }
 }
 detailed_placement
-utl::info FLW 944 "clock leaf buffers sized to sg13g2_buf_4: [llength $leaves], buffers above them to sg13g2_buf_8: $branches"
+utl::info FLW 944 "clock leaf buffers sized to sg13g2_buf_4: [llength $leaves], buffers above them to sg13g2_buf_8: $branches, buffers with leaves and registers moved: $mixed"
 
 # ------------------------------------------------------------------------------
 # Trunk buffer at the pad

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Repair waits for the balanced leaves, so the flow's own repair after the
 # tree is skipped (SKIP_CTS_REPAIR_TIMING) and run here.
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_mux_tap.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
