@@ -46,12 +46,12 @@ set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 # hold_inputs.tcl alone. Removing or resizing them took the hold delay off
 # the scan inputs (on run 13's routes hold there fell from -0.42 to -2.32 ns,
 # and on run 14's from -0.16 to -1.77 ns), past what hold repair mends at an
-# input. Their setup misses in this view are those of the merged flow
-# constraints, where the front-end flops also take clk_core, and the mode
-# constraints of the post-route stage time them as they are.
+# input. The margins cover the step to detailed routing, which on run 14
+# cost the image-to-row-unit paths 0.5 ns beyond their slew, and moved hold
+# at scan data pins by 0.09 ns.
 set_dont_touch [get_cells -quiet holdin_*]
-::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.05 -max_passes 8 -repair_tns 50 -skip_buffer_removal}
-::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.05 -max_passes 8}
+::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.2 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
+::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.1 -max_passes 8}
 
 # ------------------------------------------------------------------------------
 # Antennas and supplies

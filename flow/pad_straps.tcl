@@ -11,10 +11,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # The core draws 52 mW at 1.2 V (run 13 estimate), 43 mA, and the straps are
 # sized for 1.25 times that, 54 mA, which is 10.8 mA for each of the five
 # pads of a net. The kit's average DC limits hold that share with margin even
-# when one strap and its smallest via carry it alone:
+# when one strap and its fewest ring cuts carry it alone:
 #   TopMetal1   15 mA/um    10 um strap    150 mA
 #   TopMetal2   16 mA/um    10 um strap    160 mA
-#   TopVia2     10 mA/um2   2 x 5 cuts      81 mA
+#   TopVia2     10 mA/um2   6 cuts          49 mA
 set strap_width  [::nufenen::dbu 10.0]
 set strap_margin [::nufenen::dbu 2.0]
 
@@ -55,52 +55,94 @@ proc ::nufenen::free_spot {lo hi preferred blocked} {
   return $best
 }
 
-# TopVia2 array filling the overlap of two boxes
+# TopVia2 arrays filling the overlap of two boxes. The cuts keep the cut
+# spacing to every cut already placed. A strap that crosses a core stripe
+# fills the room beside the stripe's own array and leaves that array alone.
 proc ::nufenen::strap_via {swire box_a box_b} {
   variable via_cut
   variable via_pitch
   variable via_enclosure
+  variable via_cuts
   lassign $box_a ax0 ay0 ax1 ay1
   lassign $box_b bx0 by0 bx1 by1
-  set x0 [expr {max($ax0, $bx0)}]
-  set y0 [expr {max($ay0, $by0)}]
-  set x1 [expr {min($ax1, $bx1)}]
-  set y1 [expr {min($ay1, $by1)}]
-  set grid  [[[ord::get_db] getTech] getManufacturingGrid]
-  set reach [expr {2 * max([dict get $via_enclosure bottom], [dict get $via_enclosure top]) + $grid}]
-  set columns [expr {($x1 - $x0 - $reach + $via_pitch - $via_cut) / $via_pitch}]
-  set rows    [expr {($y1 - $y0 - $reach + $via_pitch - $via_cut) / $via_pitch}]
-  if {$columns < 1 || $rows < 1} {
-    utl::error FLW 971 "no room for a via in [::nufenen::um [expr {$x1 - $x0}]] x [::nufenen::um [expr {$y1 - $y0}]] um"
+  set grid    [[[ord::get_db] getTech] getManufacturingGrid]
+  set inset   [expr {max([dict get $via_enclosure bottom], [dict get $via_enclosure top]) + $grid}]
+  set gap     [expr {$via_pitch - $via_cut}]
+  set x0 [expr {(max($ax0, $bx0) + $inset + $grid - 1) / $grid * $grid}]
+  set y0 [expr {(max($ay0, $by0) + $inset + $grid - 1) / $grid * $grid}]
+  set x1 [expr {(min($ax1, $bx1) - $inset) / $grid * $grid}]
+  set y1 [expr {(min($ay1, $by1) - $inset) / $grid * $grid}]
+  set rows [expr {($y1 - $y0 + $gap) / $via_pitch}]
+
+  # Room left by existing cuts
+  set bands [list [list $x0 $x1]]
+  foreach cut $via_cuts {
+    lassign $cut cx0 cy0 cx1 cy1
+    if {$cy1 + $gap <= $y0 || $cy0 - $gap >= $y1} {
+      continue
+    }
+    set split {}
+    foreach band $bands {
+      lassign $band from to
+      if {$cx1 + $gap <= $from || $cx0 - $gap >= $to} {
+        lappend split $band
+        continue
+      }
+      set left  [expr {($cx0 - $gap) / $grid * $grid}]
+      set right [expr {($cx1 + $gap + $grid - 1) / $grid * $grid}]
+      if {$left > $from} {
+        lappend split [list $from $left]
+      }
+      if {$right < $to} {
+        lappend split [list $right $to]
+      }
+    }
+    set bands $split
   }
 
   set block [$swire getBlock]
-  set name  pad_strap_via_${columns}x${rows}
-  set via   [$block findVia $name]
-  if {$via eq "NULL"} {
-    set tech   [[ord::get_db] getTech]
-    set params [odb::dbViaParams]
-    $params setBottomLayer       [$tech findLayer TopMetal1]
-    $params setCutLayer          [$tech findLayer TopVia2]
-    $params setTopLayer          [$tech findLayer TopMetal2]
-    $params setXCutSize          $via_cut
-    $params setYCutSize          $via_cut
-    $params setXCutSpacing       [expr {$via_pitch - $via_cut}]
-    $params setYCutSpacing       [expr {$via_pitch - $via_cut}]
-    $params setXBottomEnclosure  [dict get $via_enclosure bottom]
-    $params setYBottomEnclosure  [dict get $via_enclosure bottom]
-    $params setXTopEnclosure     [dict get $via_enclosure top]
-    $params setYTopEnclosure     [dict get $via_enclosure top]
-    $params setNumCutCols        $columns
-    $params setNumCutRows        $rows
-    set via [odb::dbVia_create $block $name]
-    $via setViaParams $params
-  }
+  set tech  [[ord::get_db] getTech]
+  set cuts  0
+  foreach band $bands {
+    lassign $band from to
+    set columns [expr {($to - $from + $gap) / $via_pitch}]
+    if {$columns < 1 || $rows < 1} {
+      continue
+    }
+    set name pad_strap_via_${columns}x${rows}
+    set via  [$block findVia $name]
+    if {$via eq "NULL"} {
+      set params [odb::dbViaParams]
+      $params setBottomLayer       [$tech findLayer TopMetal1]
+      $params setCutLayer          [$tech findLayer TopVia2]
+      $params setTopLayer          [$tech findLayer TopMetal2]
+      $params setXCutSize          $via_cut
+      $params setYCutSize          $via_cut
+      $params setXCutSpacing       $gap
+      $params setYCutSpacing       $gap
+      $params setXBottomEnclosure  [dict get $via_enclosure bottom]
+      $params setYBottomEnclosure  [dict get $via_enclosure bottom]
+      $params setXTopEnclosure     [dict get $via_enclosure top]
+      $params setYTopEnclosure     [dict get $via_enclosure top]
+      $params setNumCutCols        $columns
+      $params setNumCutRows        $rows
+      set via [odb::dbVia_create $block $name]
+      $via setViaParams $params
+    }
 
-  set x [expr {($x0 + $x1) / 2 / $grid * $grid}]
-  set y [expr {($y0 + $y1) / 2 / $grid * $grid}]
-  odb::dbSBox_create $swire $via $x $y STRIPE
-  return [expr {$columns * $rows}]
+    # Centred on the grid without leaving the band
+    set half_x [expr {($columns * $via_pitch - $gap) / 2}]
+    set half_y [expr {($rows * $via_pitch - $gap) / 2}]
+    set x [expr {$from + $half_x + ($to - $from - 2 * $half_x) / 2 / $grid * $grid}]
+    set y [expr {$y0 + $half_y + ($y1 - $y0 - 2 * $half_y) / 2 / $grid * $grid}]
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    lappend via_cuts [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+    incr cuts [expr {$columns * $rows}]
+  }
+  if {$cuts == 0} {
+    utl::error FLW 971 "no room for a via in [::nufenen::um [expr {min($ax1, $bx1) - max($ax0, $bx0)}]] x [::nufenen::um [expr {min($ay1, $by1) - max($ay0, $by0)}]] um"
+  }
+  return $cuts
 }
 
 # ------------------------------------------------------------------------------
@@ -126,9 +168,10 @@ for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
 # Existing shapes
 # ------------------------------------------------------------------------------
 
-# Special wires on the top metals, as {net layer box}
+# Special wires on the top metals, as {net layer box}, and the TopVia2 cuts
 set top_shapes {}
 set ring_boxes {}
+set ::nufenen::via_cuts {}
 foreach net [$strap_block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -138,6 +181,14 @@ foreach net [$strap_block getNets] {
           set via [$sbox getBlockVia]
         }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        lassign [$sbox getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getName] eq "TopVia2"} {
+            lassign [::nufenen::box_of $via_box] cx0 cy0 cx1 cy1
+            lappend ::nufenen::via_cuts [list [expr {$via_x + $cx0}] [expr {$via_y + $cy0}] \
+                                              [expr {$via_x + $cx1}] [expr {$via_y + $cy1}]]
+          }
+        }
       } else {
         set layers [list [[$sbox getTechLayer] getName]]
         if {[$sbox getWireShapeType] eq "RING"} {
@@ -199,7 +250,10 @@ foreach edge {south north} {
 # the inner net drops to the other top metal to pass under the outer ring.
 # The strap ends on the pad's rail, or on a pin bar of its own layer where
 # the cell has one (the VDD pad's TopMetal2 bar), because the rest of the
-# cell is obstructed on the top metals.
+# cell is obstructed on the top metals. A strap on a pin bar gets no vias
+# down to the rail. The cell joins bar and rail with TopVia2 cuts of its
+# own, which the abstract does not show and a second array would collide
+# with.
 set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss}
 set strap_wires    {}
 set drawn_shapes   {}
@@ -265,8 +319,10 @@ foreach edge {south north} {
       if {$rail eq ""} {
         utl::error FLW 973 "[$inst getName] has no $net_name rail on $rail_layer"
       }
+      set on_bar 1
       if {$landing eq "" || [lindex $landing 3] <= [lindex $rail 1] || [lindex $landing 1] >= [lindex $rail 3]} {
         set landing $rail
+        set on_bar  0
       }
 
       if {$edge eq "south"} {
@@ -277,17 +333,23 @@ foreach edge {south north} {
         set y1 [lindex $landing 3]
       }
 
-      # Clearance
+      # Clearance. Metal of the strap's own net may be overlapped or abutted,
+      # since it merges with the strap, but any gap to it must be at least
+      # the spacing.
       set spacing [[$strap_tech findLayer $layer] getSpacing]
       set blocked {}
       foreach shape $top_shapes {
         lassign $shape name shape_layer box
         lassign $box bx0 by0 bx1 by1
-        if {$name eq $net_name || $shape_layer ne $layer
-            || $by1 + $spacing <= $y0 || $by0 - $spacing >= $y1} {
+        if {$shape_layer ne $layer || $by1 + $spacing <= $y0 || $by0 - $spacing >= $y1} {
           continue
         }
-        lappend blocked [list [expr {$bx0 - $spacing - $strap_width}] [expr {$bx1 + $spacing}]]
+        if {$name ne $net_name || $by1 < $y0 || $by0 > $y1} {
+          lappend blocked [list [expr {$bx0 - $spacing - $strap_width}] [expr {$bx1 + $spacing}]]
+        } else {
+          lappend blocked [list [expr {$bx0 - $spacing - $strap_width}] [expr {$bx0 - $strap_width}]]
+          lappend blocked [list $bx1 [expr {$bx1 + $spacing}]]
+        }
       }
       foreach box [concat $signal_shapes $drawn_shapes] {
         lassign $box bx0 by0 bx1 by1
@@ -323,7 +385,7 @@ foreach edge {south north} {
       if {$layer ne $ring_layer} {
         incr cuts [::nufenen::strap_via $swire $strap $ring_box]
       }
-      if {$layer ne $rail_layer} {
+      if {$layer ne $rail_layer && !$on_bar} {
         incr cuts [::nufenen::strap_via $swire $strap $rail]
       }
     }
