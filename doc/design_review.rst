@@ -20,8 +20,8 @@ to DR-30 in a review of the clock and scan structure, DR-31 to DR-33 in the
 timing and grid of run 13, DR-34 to DR-46 in a review of run 13's records,
 reports, scripts and layout pictures (nothing was run for it), DR-47 to DR-50
 in a review of the clock and floorplan changes that followed, made from the
-requirements, the specification and the changes alone, and DR-51 and DR-52 in
-run 14. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
+requirements, the specification and the changes alone, DR-51 and DR-52 in
+run 14, and DR-53 to DR-56 in run 14's sign-off reports. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
 DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
 (routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
 shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
@@ -523,10 +523,49 @@ its ``+test`` name) or the flow step that covers it.
        resized the hold chains into buffers (hold -1.77 ns), and never reached
        the image-to-row-unit paths that sign-off then found at -2.22 ns.
      - high
-     - The hold chains are dont_touch for repair. Open: repair against the
-       mode constraints on the extracted routes (post-route stage), or flow
-       constraints without the artefact.
+     - The hold chains are dont_touch for repair, and the flow constraints
+       cut setup from the scan inputs into clk_core (shift.sdc gives the
+       tester's budget). On run 14's global routes repair then covers all
+       816 real endpoints and reaches -0.75 ns.
      - Sign-off setup in func and bist
+   * - DR-53
+     - Run 14's single-drive gates on the image-to-row-unit paths (a
+       nand4_1 and a nand3_1) read 1.7 to 2.0 ns of slew and 130 fF on
+       global routes, under every limit, and 3.0 ns and 224 fF after detailed
+       routing, so the paths missed setup by 2.2 ns and 18 pins broke the
+       slew limit.
+     - high
+     - The flow constraints limit slew to 1.0 ns, so repair buffers such
+       nets before routing (run 14's global routes: 1.97 to 0.37 ns on the
+       nand4_1). Repair on global routes keeps 0.2 ns of setup margin.
+     - Sign-off setup and electrical in func and bist
+   * - DR-54
+     - shift.sdc launched the tester's inputs at the ideal clock edge,
+       while every register sits 1.1 to 3.5 ns down the tree, so spi_mosi
+       missed hold in shift by 1.97 ns at the slow corner.
+     - high
+     - Tester ports are timed from the mean clock arrival (at_mean_arrival).
+       On run 14's layout shift hold then reads -0.16 ns (one scan data
+       pin) instead.
+     - Sign-off hold in shift
+   * - DR-55
+     - In shift the fe and spi trees hang below their test clock muxes, whose
+       clk input sat on a core leaf, so the spi registers arrived 1.17 ns and
+       spi_miso's register 1.6 ns after the core mean at the slow corner (port
+       limit 1.5 ns), and the fe registers 0.88 ns after it.
+     - medium
+     - Each mux input moves up the core tree by its domain's excess
+       (flow/clock_mux_tap.tcl). On run 14's tree the fe mean then lands
+       0.02 ns and the spi mean 0.24 ns after the core mean.
+     - Sign-off port skew in shift
+   * - DR-56
+     - A clock buffer that drove leaf buffers and one register together kept
+       the tree builder's place, 700 um from its loads, and the register saw
+       178 ps of clock slew at the typical corner (limit 150 ps).
+     - low
+     - Such buffers move to the centre of their loads with the leaf and
+       branch buffers.
+     - Sign-off clock slew
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -485,13 +485,10 @@ flop's clock arrives after the whole core tree and a test clock
 multiplexer (about 2.2 ns at the fast corner). The inputs' minimum delay is
 0 at the pins, so a chain of delay cells sits in front of that flop, and of
 every other endpoint whose hold path starts at an input port; the chains
-are sized after the tree (``flow/hold_inputs.tcl``). Chains 2 and 3 start
-on a core flop, so in ``func`` and ``bist`` mode the path from their scan
-input (``clk_fe``'s input budget, 5.6 ns) to that flop's scan data pin is a
-crossing into ``clk_core`` and keeps the 8.51 ns bound, which the hold
-delay for shift (about 3.5 ns at the slow corner) overruns. The pin is not
-sampled with ``scan_en`` low, but the bound stands: these two chains must
-start on a front-end flop instead.
+are sized after the tree (``flow/hold_inputs.tcl``). Every chain starts on
+a front-end flop, so in ``func`` and ``bist`` the path from its scan input
+stays in ``clk_fe``. In ``shift`` the tester's edges are taken at the mean
+clock arrival of the registers.
 
 Lockup latches and the two falling-edge flops (``out_clk`` and ``spi_miso``)
 add no shift cycle. The flow writes the chains of each build to
@@ -707,6 +704,18 @@ The insertion delay from the pad must stay within 3.5 ns and the skew within
 0.6 ns, macro clock pins included. Measured figures are given in the run
 records. The front-end tree starts at ``fe_clk`` on the west edge and the SPI
 tree at the east edge, so both are short.
+
+In ``shift`` the front-end and SPI trees hang below their scan clock
+multiplexers, whose ``clk`` input the tree builder puts on a core leaf. The
+registers behind them would then arrive one multiplexer and a whole tree
+later than the core registers (run 14: 0.88 ns and 1.17 ns after the core
+mean at the slow corner, 1.6 ns for the ``spi_miso`` register, against the
+shift port limit of 3% of 50 ns). After the balance each multiplexer's
+``clk`` input therefore moves up the core tree, never past a clock gate, to
+the buffer whose output is earlier by the domain's excess over the core
+mean. A buffer that drives leaf buffers and registers together also moves
+to the centre of its loads, so that no register sits at the far end of an
+upper-level net.
 
 9.5 Spare cells, decap and fill
 -------------------------------
