@@ -21,7 +21,9 @@ timing and grid of run 13, DR-34 to DR-46 in a review of run 13's records,
 reports, scripts and layout pictures (nothing was run for it), DR-47 to DR-50
 in a review of the clock and floorplan changes that followed, made from the
 requirements, the specification and the changes alone, DR-51 and DR-52 in
-run 14, and DR-53 to DR-56 in run 14's sign-off reports. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
+run 14, DR-53 to DR-56 in run 14's sign-off reports, and DR-57 to DR-60 in a
+review of the scan clock tap change made from the requirements, the
+specification and the change alone. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
 DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
 (routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
 shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
@@ -566,6 +568,43 @@ its ``+test`` name) or the flow step that covers it.
      - Such buffers move to the centre of their loads with the leaf and
        branch buffers.
      - Sign-off clock slew
+   * - DR-57
+     - Review of DR-55: the walk up the tree took any buffer or delay cell,
+       so the tap could land inside a balance chain or on a gate copy's
+       drive-1 output, and could give a tree net a ninth load (Liberty
+       fanout limit 8). Timing was not updated between the two moves.
+     - high
+     - Only sg13g2_buf_8 and sg13g2_buf_16 tree buffers with fewer than
+       eight loads are taken, the walk stops at a gate or an inverter, and
+       timing is updated after each move. The core arrivals are reported
+       before and after (run 14's tree: latest core register 3.024 to
+       3.074 ns).
+     - CTS log (FLW 945 to 947), sign-off max_fanout and clocks
+   * - DR-58
+     - Review of DR-55: with test_mode free, the flow times core-to-fe and
+       core-to-spi paths as one-cycle clk_core paths, and the late muxed
+       trees had given them 0.9 to 1.2 ns of credit that the taps remove.
+       Repair would chase paths that no mode has.
+     - medium
+     - The flow constraints bound them by the crossing bound of common.sdc
+       (8.51 ns, clock latency ignored).
+     - Repair logs at global route
+   * - DR-59
+     - Review of DR-55: an empty register list or an inverted clock on the
+       walk stops the flow with a Tcl error, and the spi_miso register,
+       clocked on the falling edge, was left out of the reported arrivals.
+     - low
+     - Explicit errors for an empty list, inverters end the walk, and
+       falling-edge registers count from the falling edge in the report.
+     - CTS log
+   * - DR-60
+     - Review of DR-55 and DR-56: specification 8.1 still gave the first
+       flop's clock after the whole core tree and a multiplexer, and 9.4
+       said that every clock pin is driven by a sg13g2_buf_4 while a
+       mixed-load buffer keeps sg13g2_buf_16.
+     - low
+     - Both sections rewritten with the change.
+     - None (document)
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -680,9 +680,12 @@ balance chain          ``sg13g2_dlygate4sd*``    in front of a tree cell, or end
 
 The gated path is longer than the ungated one by the copy and a buffer
 level, about 0.5 ns at the slow corner, and the balance below makes up the
-difference on the ungated branches. Every clock pin is driven by a
+difference on the ungated branches. Nearly every clock pin is driven by a
 ``sg13g2_buf_4`` at a few tens of femtofarads, whose output slew stays under
-0.1 ns at every corner, against the sign-off limit of 0.15 ns. With about
+0.1 ns at every corner, against the sign-off limit of 0.15 ns. The few
+registers that the tree builder hangs on an upper-level net beside leaf
+buffers are driven by its ``sg13g2_buf_16``, moved to the centre of its
+loads. With about
 570 copies in place of 1,719, the part of the tree that switches every cycle
 ends at the copies' clock pins, the ungated registers and the macros. After
 the tree on placement parasitics (run 14), the arrivals at the 5,904 sinks
