@@ -1732,6 +1732,21 @@ module nufenen_tb;
       @(posedge fe_clk);
     check_cluster_coverage();
 
+    // The hit at the bottom of the byte must keep the one six columns up from
+    // also being taken as the start of the first piece.
+    step("hits at columns 40 and 46 alone, in an even and an odd row");
+    start = model.written_total;
+    trigger_at.push_back(start + model.cfg.latency + 1);
+    sketch_clear();
+    sketch_span(2, 10, 2);
+    sketch_run(10, 40, 1);
+    sketch_run(10, 46, 1);
+    sketch_run(11, 40, 1);
+    sketch_run(11, 46, 1);
+    script_sketch();
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+
     step("every pixel through every window record, in kept clusters of width 8");
     wait_quiet(100000.0);
     received = board.received;
