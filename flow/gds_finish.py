@@ -60,21 +60,37 @@ FEOL_ACTIV  = (0.2, 0.0, 4.8, 5.0)
 FEOL_POLY   = (0.0, 0.5, 5.0, 4.5)
 FEOL_LAYERS = (1, 5, 6, 7, 14, 26, 28, 31, 32, 44, 46)
 
-# Back end: bars along the preferred direction, 1.2 um (TopMetal 3 um) apart
-# at the densest pitch. The densest pitch that keeps the global density and
-# every window under the caps is placed; the caps stay 5% below the kit's
-# maximum (TopMetal has no window rule).
-#   name        layer  space  bar (x, y)    pitches, densest first                           minimum    cap
-#                                                                                          global window global window
+# Back end, open areas: bars along the preferred direction, 1.2 um
+# (TopMetal 3 um) apart at the densest pitch. The densest pitch that keeps the
+# global density and every window under the caps is placed; the caps stay 5%
+# below the kit's maximum (TopMetal has no window rule).
+# Back end, routed areas: where the bars leave a layer short, pieces down to
+# 1 um (MFil.a1) fill the rest, each polygon of the leftover area on its own
+# origin.
+# Fill is floating metal that the extraction behind sign-off timing does not
+# see. It keeps 1 um from wires in open areas and 0.5 um between routed wires,
+# where it adds coupling capacitance to the wires beside it that the timing
+# does not include.
+#   name        layer  space  gap   bar (x, y)    pitches, densest first                           minimum    cap
+#                                                                                                global window global window
 METALS = [
-    ("Metal1",      8,   1.0, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
-    ("Metal2",     10,   1.0, (2.0,  5.0), [(3.2, 6.2), (4.0, 6.2), (5.0, 6.2), (6.4, 6.2)], 0.35,  0.25,  0.55,  0.70),
-    ("Metal3",     30,   1.0, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
-    ("Metal4",     50,   1.0, (2.0,  5.0), [(3.2, 6.2), (4.0, 6.2), (5.0, 6.2), (6.4, 6.2)], 0.35,  0.25,  0.55,  0.70),
-    ("Metal5",     67,   1.0, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
-    ("TopMetal1", 126,   4.9, (5.0, 10.0), [(8.0, 13.0), (10.0, 13.0), (13.0, 13.0)],          0.25,  0.00,  0.65,  1.00),
-    ("TopMetal2", 134,   4.9, (10.0, 5.0), [(13.0, 8.0), (13.0, 10.0), (13.0, 13.0)],          0.25,  0.00,  0.65,  1.00),
+    ("Metal1",      8,   1.0,  0.5, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
+    ("Metal2",     10,   1.0,  0.5, (2.0,  5.0), [(3.2, 6.2), (4.0, 6.2), (5.0, 6.2), (6.4, 6.2)], 0.35,  0.25,  0.55,  0.70),
+    ("Metal3",     30,   1.0,  0.5, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
+    ("Metal4",     50,   1.0,  0.5, (2.0,  5.0), [(3.2, 6.2), (4.0, 6.2), (5.0, 6.2), (6.4, 6.2)], 0.35,  0.25,  0.55,  0.70),
+    ("Metal5",     67,   1.0,  0.5, (5.0,  2.0), [(6.2, 3.2), (6.2, 4.0), (6.2, 5.0), (6.2, 6.4)], 0.35,  0.25,  0.55,  0.70),
+    ("TopMetal1", 126,   4.9, None, (5.0, 10.0), [(8.0, 13.0), (10.0, 13.0), (13.0, 13.0)],          0.25,  0.00,  0.65,  1.00),
+    ("TopMetal2", 134,   4.9, None, (10.0, 5.0), [(13.0, 8.0), (13.0, 10.0), (13.0, 13.0)],          0.25,  0.00,  0.65,  1.00),
 ]
+
+# Pieces of the routed-area fill, largest first, for horizontal bars (turned
+# for vertical ones). They are placed 0.43 um apart and checked against
+# MFil.b's 0.42 um, which leaves room to snap them to the 5 nm grid.
+PIECES      = [(5.0, 2.0), (5.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
+PIECE_GAP   = 0.43
+PIECE_SPACE = 0.42
+GRID        = 0.005
+MARGIN      = 0.05
 
 DRAWING  = 0
 FILL     = 22
@@ -84,6 +100,7 @@ TEXT     = 25
 TRANS    = (26, 0)
 DFPAD    = (41, 0)
 SEAL     = (39, 0)
+NO_METAL = (160, 0)
 DIE_AREA = (189, 4)
 
 # ------------------------------------------------------------------------------
@@ -152,10 +169,11 @@ log(f"seal ring {length:.1f} x {width:.1f} um within the edge box, "
 # ------------------------------------------------------------------------------
 
 # Row cells are a row or two high; macros, pads, pad fillers, corners and
-# bond pads are blocks. DEF vias come in as cells named VIA_*.
+# bond pads are blocks. DEF vias come in as cells named VIA_*. Blocks within
+# the rows' extent are macros, the others make up the pad ring.
 rows = db.Region()
 blocks = db.Region()
-block_cells = set()
+block_instances = []
 for instance in top.each_inst():
     cell = instance.cell
     if cell.name.startswith("VIA_"):
@@ -164,18 +182,35 @@ for instance in top.each_inst():
         rows.insert(instance.bbox())
     else:
         blocks.insert(instance.bbox())
-        block_cells.add(cell.cell_index())
-log(f"{rows.count()} row cells, {blocks.count()} blocks of {len(block_cells)} masters")
+        block_instances.append(instance)
+core = rows.bbox()
+macros = [instance for instance in block_instances if instance.bbox().inside(core)]
+log(f"{rows.count()} row cells, {blocks.count()} blocks of "
+    f"{len({instance.cell_index for instance in block_instances})} masters, "
+    f"{len(macros)} of them macros")
 
 
-def shapes_of(layer, datatypes, skip_blocks=False):
+def shapes_of(layer, datatypes, skip=()):
     indexes = [index for index in layout.layer_indexes()
                if layout.get_info(index).layer == layer
                and layout.get_info(index).datatype in datatypes]
     iterator = db.RecursiveShapeIterator(layout, top, indexes)
-    if skip_blocks:
-        iterator.unselect_cells(list(block_cells))
+    iterator.unselect_cells(list(skip))
     return iterator
+
+
+def macros_drawing(layer):
+    # Metal fill stays out of a macro on the layers the macro draws itself
+    # and may cover it on the others. Pad ring cells are filled around their
+    # own shapes.
+    outlines = db.Region()
+    masters = set()
+    index = layout.find_layer(layer, DRAWING)
+    for instance in macros:
+        if index is not None and not instance.cell.bbox(index).empty():
+            outlines.insert(instance.bbox())
+            masters.add(instance.cell_index)
+    return outlines, masters
 
 
 def datatypes_of(layer):
@@ -233,22 +268,70 @@ def unique(region):
     return sorted({(polygon.bbox().left, polygon.bbox().bottom) for polygon in region.each()})
 
 
-def place(corners, layer, box):
-    # Returns the fill area per tile, so that windows can be summed exactly.
-    shapes = top.shapes(layout.layer(layer, FILL))
+def bars(corners, box):
     shape = db.Box(um(box[0]), um(box[1]), um(box[2]), um(box[3]))
+    return [shape.moved(x, y) for x, y in corners]
+
+
+def tile_areas(boxes):
+    # Fill area per tile, so that windows can be summed exactly.
     tile = um(TILE)
     areas = {}
-    for x, y in corners:
-        placed = shape.moved(x, y)
-        shapes.insert(placed)
-        for ix in range((placed.left - die_box.left) // tile, (placed.right - 1 - die_box.left) // tile + 1):
-            for iy in range((placed.bottom - die_box.bottom) // tile,
-                            (placed.top - 1 - die_box.bottom) // tile + 1):
+    for box in boxes:
+        for ix in range((box.left - die_box.left) // tile, (box.right - 1 - die_box.left) // tile + 1):
+            for iy in range((box.bottom - die_box.bottom) // tile, (box.top - 1 - die_box.bottom) // tile + 1):
                 cell = db.Box(die_box.left + ix * tile, die_box.bottom + iy * tile,
                               die_box.left + (ix + 1) * tile, die_box.bottom + (iy + 1) * tile)
-                areas[(ix, iy)] = areas.get((ix, iy), 0) + (placed & cell).area()
+                areas[(ix, iy)] = areas.get((ix, iy), 0) + (box & cell).area()
     return areas
+
+
+def place(boxes, layer):
+    shapes = top.shapes(layout.layer(layer, FILL))
+    for box in boxes:
+        shapes.insert(box)
+    return tile_areas(boxes)
+
+
+def pieces(free, horizontal):
+    # Enhanced fill picks an origin per polygon of the free area; the boxes
+    # are then moved onto the 5 nm grid.
+    scratch = layout.create_cell("gds_finish_pieces")
+    marker = layout.insert_layer(db.LayerInfo())
+    placed = []
+    for size in PIECES:
+        width, height = size if horizontal else size[::-1]
+        box = db.Box(0, 0, um(width), um(height))
+        master = layout.create_cell("gds_finish_piece")
+        master.shapes(marker).insert(box)
+        scratch.fill_region_multi(free, master.cell_index(), box,
+                                  db.Vector(box.width() + um(PIECE_GAP), 0),
+                                  db.Vector(0, box.height() + um(PIECE_GAP)),
+                                  db.Vector(um(PIECE_GAP), um(PIECE_GAP)), None, db.Box())
+        scratch.flatten(True)
+        grid = um(GRID)
+        found = [shape.box.moved(-(shape.box.left % grid), -(shape.box.bottom % grid))
+                 for shape in scratch.shapes(marker).each()]
+        scratch.shapes(marker).clear()
+        placed += found
+        free = free - db.Region(found).sized(um(PIECE_GAP))
+    layout.delete_cell(scratch.cell_index())
+    layout.delete_layer(marker)
+
+    # Free polygons that only touch at a corner are filled each on its own
+    # origin, so two pieces can meet there closer than MFil.b. Both go.
+    region = db.Region(placed)
+    crowded = region.interacting(region.space_check(um(PIECE_SPACE)).polygons(1))
+    dropped = {polygon.bbox() for polygon in crowded.each()}
+    return [box for box in placed if box not in dropped]
+
+
+def add(*areas):
+    total = {}
+    for values in areas:
+        for key, value in values.items():
+            total[key] = total.get(key, 0) + value
+    return total
 
 
 def windows():
@@ -277,16 +360,6 @@ def density(name, drawn, added, pattern):
     report.append((name, sum(drawn.values()) / die_area, sum(added.values()) / die_area,
                    total, low, high, pattern))
     return total, low, high
-
-
-def estimate(corners, area):
-    # Each bar counted in the tile of its corner: close enough to choose a pitch.
-    tile = um(TILE)
-    areas = {}
-    for x, y in corners:
-        key = ((x - die_box.left) // tile, (y - die_box.bottom) // tile)
-        areas[key] = areas.get(key, 0) + area
-    return areas
 
 
 report = []
@@ -320,9 +393,9 @@ run_tiles({"area": fill_area, "cells": rows + blocks, "own": front_end,
 corners = unique(outputs["kept"])
 pattern = f"{FEOL_PITCH[0]} x {FEOL_PITCH[1]}"
 activ_total, activ_low, activ_high = density("Activ", outputs["activ_area"].values,
-                                             place(corners, 1, FEOL_ACTIV), pattern)
+                                             place(bars(corners, FEOL_ACTIV), 1), pattern)
 poly_total, poly_low, poly_high = density("GatPoly", outputs["poly_area"].values,
-                                          place(corners, 5, FEOL_POLY), pattern)
+                                          place(bars(corners, FEOL_POLY), 5), pattern)
 log(f"Activ and GatPoly: {len(corners)} tiles")
 if not (0.35 <= activ_total <= 0.55 and 0.25 <= activ_low and activ_high <= 0.65):
     log(f"WARNING Activ: {100 * activ_total:.1f}% globally, {100 * activ_low:.1f}% to "
@@ -334,15 +407,20 @@ if poly_total < 0.15:
 # Metal fill
 # ------------------------------------------------------------------------------
 
-for name, layer, space, bar, pitches, minimum, window_minimum, cap, window_cap in METALS:
+for name, layer, space, gap, bar, pitches, minimum, window_minimum, cap, window_cap in METALS:
     footprint = db.Box(0, 0, um(bar[0]), um(bar[1]))
     obstacles = [datatype for datatype in datatypes_of(layer) if datatype not in (SLIT, TEXT)]
-    inputs = {"area": fill_area, "blocks": blocks,
-              "metal": shapes_of(layer, obstacles, skip_blocks=True),
+    outlines, masters = macros_drawing(layer)
+    inputs = {"area": fill_area, "macros": outlines,
+              "metal": shapes_of(layer, obstacles, masters), "pads": shapes_of(DFPAD[0], [DFPAD[1]]),
               "drawn": shapes_of(layer, [DRAWING]), "slit": shapes_of(layer, [SLIT]),
-              "nofill": shapes_of(layer, [NOFILL]), "trans": shapes_of(TRANS[0], [TRANS[1]])}
-    script = (f"var free = (area & _tile.sized(reach)) - blocks.sized({um(space)})"
-              f" - metal.sized({um(space)}) - trans.sized({um(space)}) - nofill;"
+              "nofill": shapes_of(layer, [NOFILL]), "no_metal": shapes_of(NO_METAL[0], [NO_METAL[1]]),
+              "trans": shapes_of(TRANS[0], [TRANS[1]])}
+    keep_out = f" - pads.sized({um(space)}) - trans.sized({um(space)}) - nofill - no_metal"
+
+    # Bars in open areas
+    script = (f"var free = (area & _tile.sized(reach)) - macros.sized({um(space)})"
+              f" - metal.sized({um(space)}){keep_out};"
               f"_output(drawn_area, ((drawn - slit) & _tile).area);")
     outputs = {"drawn_area": Grid()}
     for number, pitch in enumerate(pitches):
@@ -353,18 +431,44 @@ for name, layer, space, bar, pitches, minimum, window_minimum, cap, window_cap i
 
     drawn = outputs["drawn_area"].values
     options = [unique(outputs[f"kept{number}"]) for number in range(len(pitches))]
-    choice = len(pitches) - 1
-    for number, corners in enumerate(options):
-        total, low, high = densities(drawn, estimate(corners, footprint.area()))
+    inputs = {key: inputs[key] for key in ("area", "macros", "metal", "pads", "nofill", "no_metal", "trans")}
+
+    # The densest pitch whose bars, and the pieces they call for, stay under
+    # the caps
+    for number, (pitch, corners) in enumerate(zip(pitches, options)):
+        placed = bars(corners, (0.0, 0.0) + bar)
+        added = tile_areas(placed)
+        pattern = f"{pitch[0]} x {pitch[1]}"
+        total, low, high = densities(drawn, added)
+        log(f"{name}: {len(placed)} bars at {pattern} um, {100 * total:.1f}% globally, "
+            f"{100 * low:.1f}% to {100 * high:.1f}% in windows")
+
+        # Pieces in routed areas, where the bars leave the layer within 5% of
+        # the kit's minimum. The lattice around every bar stays empty, so that
+        # a sparse pitch chosen for the caps is not filled up again.
+        if gap is not None and (total < minimum + MARGIN or low < window_minimum + MARGIN):
+            inputs["lattice"] = db.Region(placed).sized(um(pitch[0] - bar[0]), um(pitch[1] - bar[1]))
+            outputs = {"free": db.Region()}
+            run_tiles(inputs,
+                      f"_output(free, (area & _tile) - macros.sized({um(gap)})"
+                      f" - metal.sized({um(gap)}){keep_out} - lattice);",
+                      max(space, pitch[0] - bar[0], pitch[1] - bar[1]) + 1.0, outputs)
+            found = pieces(outputs["free"].merged(), bar[0] > bar[1])
+            placed += found
+            added = add(added, tile_areas(found))
+            pattern += f" and {len(found)} pieces"
+            total, low, high = densities(drawn, added)
+            log(f"{name}: {len(found)} pieces between the wires, {100 * total:.1f}% globally, "
+                f"{100 * low:.1f}% to {100 * high:.1f}% in windows")
+
         if total <= cap and high <= window_cap:
-            choice = number
             break
-    pattern = f"{pitches[choice][0]} x {pitches[choice][1]}"
-    total, low, high = density(name, drawn, place(options[choice], layer, (0.0, 0.0) + bar), pattern)
-    log(f"{name}: {len(options[choice])} bars at {pattern} um")
+    place(placed, layer)
+
+    total, low, high = density(name, drawn, added, pattern)
     if total > cap or high > window_cap:
-        log(f"WARNING {name}: {100 * total:.1f}% globally and {100 * high:.1f}% in a window "
-            f"even at the sparsest pitch, caps {100 * cap:.0f}% and {100 * window_cap:.0f}%")
+        log(f"WARNING {name}: {100 * total:.1f}% globally and {100 * high:.1f}% in a window, "
+            f"above the caps of {100 * cap:.0f}% and {100 * window_cap:.0f}%")
     if total < minimum or low < window_minimum:
         log(f"WARNING {name}: {100 * total:.1f}% globally and {100 * low:.1f}% in a window, "
             f"below the kit's minimum of {100 * minimum:.0f}% or {100 * window_minimum:.0f}%")

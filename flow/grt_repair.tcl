@@ -53,6 +53,11 @@ set_dont_touch [get_cells -quiet holdin_*]
 ::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.2 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
 ::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.1 -max_passes 8}
 
+# Worst endpoints of each clock after repair
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_tns
+
 # ------------------------------------------------------------------------------
 # Antennas and supplies
 # ------------------------------------------------------------------------------
