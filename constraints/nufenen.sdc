@@ -30,13 +30,6 @@ set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports $scan_inputs]
 set_false_path -setup -from [get_ports $scan_inputs] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 
-# clk_core also reaches the fe and spi registers through the muxes here, so
-# core-to-fe and core-to-spi paths would be timed as one-cycle clk_core paths
-# against the muxed trees' latency. No mode has them at 8.51 ns (shift runs
-# at 50 ns), and they keep the crossing bound of common.sdc instead.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [all_registers -clock clk_fe]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [all_registers -clock clk_spi]
-
 # ------------------------------------------------------------------------------
 # Output lanes in the flow
 # ------------------------------------------------------------------------------

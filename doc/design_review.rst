@@ -586,9 +586,14 @@ its ``+test`` name) or the flow step that covers it.
        trees had given them 0.9 to 1.2 ns of credit that the taps remove.
        Repair would chase paths that no mode has.
      - medium
-     - The flow constraints bound them by the crossing bound of common.sdc
-       (8.51 ns, clock latency ignored).
-     - Repair logs at global route
+     - None. A bound on those paths named the muxed domains' registers with
+       all_registers -clock, which returned nothing when the flow read the
+       constraints, so the bound covered every clk_core path (the output
+       lanes then read -4.9 ns); it was taken out before routing. On the
+       first build with the taps, no core-to-fe or core-to-spi path was among
+       the worst at global route, whose worst endpoints were the row units
+       and the output lanes' flow artefact.
+     - Repair logs at global route (run 15)
    * - DR-59
      - Review of DR-55: an empty register list or an inverted clock on the
        walk stops the flow with a Tcl error, and the spi_miso register,

@@ -297,10 +297,13 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 3      ``fe_data[39]``  ``out_data[3]``   1,688  1        1,688
 =====  ===============  ================  =====  =======  ============
 
-The tester holds the pins as below during shift. Its timing against the
-rising edge of ``clk`` is that of the ``shift`` constraints: inputs change 0
-to 10 ns after the edge, and outputs are valid 10 ns before the next edge and
-held 0 ns after it.
+The tester holds the pins as below during shift. Its timing is that of the
+``shift`` constraints, counted from the mean arrival of the scan clock at the
+registers rather than from the ``clk`` pin: inputs change 0 to 10 ns after
+that point, and outputs are valid 10 ns before the next one and held 0 ns
+after it. The mean arrival is about 2.5 ns after the rising edge at the
+``clk`` pin at the slow corner and 1.1 ns at the fast corner (run 14's
+layout), so a tester that times from the pin must add it.
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -424,6 +427,13 @@ timing reports      ``reports/timing``                        summary of every m
 IR reports          ``reports/ir``                            worst static drop per rail and where, map of the drop
 pad map             ``pad_map``                               table of the 71 pads and a picture of the ring
 ==================  ========================================  ============================================================
+
+The ``shift`` constraints take the tester's edges at the mean clock arrival
+with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, the sign-off
+command's SDC helper, which must be present where they are read. In another
+timer, the same budgets hold with ``-clock clk_core``, the input delays
+increased and the output delays reduced by the mean arrival that the
+sign-off run reports for each corner.
 
 The Liberty models are written in one OpenROAD session per corner, because
 with several corners loaded the fast model would get slow delays. A worst
