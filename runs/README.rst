@@ -28,6 +28,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 12     detailed route      -1.08      -40.96      -1.18      0 / 0           4,648     932,264
 13     GDS, sign-off       -5.43      -1,160      -0.22      0 / 0           2,054     912,242
 14     GDS, sign-off       -2.22      -170.5      -0.06      0 / 0           0         899,409
+15     GDS, sign-off       -1.758     -194.2      -0.045     0 / 0           0         875,631
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -53,7 +54,9 @@ rounds, when the route was stopped unfinished. Run 13 is read from its whole sig
 every endpoint that misses, its hold column is the fast corner's (the
 slow corner and ``shift`` mode miss by more, see its record), its DRC column
 gives the router's violations after the eight rounds it was allowed, and
-its area leaves fill and decap out. Run 14 is read the same way; its route
-converged, and its DRC column gives the router's violations at the end.
-The picture ``nufenen_placed.png`` shows run 12 after detailed placement,
-``nufenen_routed.png`` run 14 routed.
+its area leaves fill and decap out. Runs 14 and 15 are read the same way;
+their routes converged, and the DRC column gives the router's violations at
+the end. Run 15 is release 1.0, built from a fresh clone; its TNS sums the
+316 endpoints that miss setup at the slow corner. The picture
+``nufenen_placed.png`` shows run 12 after detailed placement,
+``nufenen_routed.png`` run 15 routed.

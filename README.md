@@ -9,52 +9,58 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Routed chip, run 14](runs/nufenen_routed.png)
+![Routed chip, run 15](runs/nufenen_routed.png)
 
-The chip is **not signed off**. Run 14 (flow of commit `09fb57b`) is the
-first layout whose detailed route converged (0 violations), and its whole
-sign-off run ended `SIGNOFF FAIL` with 22 checks passed: routing, antenna,
-DRC, LVS, slack and electrical failed, and clocks is open. Routing, antenna
-and LVS failed only on rows of run 13's pending list under which nothing
-fails any more and, for routing, on the top-layer item of the 55 bond pads:
-the route has no marker, no net breaks an antenna rule and the layout
-matches its netlist. IR, power, the gate-level simulations and equivalence
-pass. Setup at the slow corner misses
-on 485 endpoints (worst -2.22 ns, image into the row units), hold misses at
-the SPI input in `shift`, and the metal fill leaves density windows under
-the kit's minimum. What fails, by class, is listed under open items and,
-item by item, in `signoff/pending`.
+**Release 1.0** is run 15, built from a fresh clone of commit `cc7c9de` by
+`make signoff` and `make handoff` (record: `runs/15_release.rst`). The chip
+is **not signed off**: the sign-off run ended `SIGNOFF FAIL` with 22 checks
+passed. DRC on the filled GDS with seal ring, LVS, antennas, routing (no
+marker, no short, no open), clocks, IR, power, the gate-level simulations
+and equivalence have nothing left that fails. What still misses is setup
+at the slow corner (-1.758 ns on 316 endpoints, the row units' prefetch
+from the image), one BIST address pin's hold at the fast corner
+(-0.045 ns), the reset bound in `shift` (-0.148 ns on 24 endpoints), the
+slew and load limits of a few SRAM pins, and, in the project's own clock
+check, the skew at the slow corner (0.626 ns against 0.6 ns). The release
+run's `sdc` check
+also failed on the shift tester ports, whose entries in
+`signoff/nufenen.toml` were judged against the pin edge; they now name the
+mean clock arrival, and `sdc` passes on run 15's layout with them. Each
+open item is listed below and, with its figure and cause, in
+`signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured. Testbench figures come from the RTL of commit `ad7839e`. Layout
-figures come from run 14 and its sign-off run (extracted parasitics) unless
-stated; the run record is `runs/14_closure.rst`.
+measured. Testbench figures come from the sign-off run of run 15 on the RTL
+of commit `ad7839e`. Layout figures come from run 15 and its sign-off run
+(extracted parasitics) unless stated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
 | Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 62.66% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 49,136 standard cells besides fill, decap and pads, 6 macros | run 14, `runs/cell_count.tcl` |
-| Core clock setup, slow corner | 8.51 ns period | -2.22 ns, 485 of 14,621 endpoints miss (`func`) | sign-off run 14 |
-| Hold, every corner | met | -0.156 ns at one scan data pin (`func`, slow); -1.97 ns at `spi_mosi` (`shift`, slow, 62 endpoints) | sign-off run 14 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.741 ns slow, 1.793 ns typical, 1.273 ns fast | `make check-clock`, run 14 |
-| Clock skew | at most 0.6 ns | 0.744 ns slow, 0.458 ns typical, 0.323 ns fast | `make check-clock`, run 14 |
-| Clock-pin slew, typical corner | at most 150 ps | 177.8 ps at one SPI register, every other pin within | sign-off `clocks` |
-| Global-route overflow | none | 0 (23.3% average use) | run 14 |
-| Router violations | none | 0 | run 14, sign-off `routing` |
+| Final core utilization | reported | 61.7% of the core in cells and macros, fill and decap left out | sign-off `placement` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,474 standard cells besides fill, decap and pads, 6 macros | sign-off `size`, run 15 |
+| Core clock setup, slow corner | 8.51 ns period | -1.758 ns, 316 of 14,619 endpoints miss (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | -0.045 ns at one SRAM BIST address pin (`func`, `bist`, fast); `shift` met at every corner (+0.067 ns fast) | sign-off `slack` |
+| Reset bound in `shift` | 8.51 ns | -0.148 ns on 24 endpoints (recovery, slow) | sign-off `slack` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.631 ns slow, 1.714 ns typical, 1.235 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.626 ns slow, 0.384 ns typical, 0.297 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 120.3 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.903 ns (`spi_miso` register) | sign-off `clocks` |
+| Global-route overflow | none | 0 (22.6% average use) | run 15 |
+| Router violations | none | 0 | run 15, sign-off `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 66.3% | `make check-layout` |
-| Spare groups within 250 um of every cell | yes | 49 groups, worst 156.1 um, all inputs tied | `make check-layout` |
-| Power at the workload | (reported) | 31.6 mW, 13.3 mW of it in the clock network (run 13: 52.3 and 33.9 mW) | sign-off `power` |
-| Static IR drop | at most 1.6% at the workload's power | 0.23% VDD, 0.21% VSS, fed at the ten core pads' straps | sign-off `ir` |
-| DRC | clean | density of Metal2 over the die and in 18 windows of Metal2 to Metal5 under the kit's minimum; 20 TopMetal1 and TopVia2 markers where the north and south pad straps cross the core ring | sign-off `drc` |
+| Decap share of the empty sites | at least half | 67.3% | `make check-layout` |
+| Spare groups within 250 um of every cell | yes | 49 groups, worst 156.7 um, all inputs tied | `make check-layout` |
+| Power at the workload | (reported) | 31.4 mW, 13.1 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
+| Static IR drop | at most 1.6% at the workload's power | 0.252% VDD, 0.200% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| DRC | clean | clean, density rules included | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,689, 1,689, 1,689, 1,688 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
-| Reset: no unknown control output | yes | passes on the final netlist | `make reset-sim` |
+| Reset: no unknown control output | yes | control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist | `make reset-sim` |
 
 ## RTL freeze
 
@@ -68,36 +74,38 @@ of every SRAM are disabled while `scan_en` is high.
 
 ## Open items
 
-What the sign-off run of run 14 failed, by class; `signoff/pending` lists
+What the sign-off run of run 15 failed, by class; `signoff/pending` lists
 each item with its figure and cause.
 
-- Setup: 485 endpoints miss at the slow corner in `func` and `bist`, worst
-  -2.22 ns, on paths from the image into the row units through single-drive
-  gates on long routes (a `nand3_1` at 3.03 ns of slew); 18 pins are over
-  their slew limit and 6 over their capacitance limit on the same nets. The
-  merged flow constraints hide these paths behind the scan-input crossing
-  bound (-4.5 ns there, an artifact of the front-end flops also taking
-  `clk_core`), so the repair after global routing did not reach them.
-- Hold: in `shift` the SPI inputs miss by up to 1.97 ns (62 endpoints),
-  because sign-off times port paths from the mean clock arrival and the SPI
-  tree runs 1.6 ns later; one scan data pin misses by 0.156 ns in `func`.
-- Post-route repair: `flow/eco.tcl` repairs in all three modes at once, but
-  routing only the changed nets failed (the router took every net's guide
-  over the old wires), so run 14 was signed off without it (`ECO=0`). The
-  stage now removes every wire and routes the chip again from the updated
-  global routes; that version has not yet run to the end.
-- Clocks: routed skew 0.744 ns at the slow corner against 0.6 ns (0.458 ns
-  typical, 0.323 ns fast), where the balance on placement estimates gave
-  0.215 ns; the balance still has to be redone on the extracted routes
-  (DR-26). One SPI register's clock pin reaches 177.8 ps against 150 ps at
-  the typical corner, and `spi_miso`'s register sits 1.62 ns from the mean
-  clock arrival in `shift` (limit 1.5 ns).
-- DRC: the tiled metal fill leaves Metal2 at 27.1% over the die (35% asked) and 18 windows of Metal2 to Metal5 under 25%, and the north and south pad straps give 20 TopMetal1 spacing and TopVia2 markers where they cross the core ring: the strap script keeps clear of other nets' shapes only, so a VSS strap stands 1.18 um from a core stripe of its own net and some strap vias lie over the stripes' own via arrays.
+- Setup: 316 endpoints miss at the slow corner in `func` and `bist`, worst
+  -1.758 ns (run 13: -5.43 ns, run 14: -2.22 ns), on the row units'
+  prefetch from the image (`next_bits`). Each 120-bit image row is reduced
+  to an occupied flag on a long route, the first row is picked and
+  multiplexed, and the capture clock behind the fetch gate copy arrives
+  0.34 ns before the launch. Three different attempts have missed it; the
+  path needs a pipeline stage in the row unit, an RTL change that has not
+  been made.
+- Hold: one SRAM BIST address pin misses by 0.045 ns at the fast corner;
+  repair on the global routes met it with 0.1 ns of margin, and no repair
+  ran on the extracted routes.
+- Reset in `shift`: `rst_n` reaches 24 flops of the event packer through
+  fourteen buffers in series that placement repair built for the fanout
+  limit, 8.33 ns against the 8.51 ns bound. The reset net needs a planned
+  tree.
+- Electrical: 11 SRAM input pins are over their slew limit at the slow
+  corner (worst `A_DIN[11]` of `u_dr_sram0`, 0.842 ns against 0.595 ns) and
+  two read-data outputs over their 64 fF load. The flow holds nets to
+  1.0 ns, above those pins' own limits.
+- Clocks: routed skew 0.626 ns at the slow corner against 0.6 ns in
+  `make check-clock` (0.384 ns typical, 0.297 ns fast); the balance runs on
+  placement estimates (DR-26).
+- Post-route repair: `flow/eco.tcl` (`ECO=1`) removes every wire and
+  routes again after repair in all three modes. It is off in the release.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 48,541 routed nets, and it fails on a damaged copy).
+  (0 shapes on 47,936 routed nets, and it fails on a damaged copy).
 
 ## Verification
 
@@ -109,15 +117,14 @@ read bit of `u_lb_sram2` at 1 during the first BIST, through the macro's
 simulation model (`tb/sram_fault_model.sv`, given to sign-off as the
 macro's model), and checks that BIST reports that macro alone and then
 passes clean. Coverage over all runs is 100% of lines and 98.9% of
-branches. The mutant check catches 26 of 30 mutants over all modules and 18
-of 20 in control logic (sign-off run of run 14). The survivors:
+branches. The mutant check catches 27 of 30 mutants over all modules and 18
+of 20 in control logic (sign-off run of run 15). The survivors:
 
 | Survivor | Reason |
 |---|---|
 | bit 19 of a status counter stuck at 0 | needs 2^19 counts, far beyond a short run |
 | output nibble counter bit 1 inverted | a different encoding of the same 16-state count, so the lanes do not change |
 | first stage of the core reset synchronizer stuck at 1 | release one cycle earlier, not visible at the pins |
-| row unit 0's `local_first[0]` stuck at 0 | drawn for the first time in this run; no run has been written for it yet |
 | BIST start term of the failure registers stuck at 1 | it changes the failure registers only when `scan_en` rises while BIST is idle, which the interface forbids in operation |
 | snapshot request flag without reset | it copies its synchronizer one cycle after reset, so only a snapshot in that first cycle differs, which no read can see |
 
@@ -129,12 +136,14 @@ the clock insertion and skew check (`tests/check_clock.tcl`), the layout
 check of utilization, decap share, spare cells and the top layers
 (`tests/check_layout.tcl`) and the floorplan and scan check, which also
 requires every chain to start on front-end flops
-(`tests/check_floorplan.tcl`). On run 14 all of them pass except the clock
-check's skew at the slow corner. Static IR drop fed from the ten core supply
+(`tests/check_floorplan.tcl`). On run 15 all of them pass except the clock
+check's skew at the slow corner (0.626 ns). The row unit mutant that
+survived run 14 (`local_first[0]` stuck at 0) is caught by the `caps` run,
+which now sends lone hits six columns apart. Static IR drop fed from the ten core supply
 pads alone is judged by the sign-off run's own `ir` check, with
 `[power] sources` in `signoff/nufenen.toml` at the strap of each pad (the pad
 ring's own rail is not modelled; see the specification, section 10).
-`runs/14_worst_paths.rst`, generated by `runs/worst_paths.py` from the
+`runs/15_worst_paths.rst`, generated by `runs/worst_paths.py` from the
 sign-off run's reports, gives the worst path of each mode, corner and
 check.
 
@@ -146,11 +155,23 @@ and stops when one of them differs from that run's record: the filled GDS
 with seal ring, the LVS netlist with supplies and the simulation netlist, an
 abstract LEF of the chip (59 pins on the 71 bond pads), a Liberty model of
 the ports for each corner in `func`, the SPEF of each corner, the SDC of the
-three modes, and timing and IR reports. It ran on run 14's sign-off run.
-The pad map is `doc/pad_map.rst`, generated from the same database, and
-`doc/integration.rst` holds the integration notes. Release 1.0 has not been
-made: it needs the chip signed off, or its misses settled, and a whole
-`make signoff` from a fresh clone, whose figures the README then carries.
+three modes, and timing and IR reports. The pad map is `doc/pad_map.rst`,
+generated from the same database, and `doc/integration.rst` holds the
+integration notes.
+
+Release 1.0 is run 15:
+
+| | |
+|---|---|
+| Version | 1.0 |
+| Commit of its figures | `cc7c9de` (flow, constraints, RTL and testbench as built) |
+| Built by | `make signoff NUM_CORES=14`, then `make handoff`, from a fresh clone with an empty `build/`; `make signoff` took 1 h 53 min (flow to the filled GDS 63 min), the hand-off 2 min |
+| Signed off | no: `SIGNOFF FAIL`, 22 checks passed |
+| Open | setup (slow), one hold pin (fast), the reset bound in `shift`, SRAM pin slew and load, slow-corner skew in the own clock check; the `routing` top-layer item is the command's (`tool:`) |
+| Hand-off | GDS, LVS and simulation netlists, LEF, Liberty and SPEF for three corners, SDC of three modes, timing and IR reports, pad map; the first `make handoff` stopped at the timing reports, and the views come from a second one after the fix of commit `74dc517` |
+
+Later commits change the sign-off configuration (`sdc` port entries), the
+hand-off path re-report, the pending list and the documents only.
 
 ## Tools
 
