@@ -21,14 +21,16 @@ timing and grid of run 13, DR-34 to DR-46 in a review of run 13's records,
 reports, scripts and layout pictures (nothing was run for it), DR-47 to DR-50
 in a review of the clock and floorplan changes that followed, made from the
 requirements, the specification and the changes alone, DR-51 and DR-52 in
-run 14, DR-53 to DR-56 in run 14's sign-off reports, and DR-57 to DR-60 in a
+run 14, DR-53 to DR-56 in run 14's sign-off reports, DR-57 to DR-60 in a
 review of the scan clock tap change made from the requirements, the
-specification and the change alone. Run 14 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39,
-DR-41's output setup and DR-42; DR-29 gave way to DR-34. DR-26 stays open
-(routed skew 0.744 ns at the slow corner), as do DR-36 and DR-37 (setup and
-shift hold), DR-43 (fill density) and DR-41's port skew in ``shift``. The
-table below gives each case, its severity, the fix, and the testbench run (by
-its ``+test`` name) or the flow step that covers it.
+specification and the change alone, and DR-61 to DR-64 in run 15. Run 14
+closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
+setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
+by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
+and DR-56. DR-26 stays open (routed skew 0.626 ns at the slow corner), as do
+DR-36 (setup, now DR-61) and DR-61 to DR-63. The table below gives each
+case, its severity, the fix, and the testbench run (by its ``+test`` name)
+or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -610,6 +612,48 @@ its ``+test`` name) or the flow step that covers it.
      - low
      - Both sections rewritten with the change.
      - None (document)
+   * - DR-61
+     - Run 15: the row unit's prefetch reduces each 120-bit image row to an
+       occupied flag, picks the first row and multiplexes it into
+       ``next_bits`` in one cycle. With every flow cause removed (DR-52,
+       DR-53) it still misses setup at the slow corner by 1.758 ns on 316
+       endpoints: a nor4_2 of the reduction drives 90 fF at 1.2 ns of slew,
+       and the capture clock behind the fetch gate copy arrives 0.34 ns
+       before the launch.
+     - high
+     - Open. The path needs a pipeline stage in the row unit (for example
+       the occupied flags registered one cycle ahead of the pick), an RTL
+       change whose cycle cost against the 11-cycle event budget has to be
+       measured first.
+     - Sign-off setup in func and bist
+   * - DR-62
+     - Run 15: in shift, rst_n reaches 24 flops of the event packer through
+       fourteen buffers in series (nine sg13g2_buf_1 in one chain) that
+       placement repair built for the fanout limit, 8.33 ns against the
+       8.51 ns bound.
+     - medium
+     - Open. The reset net needs a planned tree of strong buffers before
+       placement repair.
+     - Sign-off recovery in shift
+   * - DR-63
+     - Run 15: the flow holds nets to 1.0 ns of slew, above the SRAM input
+       pins' own limit (0.595 ns at the slow corner), and the derandomizer
+       macros' data inputs and read outputs came out of detailed routing
+       over their limits (11 pins, worst 0.842 ns; two outputs at 68.5 fF
+       against 64 fF).
+     - medium
+     - Open. A tighter slew limit on the nets into the macros in the flow
+       constraints, or repair on the extracted routes.
+     - Sign-off electrical
+   * - DR-64
+     - Flow constraints: set_max_delay -to [all_registers -clock clk_spi]
+       was written as -from clk_core alone, because the register list came
+       back empty when the floorplan read the constraints, so every clk_core
+       path got the bound (the output lanes read -4.9 ns).
+     - high
+     - Taken out before the release build (DR-58). A constraint whose list
+       comes from a query must be read back from the written SDC.
+     - Written SDC of the floorplan, run 15
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger
