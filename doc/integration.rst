@@ -13,10 +13,10 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The figures in this note are taken from run 14, the latest layout run, and
-from its whole sign-off run with extracted parasitics, unless a section says
-otherwise. Run 14 is not signed off, and section 12 lists what is still
-open.
+The figures in this note are taken from run 15 (release 1.0), the latest
+layout run, and from its whole sign-off run with extracted parasitics, unless
+a section says otherwise. Run 15 is not signed off, and section 12 lists what
+is still open.
 
 1 Supplies and power
 ====================
@@ -41,12 +41,12 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of run 14 computed 31.58 mW for the testbench's sustained
+The sign-off run of run 15 computed 31.38 mW for the testbench's sustained
 workload (``+test=workload``, triggers at the minimum spacing with full
 frames) in ``func`` mode at the typical corner, with extracted parasitics.
 Of this, 8.65 mW is dissipated in the pads, almost all of it by the five
 output pads driving 5 pF each, and is drawn from IOVDD. The remaining
-22.9 mW is the core's, 13.3 mW of it in the clock network, and is drawn from
+22.7 mW is the core's, 13.1 mW of it in the clock network, and is drawn from
 VDD. This is the split that the sign-off IR analysis uses.
 
 The power figures are estimates. They were computed at the typical corner
@@ -60,19 +60,22 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     19.1 mA           23.9 mA           3.8 mA         4.8 mA
-VSS      5     19.1 mA           23.9 mA           3.8 mA         4.8 mA
+VDD      5     18.9 mA           23.7 mA           3.8 mA         4.7 mA
+VSS      5     18.9 mA           23.7 mA           3.8 mA         4.7 mA
 IOVDD    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 14 the static drop at the workload was 2.73 mV
-(0.228%) on VDD and 2.57 mV (0.215%) on VSS against 1.6%, so about 3.4 mV
-(0.28%) and 3.2 mV (0.27%) at 1.25 times the power against the 2% limit.
-The analysis feeds each rail at the strap of each of its five pads. Since
-run 14 the north and south pads have straps of their own. The drop rests on
-the estimated core power above and is an estimate too.
+(section 10) is set. In run 15 the static drop at the workload was 3.02 mV
+(0.252%) on VDD and 2.39 mV (0.1995%) on VSS against 1.6%, so about 3.8 mV
+(0.32%) and 3.0 mV (0.25%) at 1.25 times the power against the 2% limit.
+The worst points are at ``clkbuf_4_11__f_clk_core_regs`` (1,347.6,
+1,145.85 um) on VDD and at ``clkbuf_3_5_0_clk_core_regs`` (1,423.44,
+1,315.05 um) on VSS, both clock buffers of the core tree. The analysis
+feeds each rail at the strap of each of its five pads. Since run 14 the north
+and south pads have straps of their own. The drop rests on the estimated core
+power above and is an estimate too.
 
 2 Power-up and reset
 ====================
@@ -122,21 +125,21 @@ change on rising ``clk`` edges in every second cycle, and ``out_clk`` rises
 The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
-margin column gives the worst slack that the sign-off run of run 14 found at
+margin column gives the worst slack that the sign-off run of run 15 found at
 the pins in ``func`` mode over its three corners. Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 14
+Ports                       Reference             Requirement                               Margin in run 15
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 0.82 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.21 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.82 ns (slow), hold 3.40 ns
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 1.50 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.30 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 3.14 ns (slow), hold 3.38 ns
                                                   after it                                  (typical)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 2.76 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 4.76 ns (slow) and
-                                                                                            removal 0.78 ns (fast, both
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.66 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 4.79 ns (slow) and
+                                                                                            removal 0.60 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 0.41 ns (slow), hold 53.1 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.03 ns (slow), hold 53.0 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -149,15 +152,16 @@ of the margins above. The chip samples the lanes 12.5 ns after the
 launching ``fe_clk`` edge and allows 0.38 ns of clock uncertainty within that
 period.
 
-The ``fe_data`` margin is that of the receiver registers. The scan inputs
-``fe_data[13]`` and ``fe_data[26]`` also reach the scan data pins of front-end
-FIFO flops, the first flops of chains 1 and 2 (section 9). In run 14 these
-paths met setup by 0.91 ns at the slow corner and hold by 1.48 ns at the fast
+The ``fe_data`` margin is that of the data inputs of the receiver registers.
+The scan inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]`` also reach the
+scan data pins of the first flops of chains 0 to 3 (section 9), a receiver
+register for chain 0 and front-end FIFO flops for the others. In run 15 these
+paths met setup by 2.24 ns at the slow corner and hold by 0.83 ns at the fast
 corner.
 
-``spi_miso`` met its 40 ns output budget by only 0.41 ns at the slow corner in
-run 14, so a master that samples exactly 40 ns after the falling edge has
-little margin there. The SPI frame timing is listed below.
+``spi_miso`` met its 40 ns output budget by 1.03 ns at the slow corner in
+run 15, so a master that samples exactly 40 ns after the falling edge has
+about 1 ns of margin there. The SPI frame timing is listed below.
 
 =============================================  ========  ========
 Parameter                                      Min       Max
@@ -285,25 +289,26 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 14. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 15. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle.
 
 =====  ===============  ================  =====  =======  ============
 Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 =====  ===============  ================  =====  =======  ============
-0      ``fe_data[0]``   ``out_data[0]``   1,689  2        1,688
+0      ``fe_data[0]``   ``out_data[0]``   1,689  1        1,689
 1      ``fe_data[13]``  ``out_data[1]``   1,689  1        1,689
-2      ``fe_data[26]``  ``out_data[2]``   1,689  1        1,688
-3      ``fe_data[39]``  ``out_data[3]``   1,688  1        1,688
+2      ``fe_data[26]``  ``out_data[2]``   1,689  2        1,688
+3      ``fe_data[39]``  ``out_data[3]``   1,688  1        1,687
 =====  ===============  ================  =====  =======  ============
 
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the mean arrival of the scan clock at the
 registers rather than from the ``clk`` pin: inputs change 0 to 10 ns after
 that point, and outputs are valid 10 ns before the next one and held 0 ns
-after it. The mean arrival is about 2.5 ns after the rising edge at the
-``clk`` pin at the slow corner and 1.1 ns at the fast corner (run 14's
-layout), so a tester that times from the pin must add it.
+after it. The mean arrival is 2.36 ns after the rising edge at the ``clk``
+pin at the slow corner, 1.52 ns at the typical and 1.04 ns at the fast
+corner (sign-off run of run 15), so a tester that times from the pin must
+add it.
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -335,44 +340,52 @@ the outputs after the chain length.
 
 The chip is signed off as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 14 ended
+25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 15 ended
 with SIGNOFF FAIL. Its checks are summarized below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 14
+Checks                                          Result in run 15
 ==============================================  ====================================================
-lock, design, bench, coverage, mutants,         passed (22 checks)
-gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, power, ir,
-corners, parasitics, sdc, constrained,
+design, bench, coverage, mutants, gatesim,      passed (22 checks)
+size, equiv, rtl, structure, crossings,
+placement, macros, grid, antenna, power, ir,
+lvs, corners, parasitics, constrained,
 exceptions, goals
-routing                                         failed: the top-layer item counts the 55 port nets,
-                                                whose pins are the bond pads on TopMetal2 (0 opens,
+routing                                         open: the top-layer item counts the 55 port nets,
+                                                whose pins are the bond pads on TopMetal2, and its
+                                                pending row marks it as the command's (0 opens,
                                                 shorts and rule violations)
-antenna                                         failed on a stale pending row only, 0 nets over
-                                                the ratio
-drc                                             failed: metal fill density (Metal2 over the die
-                                                under 35%, 18 windows of Metal2 to Metal5 under
-                                                25%) and 20 TopMetal1 and TopVia2 markers at the
-                                                north and south pad straps
-lvs                                             failed on a stale pending row only, layout and
-                                                netlist match
-slack                                           failed: setup -2.22 ns at the slow corner in
-                                                ``func`` and ``bist`` (485 endpoints), hold
-                                                -0.156 ns in ``func``, hold -1.97 ns in ``shift``
-electrical                                      failed: slew (18 pins) and capacitance (6 pins) at
-                                                the slow corner, one SRAM pin's slew at typical
-clocks                                          open: clock-pin slew 177.8 ps against 150 ps at
-                                                typical, port skew 1.62 ns against 1.5 ns in
-                                                ``shift``
-frozen, rebuilt, levels, faults, record         not applicable
+electrical                                      open: slew of 11 SRAM pins at the slow corner
+                                                (worst ``u_dr_sram0`` ``A_DIN[11]``, 0.842 ns
+                                                against 0.595 ns), load of two SRAM read-data
+                                                outputs over 64 fF (68.5 fF), and one SRAM pin's
+                                                slew at typical
+slack                                           failed: setup -1.758 ns at the slow corner in
+                                                ``func`` and ``bist`` (316 endpoints), hold
+                                                -0.045 ns at one SRAM BIST address pin at the fast
+                                                corner (``func`` and ``bist``), recovery
+                                                -0.148 ns in ``shift`` at the slow corner
+                                                (24 endpoints)
+sdc                                             failed: the ``shift`` input and output delays of
+                                                the tester's ports were judged against the pin
+                                                edge (inputs at 2.358 to 12.36 ns at the slow
+                                                corner)
+drc                                             failed on stale pending rows only, 0 markers
+clocks                                          failed on stale pending rows only, clock-pin slew
+                                                120.3 ps and port skew in ``shift`` 0.903 ns
+lock, frozen, rebuilt, levels, faults, record   not applicable
 ==============================================  ====================================================
 
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The run read
-the pending list of run 13, whose rows for the routing strip, the antennas
-and the LVS shorts no longer fail; those rows alone failed antenna and lvs.
-The pending list now holds exactly what run 14 missed.
+the pending list of run 14. Its rows for the density and pad strap rules, the
+clock-pin slew, the port skew in ``shift`` and seven hold misses no longer
+fail. Those rows alone failed drc and clocks, and the seven hold rows also
+failed slack besides its own misses. The lock check did not apply, because
+the clone had no reference copy to compare with. The tester's port entries
+in the sign-off configuration now name the mean clock arrival, and with them
+the sdc check passes 34 of 34 items on run 15's layout. The pending list now
+holds a row for every other item that run 15 missed.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -445,8 +458,29 @@ pad map and ring picture in ``doc`` from the same database.
 12 Open items
 =============
 
-Run 14 is the latest layout run, and the chip is not signed off. Its
-sign-off run failed the checks of section 10, and every open item is listed
-with its figure and cause in ``signoff/pending`` and, by class, in the
-README. The supply currents, IR drop, pin margins and scan chains above are
-those of run 14 and will change with the run that is signed off.
+Run 15 (release 1.0) is the latest layout run, and the chip is not signed
+off. Its sign-off run failed the checks of section 10, and every open item is
+listed with its figure and cause in ``signoff/pending`` and, by class, in the
+README. The open items of run 15 are listed below.
+
+==============================  ==================================================================
+Item                            Figure in run 15
+==============================  ==================================================================
+Setup, slow corner              -1.758 ns on 316 of 14,619 endpoints in ``func`` and ``bist``, on
+                                the row units' prefetch from the image
+Hold, fast corner               -0.045 ns at ``u_dr_sram0`` ``A_BIST_ADDR[5]`` in ``func`` and
+                                ``bist``
+Reset bound in ``shift``        recovery -0.148 ns on 24 flops of the event packer at the slow
+                                corner
+SRAM pin slew                   11 pins at the slow corner, worst ``u_dr_sram0`` ``A_DIN[11]``
+                                0.842 ns against 0.595 ns, and that pin at typical, 0.507 ns
+                                against 0.476 ns
+SRAM output load                ``u_dr_sram0`` ``A_DOUT[6]`` 68.5 fF and ``A_DOUT[0]`` 66.8 fF
+                                against 64 fF at the slow corner
+Clock skew                      0.626 ns against 0.6 ns at the slow corner (``make check-clock``)
+Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
+                                sign-off command for a padded chip
+==============================  ==================================================================
+
+The supply currents, IR drop, pin margins and scan chains above are those of
+run 15 and will change with the run that is signed off.

@@ -166,8 +166,9 @@ bist     as ``func``
 =======  =====================  ==========  ==========
 
 The ``shift`` setup figure at the slow corner is the recovery check of the
-reset bound. The static IR drop, fed at the ten core pads' straps at 1.25
-times the workload's power, peaks at 3.02 mV (0.252%) on VDD at
+reset bound. The static IR drop at the workload's power, fed at the ten
+core pads' straps, peaks at 3.02 mV (0.252%, about 0.32% at 1.25 times the
+power) on VDD at
 ``clkbuf_4_11__f_clk_core_regs`` (1,347.6, 1,145.9 um) and 2.39 mV (0.200%)
 on VSS.
 
