@@ -29,6 +29,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 13     GDS, sign-off       -5.43      -1,160      -0.22      0 / 0           2,054     912,242
 14     GDS, sign-off       -2.22      -170.5      -0.06      0 / 0           0         899,409
 15     GDS, sign-off       -1.758     -194.2      -0.045     0 / 0           0         875,631
+16     post-route stage    -1.661     -267.6      met        n/a             53,558    n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -57,6 +58,9 @@ gives the router's violations after the eight rounds it was allowed, and
 its area leaves fill and decap out. Runs 14 and 15 are read the same way;
 their routes converged, and the DRC column gives the router's violations at
 the end. Run 15 is release 1.0, built from a fresh clone; its TNS sums the
-316 endpoints that miss setup at the slow corner. The picture
+316 endpoints that miss setup at the slow corner. Run 16 is run 15's route
+through the post-route repair stage; its DRC column gives the kit's markers
+on the filled GDS, since the stage's route broke the minimum-area rules
+that the router's own count did not show. The picture
 ``nufenen_placed.png`` shows run 12 after detailed placement,
 ``nufenen_routed.png`` run 15 routed.

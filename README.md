@@ -99,8 +99,12 @@ each item with its figure and cause.
 - Clocks: routed skew 0.626 ns at the slow corner against 0.6 ns in
   `make check-clock` (0.384 ns typical, 0.297 ns fast); the balance runs on
   placement estimates (DR-26).
-- Post-route repair: `flow/eco.tcl` (`ECO=1`) removes every wire and
-  routes again after repair in all three modes. It is off in the release.
+- Post-route repair: `flow/eco.tcl` (`ECO=1`) repairs in all three modes,
+  removes every wire and routes again. Run 16 took run 15's route through
+  it (`runs/16_eco_trial.rst`): hold then met everywhere and the worst
+  setup moved to -1.661 ns, but on 554 endpoints, and its route broke the
+  minimum-area rules (53,558 DRC markers) that the router's own count did
+  not show. It is off in the release and by default.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
