@@ -111,11 +111,9 @@ $(RESULTS)/5_2_route.odb: $(KEYS)/route
 
 # Repair on the extracted routes in every mode, then filler; the stage
 # writes the database that the flow's fill step would. With ECO=0 the routed
-# database goes to the fill step as it is. The stage is off by default: its
-# repair and legalization work, but its router takes every net's guides and
-# routes the whole chip again over the old wires (215,966 violations half
-# way through its first round on run 14), so the routed layout of run 14 was
-# signed off without it.
+# database goes to the fill step as it is. The stage is off by default: on
+# run 15's route (run 16) it met hold everywhere, but its route broke the
+# minimum-area rules (53,558 DRC markers) that its router did not report.
 ECO ?= 0
 
 $(RESULTS)/5_route.odb: $(KEYS)/eco
