@@ -175,7 +175,8 @@ Release 1.0 is run 15:
 | Hand-off | GDS, LVS and simulation netlists, LEF, Liberty and SPEF for three corners, SDC of three modes, timing and IR reports, pad map; the first `make handoff` stopped at the timing reports, and the views come from a second one after the fix of commit `74dc517` |
 
 Later commits change the sign-off configuration (`sdc` port entries), the
-hand-off path re-report, the pending list and the documents only.
+hand-off path re-report, the pending list, a Makefile comment and the
+documents only.
 
 ## Tools
 
