@@ -112,9 +112,11 @@ global routes read::
 
 Its worst endpoints after repair were row-unit registers (-0.39 ns at
 ``g_unit[0].head_width[0]``) and the output lanes, whose -0.48 ns is the
-flow's view of ``clk_out`` with both corners loaded. The same session with
-100 repair passes in place of 8, and with buffer removal allowed, ended on
-exactly the same figures, so the pass limit is not what stops it.
+flow's view of ``clk_out`` with both corners loaded. A trial build from the
+same inputs, stopped at global route, had given exactly these figures, and
+its repair session rerun with 100 passes in place of 8, and again with
+buffer removal allowed, ended on the same figures, so the pass limit is not
+what stops it.
 
 Detailed routing converged in five rounds (23,518, 8,674, 8,268, 476, 5, 0
 violations, 33 minutes at 14 threads with both antenna rounds), and two
