@@ -26,7 +26,8 @@ set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports $scan_inputs]
 # Their clk_fe budget would otherwise be timed into the fe flops' clk_core
 # branch against the 8.51 ns crossing bound, through the hold delay chains
 # at the slow corner. No mode has that path, and in shift the tester has
-# 10 ns of a 50 ns cycle. Repair chased it and left the real core paths.
+# inputs settled 12 ns into a 50 ns cycle. Repair chased it and left the real
+# core paths.
 set_false_path -setup -from [get_ports $scan_inputs] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 

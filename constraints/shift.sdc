@@ -30,22 +30,22 @@ set_load             5.0 [get_ports {out_data[*] out_clk spi_miso}]
 # Tester ports (clk_core)
 # ------------------------------------------------------------------------------
 
-# The tester's edges are taken at the mean clock arrival of the registers,
-# since the scan clock reaches them through the whole tree, the fe and spi
-# branches behind their test multiplexers included.
-source /opt/signoff/sdc.tcl
-set tester [at_mean_arrival clk_core]
-
-set_input_delay  {*}$tester -max 10.0 [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
-set_input_delay  {*}$tester -min 0.0  [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
-set_output_delay {*}$tester -max 10.0 [get_ports {out_data[*] out_clk spi_miso}]
-set_output_delay {*}$tester -min 0.0  [get_ports {out_data[*] out_clk spi_miso}]
+# The scan clock reaches the registers 1.0 to 2.6 ns after the clk pin
+# through the whole tree, the fe and spi branches behind their test
+# multiplexers included. The tester therefore changes its inputs 3 to 12 ns
+# after its clock edge at the pin, which keeps every shift hold path positive
+# without delay cells on the scan inputs.
+set_input_delay  -clock clk_core -max 12.0 [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
+set_input_delay  -clock clk_core -min 3.0  [get_ports {fe_data[*] fe_trig spi_mosi spi_cs_n}]
+set_output_delay -clock clk_core -max 10.0 [get_ports {out_data[*] out_clk spi_miso}]
+set_output_delay -clock clk_core -min 0.0  [get_ports {out_data[*] out_clk spi_miso}]
 
 # ------------------------------------------------------------------------------
 # Reset
 # ------------------------------------------------------------------------------
 
-# rst_n drives every register's reset directly in test mode and is held
-# still while the chains shift, so only a bound is kept.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n drives every register's reset directly in test mode. The tester
+# moves it only on its own clock, so it is timed as a tester input and its
+# recovery and removal are checked against the scan clock.
+set_input_delay -clock clk_core -max 12.0 [get_ports rst_n]
+set_input_delay -clock clk_core -min 3.0  [get_ports rst_n]

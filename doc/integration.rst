@@ -302,13 +302,11 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 =====  ===============  ================  =====  =======  ============
 
 The tester holds the pins as below during shift. Its timing is that of the
-``shift`` constraints, counted from the mean arrival of the scan clock at the
-registers rather than from the ``clk`` pin: inputs change 0 to 10 ns after
-that point, and outputs are valid 10 ns before the next one and held 0 ns
-after it. The mean arrival is 2.36 ns after the rising edge at the ``clk``
-pin at the slow corner, 1.52 ns at the typical and 1.04 ns at the fast
-corner (sign-off run of run 15), so a tester that times from the pin must
-add it.
+``shift`` constraints, counted from the rising edge at the ``clk`` pin.
+Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
+are valid 10 ns before the next edge and held 0 ns after it. The scan clock
+reaches the registers 1.0 to 2.6 ns after the pin, so inputs that change 3 ns
+after the edge hold every first flop of a chain without delay cells.
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -440,13 +438,6 @@ timing reports      ``reports/timing``                        summary of every m
 IR reports          ``reports/ir``                            worst static drop per rail and where, map of the drop
 pad map             ``pad_map``                               table of the 71 pads and a picture of the ring
 ==================  ========================================  ============================================================
-
-The ``shift`` constraints take the tester's edges at the mean clock arrival
-with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, the sign-off
-command's SDC helper, which must be present where they are read. In another
-timer, the same budgets hold with ``-clock clk_core``, the input delays
-increased and the output delays reduced by the mean arrival that the
-sign-off run reports for each corner.
 
 The Liberty models are written in one OpenROAD session per corner, because
 with several corners loaded the fast model would get slow delays. A worst

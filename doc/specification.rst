@@ -487,8 +487,8 @@ multiplexer (about 2.2 ns at the fast corner). The inputs' minimum delay is
 every other endpoint whose hold path starts at an input port; the chains
 are sized after the tree (``flow/hold_inputs.tcl``). Every chain starts on
 a front-end flop, so in ``func`` and ``bist`` the path from its scan input
-stays in ``clk_fe``. In ``shift`` the tester's edges are taken at the mean
-clock arrival of the registers.
+stays in ``clk_fe``. In ``shift`` the tester changes its inputs 3 to 12 ns
+after the clock edge at the ``clk`` pin.
 
 Lockup latches and the two falling-edge flops (``out_clk`` and ``spi_miso``)
 add no shift cycle. The flow writes the chains of each build to

@@ -28,11 +28,6 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
 sta::set_path_divider /
 
-# The shift constraints take the tester's edges at the mean clock arrival,
-# which at_mean_arrival measures on the built tree and its parasitics, so
-# the parasitics come first, as in the sign-off run.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

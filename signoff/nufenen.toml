@@ -76,19 +76,17 @@ sources.VSS = [["TopMetal2", 1842.09, 1078.66], ["TopMetal2", 316.71, 454.66],
 # Timing
 # ------------------------------------------------------------------------------
 
-# Tester timing in scan shift, from the mean clock arrival of the registers
+# Tester timing in scan shift, from the clk pin
 [[timing.port]]
-name     = ["fe_data*", "fe_trig", "spi_mosi", "spi_cs_n"]
+name     = ["fe_data*", "fe_trig", "spi_mosi", "spi_cs_n", "rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
-against  = "mean"
+input_ns = [3.0, 12.0]
 
 [[timing.port]]
 name      = ["out_data*", "out_clk", "spi_miso"]
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff   = 5000
-against   = "mean"
 
 # The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 5 pF board
 # load that the specification gives, while their delay tables reach beyond it.
