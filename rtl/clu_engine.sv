@@ -88,6 +88,7 @@ module clu_engine
   // Image
   // ---------------------------------------------------------------------------
   logic [PIXEL_ROWS*PIXEL_COLUMNS-1:0] pixel_image;
+  logic [PIXEL_ROWS-1:0]               pixel_occupied;
   logic [STRIPS-1:0]                   strip_image;
   logic [5:0]                          image_trigger_count;
   logic [CROSSING_BITS-1:0]            image_crossing;
@@ -111,6 +112,7 @@ module clu_engine
     .pixel_mask            (pixel_mask),
     .strip_mask            (strip_mask),
     .pixel_image           (pixel_image),
+    .pixel_occupied        (pixel_occupied),
     .strip_image           (strip_image),
     .image_trigger_count   (image_trigger_count),
     .image_crossing        (image_crossing),
@@ -135,10 +137,12 @@ module clu_engine
     localparam int ROWS = (PIXEL_ROWS - unit + ROW_UNITS - 1) / ROW_UNITS;
 
     logic [ROWS*PIXEL_COLUMNS-1:0] rows;
+    logic [ROWS-1:0]               occupied;
 
     for (genvar row = 0; row < ROWS; row++) begin : g_rows
       assign rows[row*PIXEL_COLUMNS +: PIXEL_COLUMNS] =
         pixel_image[(unit + row*ROW_UNITS)*PIXEL_COLUMNS +: PIXEL_COLUMNS];
+      assign occupied[row] = pixel_occupied[unit + row*ROW_UNITS];
     end
 
     row_unit #(
@@ -151,6 +155,7 @@ module clu_engine
       .scan_en    (scan_en),
       .start      (load),
       .rows       (rows),
+      .occupied   (occupied),
       .take       (pixel_take[unit]),
       .head_valid (pixel_valid[unit]),
       .head_row   (pixel_row[unit*4 +: 4]),
@@ -176,6 +181,7 @@ module clu_engine
     .scan_en    (scan_en),
     .start      (load),
     .rows       (strip_image),
+    .occupied   (|strip_image),
     .take       (strip_take),
     .head_valid (strip_valid),
     .head_row   (),

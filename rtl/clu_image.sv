@@ -21,6 +21,7 @@ module clu_image
   input  logic [STRIPS-1:0]                   strip_mask,
 
   output logic [PIXEL_ROWS*PIXEL_COLUMNS-1:0] pixel_image,
+  output logic [PIXEL_ROWS-1:0]               pixel_occupied,
   output logic [STRIPS-1:0]                   strip_image,
   output logic [5:0]                          image_trigger_count,
   output logic [CROSSING_BITS-1:0]            image_crossing,
@@ -128,11 +129,31 @@ module clu_image
   end
 
   // ---------------------------------------------------------------------------
+  // Row occupied flags
+  // ---------------------------------------------------------------------------
+  // A row is occupied when a record of a decoded column region sets a bit of
+  // its map in that row. The flag is loaded with the row, so the row units
+  // pick rows without reducing 120 image bits in their own cycle.
+  logic [PIXEL_ROWS-1:0] occupied_next;
+
+  always_comb begin
+    for (int row = 0; row < PIXEL_ROWS; row++) begin
+      occupied_next[row] = 1'b0;
+      for (int record = 0; record < RECORDS; record++)
+        occupied_next[row] |= record_valid[record]
+                              && (region_row[record] == 2'(row / 4))
+                              && (region_column[record] < 5'(REGION_COLUMNS))
+                              && (|masked_map[record][4*(row%4) +: 4]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Image registers
   // ---------------------------------------------------------------------------
   for (genvar row = 0; row < PIXEL_ROWS; row++) begin : g_row
     logic                     gated_clk;
     logic [PIXEL_COLUMNS-1:0] bits;
+    logic                     occupied;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -142,11 +163,17 @@ module clu_image
     );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) bits <= '0;
-      else        bits <= pixel_next[row*PIXEL_COLUMNS +: PIXEL_COLUMNS];
+      if (!rst_n) begin
+        bits     <= '0;
+        occupied <= 1'b0;
+      end else begin
+        bits     <= pixel_next[row*PIXEL_COLUMNS +: PIXEL_COLUMNS];
+        occupied <= occupied_next[row];
+      end
     end
 
     assign pixel_image[row*PIXEL_COLUMNS +: PIXEL_COLUMNS] = bits;
+    assign pixel_occupied[row]                            = occupied;
   end
 
   logic strip_clk;

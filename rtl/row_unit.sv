@@ -15,6 +15,7 @@ module row_unit
 
   input  logic                          start,
   input  logic [ROWS*PIXEL_COLUMNS-1:0] rows,
+  input  logic [ROWS-1:0]               occupied,
 
   input  logic                          take,
   output logic                          head_valid,
@@ -37,7 +38,6 @@ module row_unit
   // ---------------------------------------------------------------------------
   // Row prefetch
   // ---------------------------------------------------------------------------
-  logic [ROWS-1:0]  occupied;
   logic [ROWS-1:0]  candidates;
   logic [ROWS-1:0]  pick;
   logic [WIDTH-1:0] fetch_bits;
@@ -47,9 +47,6 @@ module row_unit
   logic             fetch;
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++)
-      occupied[row] = |rows[row*WIDTH +: WIDTH];
-
     candidates = fresh ? occupied : pending;
 
     for (int row = 0; row < ROWS; row++) begin
