@@ -23,7 +23,9 @@ in a review of the clock and floorplan changes that followed, made from the
 requirements, the specification and the changes alone, DR-51 and DR-52 in
 run 14, DR-53 to DR-56 in run 14's sign-off reports, DR-57 to DR-60 in a
 review of the scan clock tap change made from the requirements, the
-specification and the change alone, and DR-61 to DR-64 in run 15. Run 14
+specification and the change alone, DR-61 to DR-64 in run 15, and DR-65 and
+DR-66 in CI and in a comparison of run 15's estimated and extracted
+parasitics. Run 14
 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
 setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
 by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
@@ -548,9 +550,10 @@ or the flow step that covers it.
        while every register sits 1.1 to 3.5 ns down the tree, so spi_mosi
        missed hold in shift by 1.97 ns at the slow corner.
      - high
-     - Tester ports are timed from the mean clock arrival (at_mean_arrival).
-       On run 14's layout shift hold then reads -0.16 ns (one scan data
-       pin) instead.
+     - Tester ports were timed from the mean clock arrival. On run 14's
+       layout shift hold then read -0.16 ns (one scan data pin) instead.
+       Replaced by DR-65: the tester's inputs change 3 ns or more after the
+       edge at the ``clk`` pin.
      - Sign-off hold in shift
    * - DR-55
      - In shift the fe and spi trees hang below their test clock muxes, whose
@@ -621,10 +624,10 @@ or the flow step that covers it.
        and the capture clock behind the fetch gate copy arrives 0.34 ns
        before the launch.
      - high
-     - Open. The path needs a pipeline stage in the row unit (for example
-       the occupied flags registered one cycle ahead of the pick), an RTL
-       change whose cycle cost against the 11-cycle event budget has to be
-       measured first.
+     - The image loads an occupied flag for each row in the same cycle as
+       the row, decoded from the records, and the row units pick from the
+       flags. The 120-bit reduction leaves the path at no cycle cost (bench:
+       10 event cycles, 20 latency cycles, as before).
      - Sign-off setup in func and bist
    * - DR-62
      - Run 15: in shift, rst_n reaches 24 flops of the event packer through
@@ -632,8 +635,10 @@ or the flow step that covers it.
        placement repair built for the fanout limit, 8.33 ns against the
        8.51 ns bound.
      - medium
-     - Open. The reset net needs a planned tree of strong buffers before
-       placement repair.
+     - The 8.51 ns bound was no tester timing. In shift rst_n is now a tester
+       input like the others (3 to 12 ns after the clock edge) and its
+       recovery is checked against the 50 ns scan clock. The buffer chain
+       itself remains, and no reset tree is planned yet.
      - Sign-off recovery in shift
    * - DR-63
      - Run 15: the flow holds nets to 1.0 ns of slew, above the SRAM input
@@ -642,8 +647,9 @@ or the flow step that covers it.
        over their limits (11 pins, worst 0.842 ns; two outputs at 68.5 fF
        against 64 fF).
      - medium
-     - Open. A tighter slew limit on the nets into the macros in the flow
-       constraints, or repair on the extracted routes.
+     - The timer takes no slew limit on a pin, so repair on global routes
+       keeps 30% slew and 25% capacitance margin (DR-66). Repair on the
+       extracted routes waits for the post-route stage.
      - Sign-off electrical
    * - DR-64
      - Flow constraints: set_max_delay -to [all_registers -clock clk_spi]
@@ -654,6 +660,28 @@ or the flow step that covers it.
      - Taken out before the release build (DR-58). A constraint whose list
        comes from a query must be read back from the written SDC.
      - Written SDC of the floorplan, run 15
+   * - DR-65
+     - CI: the lock check fails a sign-off configuration that sets a port
+       entry's basis (``against``), which only the locked limits may do, so
+       DR-54's shift entries failed it.
+     - high
+     - The shift constraints time the tester from the ``clk`` pin. Inputs
+       change 3 to 12 ns after the edge, outputs keep 10 ns and 0 ns, and
+       the entries take the default pin basis (sdc check on run 15's layout:
+       34 of 34).
+     - Sign-off lock and sdc
+   * - DR-66
+     - Run 15: on nets above 60 fF the extracted capacitance is a median 17%
+       above the global-route estimate (up to 60% on the long nets into the
+       derandomizer), while nets below 10 fF come out at 64% of it. The
+       clock tree, balanced on placement estimates to 0.21 ns at the slow
+       corner, reads 0.507 ns on global routes and 0.626 ns extracted, as
+       the short leaf nets behind the delay chains are slower in the
+       estimate than in the layout.
+     - medium
+     - Margins on global routes (DR-63). The clock rebalance on extracted
+       parasitics (DR-26) stays open.
+     - Sign-off electrical, ``make check-clock``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -390,7 +390,9 @@ extraction of the current one, and the image is loaded from a complete set in
 one cycle. Pixel unit u owns rows u, u+N, u+2N and so on (N = ``ROW_UNITS``).
 After the load every unit fetches its first non-empty row and then holds the
 next cluster of its current row ready, prefetching its next non-empty row in
-every cycle. The builder takes one cluster per cycle from the unit holding the
+every cycle. The image loads an occupied flag with each row, set when a record
+of a decoded column region has a map bit in that row, and the units pick rows
+from these flags rather than from the 120 row bits. The builder takes one cluster per cycle from the unit holding the
 lowest unfinished row while the others hold. Every cluster taken is then among
 the first eight in row-major order, and a unit that supplies consecutive
 clusters from several rows changes row without losing a cycle. The strip unit
