@@ -8,6 +8,14 @@ source [file join [file dirname [info script]] setup.tcl]
 # Balance and repair
 # ------------------------------------------------------------------------------
 
+# Clock wires are estimated with Metal4's resistance and capacitance from
+# here on. The platform's clock values overstate the delay of the long nets,
+# which route on Metal3 to Metal5, by up to 0.35 ns each, and the balance
+# took that for skew. On run 15's layout at the slow corner they put the
+# sinks 0.574 ns apart (range of extracted minus estimated latency), and
+# Metal4 0.285 ns.
+set_wire_rc -clock -layer Metal4
+
 # Repair waits for the balanced leaves, so the flow's own repair after the
 # tree is skipped (SKIP_CTS_REPAIR_TIMING) and run here.
 source [file join [file dirname [info script]] clock_balance.tcl]
