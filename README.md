@@ -23,9 +23,10 @@ from the image), one BIST address pin's hold at the fast corner
 slew and load limits of a few SRAM pins, and, in the project's own clock
 check, the skew at the slow corner (0.626 ns against 0.6 ns). The release
 run's `sdc` check
-also failed on the shift tester ports, whose entries in
-`signoff/nufenen.toml` were judged against the pin edge; they now name the
-mean clock arrival, and `sdc` passes on run 15's layout with them. Each
+also failed on the shift tester ports, judged against the pin edge while
+the constraints timed them from the mean clock arrival. The tester is now
+timed from the `clk` pin (inputs 3 to 12 ns after the edge), and `sdc`
+passes on run 15's layout with it. Each
 open item is listed below and, with its figure and cause, in
 `signoff/pending`.
 
