@@ -200,7 +200,8 @@ proc ::nufenen::sink_latencies {} {
 # Every sink is early by its gap to the latest sink. Delay goes in front of
 # the highest tree cell whose whole subtree is early by at least the
 # tolerance, so one chain serves every sink below it and no other sink moves.
-# Sinks hanging directly on a net share one chain in front of their own pins.
+# Sinks hanging directly on a net share one chain in front of their own pins
+# for each group of nearby sinks.
 # Each chain is the gap, less a margin, filled from the largest cell down,
 # with the cells' delays at the slow corner. A chain in front of sink pins
 # ends in a buffer, since a delay cell driving clock pins breaks the slew
@@ -266,7 +267,6 @@ proc ::nufenen::plan_delays {net used} {
   variable margin
   set plan {}
   set direct {}
-  set direct_gap inf
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -277,7 +277,6 @@ proc ::nufenen::plan_delays {net used} {
       set gap [expr {[dict get $gap_of_sink $key] - $used}]
       if {$gap >= $tolerance} {
         lappend direct $key
-        set direct_gap [expr {min($direct_gap, $gap)}]
       }
       continue
     }
@@ -297,10 +296,51 @@ proc ::nufenen::plan_delays {net used} {
       lappend plan {*}[plan_delays [$output getNet] $below]
     }
   }
-  if {[llength $direct]} {
-    lappend plan [list [expr {$direct_gap - $margin}] $direct 1]
+  foreach group [direct_groups $direct] {
+    set least inf
+    foreach key $group {
+      set least [expr {min($least, [dict get $gap_of_sink $key] - $used)}]
+    }
+    lappend plan [list [expr {$least - $margin}] $group 1]
   }
   return $plan
+}
+
+# Sink pins on one net, in groups that fit a square of group_span um. An
+# upper tree level can carry sinks far apart, and one chain for all of them
+# drove 723 um of wire from a sg13g2_buf_4 on run 17 (170 ps of clock-pin
+# slew at the typical corner).
+set ::nufenen::group_span 120.0
+
+proc ::nufenen::direct_groups {keys} {
+  variable group_span
+  set located {}
+  foreach key $keys {
+    set inst [[::nufenen::block] findInst [file dirname $key]]
+    lassign [$inst getLocation] x y
+    lappend located [list $key [::nufenen::um $x] [::nufenen::um $y]]
+  }
+  set groups {}
+  foreach entry [lsort -real -index 1 $located] {
+    lassign $entry key x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] members x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $group_span && $ny1 - $ny0 <= $group_span} {
+        lset groups $index [list [concat $members [list $key]] $nx0 $ny0 $nx1 $ny1]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $key] $x $y $x $y]
+    }
+  }
+  return [lmap group $groups {lindex $group 0}]
 }
 
 set added 0

@@ -52,9 +52,10 @@ set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 # and on run 14's from -0.16 to -1.77 ns), past what hold repair mends at an
 # input. The margins cover the step to detailed routing, which on run 14
 # cost the image-to-row-unit paths 0.5 ns beyond their slew, and moved hold
-# at scan data pins by 0.09 ns.
+# at scan data pins by 0.09 ns. On run 17 the image load path from the
+# window's drain_set lost 0.34 ns from global route to extraction.
 set_dont_touch [get_cells -quiet holdin_*]
-::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.2 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
+::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.4 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
 ::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.1 -max_passes 8}
 
 # Worst endpoints of each clock after repair
