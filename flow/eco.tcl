@@ -116,8 +116,33 @@ foreach mode $modes {
   set_max_transition 1.2 [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -max_passes 6 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03 -max_passes 6
+
+# Clock pins are held to 150 ps of slew at the typical corner, which is
+# about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
+# tree buffer whose pins come out over 0.20 ns at slow is upsized once. On
+# run 17 two pins behind one sg13g2_buf_4 and 723 um of wire read 0.285 ns.
+set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.20} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [[[[::nufenen::block] findInst $name] getMaster] getName]
+    if {![dict exists $upsized $name] && [dict exists $upsize $master]} {
+      replace_cell $cell [dict get $upsize $master]
+      dict set upsized $name $master
+    }
+  }
+}
+utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized]"
+
+# Every wire is routed again below. After that route run 16 missed setup on
+# 554 endpoints where its input had missed on 316, hence the margins.
+repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08 -max_passes 6
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -202,16 +227,19 @@ foreach round {1 2} {
 # Result
 # ------------------------------------------------------------------------------
 
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+
+# The database is written ahead of the extraction below, because extraction
+# rebuilds every routed wire without the router's minimum-area patches.
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
 # The routed figures are read again on fresh extraction. Sign-off judges
 # them; a failure to read them here is only reported.
 set spef [::nufenen::extract 5_4_eco_after]
 if {[catch {read_spef -name routed $spef; ::nufenen::eco_report "after eco"} message]} {
   utl::warn FLW 976 "no timing report after the ECO: $message"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
