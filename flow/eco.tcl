@@ -47,12 +47,36 @@ proc ::nufenen::extract {name} {
   return $spef
 }
 
-# One scene for each mode and corner, all on the extracted wires
-set spef [::nufenen::extract 5_4_eco_before]
-read_spef -name routed $spef
+# The kit's rules are nominal. As in sign-off, the slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88, written as the
+# SPEF's capacitance unit. On nominal wires run 17's worst setup path read
+# +0.147 ns where sign-off found -0.277 ns.
+set ::nufenen::corner_scale {slow 1.12 fast 0.88}
+
+proc ::nufenen::read_corners {spef} {
+  variable corner_scale
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  dict for {corner scale} $corner_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    set count [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]
+    if {$count != 1} {
+      error "$spef: no capacitance unit of 1 PF to scale"
+    }
+    set sink [open $scaled w]
+    puts -nonewline $sink $corner_text
+    close $sink
+    read_spef -name $corner $scaled
+  }
+}
+
+# One scene for each mode and corner, each on the extracted wires at its
+# corner's capacitance
+::nufenen::read_corners [::nufenen::extract 5_4_eco_before]
 foreach mode $modes {
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef routed
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef $corner
   }
 }
 foreach mode $modes {
@@ -240,6 +264,6 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 # The routed figures are read again on fresh extraction. Sign-off judges
 # them; a failure to read them here is only reported.
 set spef [::nufenen::extract 5_4_eco_after]
-if {[catch {read_spef -name routed $spef; ::nufenen::eco_report "after eco"} message]} {
+if {[catch {::nufenen::read_corners $spef; ::nufenen::eco_report "after eco"} message]} {
   utl::warn FLW 976 "no timing report after the ECO: $message"
 }
