@@ -23,14 +23,14 @@ in a review of the clock and floorplan changes that followed, made from the
 requirements, the specification and the changes alone, DR-51 and DR-52 in
 run 14, DR-53 to DR-56 in run 14's sign-off reports, DR-57 to DR-60 in a
 review of the scan clock tap change made from the requirements, the
-specification and the change alone, DR-61 to DR-64 in run 15, and DR-65 and
+specification and the change alone, DR-61 to DR-64 in run 15, DR-65 and
 DR-66 in CI and in a comparison of run 15's estimated and extracted
-parasitics. Run 14
+parasitics, and DR-67 to DR-69 in the post-route stage and in run 17. Run 14
 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
 setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
 by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
-and DR-56. DR-26 stays open (routed skew 0.626 ns at the slow corner), as do
-DR-36 (setup, now DR-61) and DR-61 to DR-63. The table below gives each
+and DR-56. Run 17 closed DR-26 (routed skew 0.372 ns at the slow corner, by
+DR-66), DR-61 and DR-62. The table below gives each
 case, its severity, the fix, and the testbench run (by its ``+test`` name)
 or the flow step that covers it.
 
@@ -291,8 +291,9 @@ or the flow step that covers it.
        fast, with 1,519 delay cells in place of 2,725. Routed and extracted,
        insertion is met (3.222 / 2.048 / 1.404 ns) but skew is 1.115 ns
        slow and 0.652 ns typical (0.426 ns fast), because the routed wires
-       are faster than the estimate that sized the cells. Next: balance
-       again on the routed database from the extracted parasitics.
+       are faster than the estimate that sized the cells. Run 17 estimates
+       clock wires with Metal4's values instead (DR-66), and its routed
+       skew is 0.372, 0.262 and 0.282 ns.
      - Clock check on the routed database
    * - DR-27
      - The balance walks the tree through buffers, delay cells and clock
@@ -671,17 +672,51 @@ or the flow step that covers it.
        34 of 34).
      - Sign-off lock and sdc
    * - DR-66
-     - Run 15: on nets above 60 fF the extracted capacitance is a median 17%
+     - Run 15: on nets above 60 fF the nominal extraction is a median 17%
        above the global-route estimate (up to 60% on the long nets into the
-       derandomizer), while nets below 10 fF come out at 64% of it. The
+       derandomizer), before the slow corner's 12%, while nets below 10 fF
+       come out at 64% of it. The
        clock tree, balanced on placement estimates to 0.21 ns at the slow
        corner, reads 0.507 ns on global routes and 0.626 ns extracted, as
        the short leaf nets behind the delay chains are slower in the
        estimate than in the layout.
      - medium
-     - Margins on global routes (DR-63). The clock rebalance on extracted
-       parasitics (DR-26) stays open.
-     - Sign-off electrical, ``make check-clock``
+     - Margins on global routes (DR-63). The clock tree stage estimates
+       clock wires with Metal4's values, which put run 15's sinks within
+       0.285 ns of their extracted latency. Run 17's routed skew: 0.372,
+       0.262 and 0.282 ns at the slow, typical and fast corners.
+     - Sign-off electrical, ``make check-clock`` (run 17)
+   * - DR-67
+     - Run 16: the post-route stage extracted parasitics before writing its
+       database, and extraction rebuilds every routed wire without the
+       router's minimum-area patches (95,447 in run 15's DEF, 23 in run
+       16's), so sign-off found 9,642 minimum-area markers that the router
+       had not left.
+     - high
+     - The stage writes its database first. On run 15's route sign-off
+       ``routing`` then found no marker besides the top-layer item, and
+       ``drc`` none.
+     - Sign-off routing and drc after the post-route stage
+   * - DR-68
+     - Run 17: the post-route stage timed both corners on the nominal
+       extraction, while sign-off takes its capacitance times 1.12 at the
+       slow corner and 0.88 at the fast one. The worst setup path read
+       +0.147 ns there and -0.277 ns in sign-off, so no setup path was
+       repaired.
+     - high
+     - Each corner's scene reads a copy of the extraction with the scaled
+       capacitance unit, as sign-off does.
+     - Sign-off slack after the post-route stage
+   * - DR-69
+     - Run 17: the balance put one delay chain, ending in a sg13g2_buf_4,
+       in front of two sinks of a level-4 tree buffer 723 um apart, and
+       their clock pins read 170 ps of slew at the typical corner (limit
+       150 ps).
+     - medium
+     - Sinks directly on a tree net are grouped within 120 um squares,
+       each group with its own chain. The post-route stage upsizes a tree
+       buffer whose clock pins exceed 0.20 ns at the slow corner.
+     - Sign-off clocks
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger
