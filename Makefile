@@ -112,8 +112,9 @@ $(RESULTS)/5_2_route.odb: $(KEYS)/route
 # Repair on the extracted routes in every mode, then filler; the stage
 # writes the database that the flow's fill step would. With ECO=0 the routed
 # database goes to the fill step as it is. The stage is off by default: on
-# run 15's route (run 16) it met hold everywhere, but its route broke the
-# minimum-area rules (53,558 DRC markers) that its router did not report.
+# run 17's route (run 19) it met hold, the clock pins and the SRAM loads with
+# a clean route, but setup fell from -0.277 to -1.013 ns behind the buffers
+# of its design repair.
 ECO ?= 0
 
 $(RESULTS)/5_route.odb: $(KEYS)/eco

@@ -380,9 +380,9 @@ the pending list of run 14. Its rows for the density and pad strap rules, the
 clock-pin slew, the port skew in ``shift`` and seven hold misses no longer
 fail. Those rows alone failed drc and clocks, and the seven hold rows also
 failed slack besides its own misses. The lock check did not apply, because
-the clone had no reference copy to compare with. The tester's port entries
-in the sign-off configuration now name the mean clock arrival, and with them
-the sdc check passes 34 of 34 items on run 15's layout. The pending list now
+the clone had no reference copy to compare with. The tester is now timed
+from the ``clk`` pin (section 9), and with those constraints the sdc check
+passes 34 of 34 items on run 15's layout. The pending list now
 holds a row for every other item that run 15 missed.
 
 The following was not covered by sign-off, or only as an estimate.
@@ -475,3 +475,11 @@ Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a
 
 The supply currents, IR drop, pin margins and scan chains above are those of
 run 15 and will change with the run that is signed off.
+
+Runs 17 and 18 followed the release with the changes recorded in ``runs/``
+(row occupied flags, tester timing from the pin, clock wire estimate,
+grouped delay chains and repair margins) and were not handed off. Run 18,
+from the flow of the current commit, misses setup by 0.188 ns on 7
+endpoints and hold by 0.053 ns at ``u_dr_sram0`` ``A_DIN[4]``, and six SRAM
+pins are over slew and two over load. Its clocks and the reset recovery in
+``shift`` pass. The README and ``signoff/pending`` list its open items.

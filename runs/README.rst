@@ -30,6 +30,9 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 14     GDS, sign-off       -2.22      -170.5      -0.06      0 / 0           0         899,409
 15     GDS, sign-off       -1.758     -194.2      -0.045     0 / 0           0         875,631
 16     post-route stage    -1.661     -267.6      met        n/a             53,558    n/a
+17     GDS, sign-off       -0.277     -12.79      -0.015     0 / 0           0         865,866
+18     GDS, sign-off       -0.188     -0.530      -0.053     0 / 0           0         867,185
+19     post-route stage    -1.013     -217.7      met        n/a             R19DRC    R19AREA
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -61,6 +64,9 @@ the end. Run 15 is release 1.0, built from a fresh clone; its TNS sums the
 316 endpoints that miss setup at the slow corner. Run 16 is run 15's route
 through the post-route repair stage; its DRC column gives the kit's markers
 on the filled GDS, since the stage's route broke the minimum-area rules
-that the router's own count did not show. The picture
+that the router's own count did not show.
+Run 17 was built from a fresh clone. Run 18 took run 17's placement and
+the flow from the clock tree on, and run 19 took run 17's route through the
+post-route stage; both are read like run 15. The picture
 ``nufenen_placed.png`` shows run 12 after detailed placement,
-``nufenen_routed.png`` run 15 routed.
+``nufenen_routed.png`` run 18 routed.

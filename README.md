@@ -9,58 +9,55 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Routed chip, run 15](runs/nufenen_routed.png)
+![Routed chip, run 18](runs/nufenen_routed.png)
 
-**Release 1.0** is run 15, built from a fresh clone of commit `cc7c9de` by
-`make signoff` and `make handoff` (record: `runs/15_release.rst`). The chip
-is **not signed off**: the sign-off run ended `SIGNOFF FAIL` with 22 checks
-passed. DRC on the filled GDS with seal ring, LVS, antennas, routing (no
-marker, no short, no open), clocks, IR, power, the gate-level simulations
-and equivalence have nothing left that fails. What still misses is setup
-at the slow corner (-1.758 ns on 316 endpoints, the row units' prefetch
-from the image), one BIST address pin's hold at the fast corner
-(-0.045 ns), the reset bound in `shift` (-0.148 ns on 24 endpoints), the
-slew and load limits of a few SRAM pins, and, in the project's own clock
-check, the skew at the slow corner (0.626 ns against 0.6 ns). The release
-run's `sdc` check
-also failed on the shift tester ports, judged against the pin edge while
-the constraints timed them from the mean clock arrival. The tester is now
-timed from the `clk` pin (inputs 3 to 12 ns after the edge), and `sdc`
-passes on run 15's layout with it. Each
-open item is listed below and, with its figure and cause, in
-`signoff/pending`.
+**Release 1.0** is run 15 (`runs/15_release.rst`), whose hand-off views are
+the current ones. The chip is **not signed off**. Runs 17 to 19 followed it
+and were not handed off. Run 18 is the flow of the current commits (post-route
+stage off). Its sign-off run ended `SIGNOFF FAIL` with 26 checks passed: DRC
+on the filled GDS with seal ring, LVS, antennas, routing (no marker, no
+short, no open), clocks, IR, power, the gate-level simulations and
+equivalence have nothing left that fails, and every own check passes, the
+clock skew included (0.359 ns at the slow corner). What still misses is
+setup at the slow corner (-0.188 ns on 7 endpoints, the image load path),
+hold into one SRAM data pin (-0.053 ns at the fast corner, and a few ps to
+0.04 ns at other corners and on four scan paths in `shift`), and the slew
+and load limits of eight SRAM pins. Run 19 took run 17's route through the
+post-route stage, which met hold, clocks and the SRAM loads but lost setup
+in its full reroute (-1.013 ns). Each open item is listed below and, with
+its figure and cause, in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured. Testbench figures come from the sign-off run of run 15 on the RTL
-of commit `ad7839e`. Layout figures come from run 15 and its sign-off run
-(extracted parasitics) unless stated.
+measured. Testbench and layout figures come from run 18 and its sign-off run
+(extracted parasitics), on the RTL of commit `8184c55` and the flow of commit
+`45dca88`, unless stated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
-| Starting core utilization | 52% | 52.4% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 61.7% of the core in cells and macros, fill and decap left out | sign-off `placement` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,474 standard cells besides fill, decap and pads, 6 macros | sign-off `size`, run 15 |
-| Core clock setup, slow corner | 8.51 ns period | -1.758 ns, 316 of 14,619 endpoints miss (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | -0.045 ns at one SRAM BIST address pin (`func`, `bist`, fast); `shift` met at every corner (+0.067 ns fast) | sign-off `slack` |
-| Reset bound in `shift` | 8.51 ns | -0.148 ns on 24 endpoints (recovery, slow) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.631 ns slow, 1.714 ns typical, 1.235 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.626 ns slow, 0.384 ns typical, 0.297 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 120.3 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.903 ns (`spi_miso` register) | sign-off `clocks` |
-| Global-route overflow | none | 0 (22.6% average use) | run 15 |
-| Router violations | none | 0 | run 15, sign-off `routing` |
+| Starting core utilization | 52% | 52.1% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
+| Final core utilization | reported | 61.3% of the core in cells and macros, fill and decap left out | sign-off `placement` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,069 standard cells besides fill, decap and pads, 6 macros | sign-off `size` |
+| Core clock setup, slow corner | 8.51 ns period | -0.188 ns, 7 of 14,730 endpoints miss (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | -0.053 ns at one SRAM data pin (5 endpoints, `func`, `bist`, fast), -0.029 ns typical, -0.007 ns slow; `shift` -0.040 ns on 4 scan paths (fast) | sign-off `slack` |
+| Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.459 ns slow, 1.629 ns typical, 1.221 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.359 ns slow, 0.272 ns typical, 0.290 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 97.4 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.822 ns (`spi_miso` register) | sign-off `clocks` |
+| Global-route overflow | none | 0 (21.5% average use) | run 18 |
+| Router violations | none | 0 | run 18, sign-off `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 67.3% | `make check-layout` |
+| Decap share of the empty sites | at least half | 67.7% | `make check-layout` |
 | Spare groups within 250 um of every cell | yes | 49 groups, worst 156.7 um, all inputs tied | `make check-layout` |
-| Power at the workload | (reported) | 31.4 mW, 13.1 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
-| Static IR drop | at most 1.6% at the workload's power | 0.252% VDD, 0.200% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| Power at the workload | (reported) | 31.8 mW, 13.5 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
+| Static IR drop | at most 1.6% at the workload's power | 0.216% VDD, 0.209% VSS, fed at the ten core pads' straps | sign-off `ir` |
 | DRC | clean | clean, density rules included | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
-| Scan chains | four, in placement order | 1,689, 1,689, 1,689, 1,688 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
+| Scan chains | four, in placement order | 1,693, 1,693, 1,692, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
 | Reset: no unknown control output | yes | control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist | `make reset-sim` |
 
 ## RTL freeze
@@ -68,49 +65,50 @@ of commit `ad7839e`. Layout figures come from run 15 and its sign-off run
 The RTL was frozen at commit `0ce4b03`. At 52% starting utilization, with
 the synthesized cells and scan flops (672,856 um2) and the six macros
 (478,319 um2), the core is 1,481.76 um square and the die 2,160 um square
-(4,665,600 um2). One change followed, with the run 13 review as its reason
-(commit `ad7839e`): in test mode the SPI shifter's clear comes from `rst_n`
-alone, a high `spi_cs_n` clearing it synchronously on `clk`, and both ports
-of every SRAM are disabled while `scan_en` is high.
+(4,665,600 um2). Two changes followed. With the run 13 review as its
+reason (commit `ad7839e`), in test mode the SPI shifter's clear comes from
+`rst_n` alone, a high `spi_cs_n` clearing it synchronously on `clk`, and
+both ports of every SRAM are disabled while `scan_en` is high. With run 15's
+sign-off setup report as its reason (commit `8184c55`), the image loads an
+occupied flag with each row and the row units pick rows from these flags
+(DR-61), at no cycle cost.
 
 ## Open items
 
-What the sign-off run of run 15 failed, by class; `signoff/pending` lists
+What the sign-off run of run 18 failed, by class; `signoff/pending` lists
 each item with its figure and cause.
 
-- Setup: 316 endpoints miss at the slow corner in `func` and `bist`, worst
-  -1.758 ns (run 13: -5.43 ns, run 14: -2.22 ns), on the row units'
-  prefetch from the image (`next_bits`). Each 120-bit image row is reduced
-  to an occupied flag on a long route, the first row is picked and
-  multiplexed, and the capture clock behind the fetch gate copy arrives
-  0.34 ns before the launch. Three different attempts have missed it; the
-  path needs a pipeline stage in the row unit, an RTL change that has not
-  been made.
-- Hold: one SRAM BIST address pin misses by 0.045 ns at the fast corner;
-  repair on the global routes met it with 0.1 ns of margin, and no repair
-  ran on the extracted routes.
-- Reset in `shift`: `rst_n` reaches 24 flops of the event packer through
-  fourteen buffers in series that placement repair built for the fanout
-  limit, 8.33 ns against the 8.51 ns bound. The reset net needs a planned
-  tree.
-- Electrical: 11 SRAM input pins are over their slew limit at the slow
-  corner (worst `A_DIN[11]` of `u_dr_sram0`, 0.842 ns against 0.595 ns) and
-  two read-data outputs over their 64 fF load. The flow holds nets to
-  1.0 ns, above those pins' own limits.
-- Clocks: routed skew 0.626 ns at the slow corner against 0.6 ns in
-  `make check-clock` (0.384 ns typical, 0.297 ns fast); the balance runs on
-  placement estimates (DR-26).
-- Post-route repair: `flow/eco.tcl` (`ECO=1`) repairs in all three modes,
-  removes every wire and routes again. Run 16 took run 15's route through
-  it (`runs/16_eco_trial.rst`): hold then met everywhere and the worst
-  setup moved to -1.661 ns, but on 554 endpoints, and its route broke the
-  minimum-area rules (53,558 DRC markers) that the router's own count did
-  not show. It is off in the release and by default.
+- Setup: 7 endpoints miss at the slow corner in `func` and `bist`, worst
+  -0.188 ns (run 15: -1.758 ns on 316, run 17: -0.277 ns on 101), on the
+  image load path from the window's `drain_set` through the region decode
+  and single-drive buffers of placement repair. The row units' prefetch,
+  which held every miss of run 15, no longer appears. Repair on global
+  routes did not reach its 0.4 ns margin, and the path lost 0.34 ns from
+  global route to extraction in run 17.
+- Hold: the derandomizer's write data into `A_DIN[4]` of `u_dr_sram0`
+  misses by 0.053 ns at the fast corner (5 endpoints), 0.029 ns at typical
+  and 0.007 ns at slow, and four scan paths into the derandomizer miss by up
+  to 0.040 ns in `shift` at the fast corner. They were met with 0.1 ns of
+  margin on the global routes, and no repair ran on the extracted routes.
+- Electrical: six SRAM input pins are over their slew limit at the slow
+  corner (worst `A_ADDR[1]` of `u_lb_sram3`, 0.838 ns against 0.595 ns) and
+  two read-data outputs over their 64 fF load (`A_DOUT[9]` of `u_lb_sram1`,
+  81.9 fF), even with 30% slew and 25% capacitance margin on global routes.
+- Post-route repair: `flow/eco.tcl` (`ECO=1`) repairs on the extracted
+  routes in all three modes, removes every wire and routes again. Two faults
+  were found and fixed: it extracted before writing its database, which
+  dropped the router's minimum-area patches (run 16's 53,558 DRC markers,
+  DR-67), and it timed both corners on nominal capacitance (DR-68). On run
+  17's route (run 19, `runs/19_post_route_stage.rst`) it met hold, the clock
+  pins and the SRAM loads with a clean route, but setup fell to -1.013 ns
+  on 539 endpoints behind buffers that its design repair inserted for 14
+  fanout misses that sign-off did not report, and one net broke the
+  antenna ratio. It stays off by default.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 47,936 routed nets, and it fails on a damaged copy).
+  (0 shapes on 47,450 routed nets in run 18, and it fails on a damaged copy).
 
 ## Verification
 
@@ -123,7 +121,7 @@ simulation model (`tb/sram_fault_model.sv`, given to sign-off as the
 macro's model), and checks that BIST reports that macro alone and then
 passes clean. Coverage over all runs is 100% of lines and 98.9% of
 branches. The mutant check catches 27 of 30 mutants over all modules and 18
-of 20 in control logic (sign-off run of run 15). The survivors:
+of 20 in control logic (sign-off run of run 18). The survivors:
 
 | Survivor | Reason |
 |---|---|
@@ -141,14 +139,14 @@ the clock insertion and skew check (`tests/check_clock.tcl`), the layout
 check of utilization, decap share, spare cells and the top layers
 (`tests/check_layout.tcl`) and the floorplan and scan check, which also
 requires every chain to start on front-end flops
-(`tests/check_floorplan.tcl`). On run 15 all of them pass except the clock
-check's skew at the slow corner (0.626 ns). The row unit mutant that
+(`tests/check_floorplan.tcl`). On run 18 all of them pass, the clock check's
+skew included (run 15 missed it at 0.626 ns). The row unit mutant that
 survived run 14 (`local_first[0]` stuck at 0) is caught by the `caps` run,
 which now sends lone hits six columns apart. Static IR drop fed from the ten core supply
 pads alone is judged by the sign-off run's own `ir` check, with
 `[power] sources` in `signoff/nufenen.toml` at the strap of each pad (the pad
 ring's own rail is not modelled; see the specification, section 10).
-`runs/15_worst_paths.rst`, generated by `runs/worst_paths.py` from the
+`runs/18_worst_paths.rst`, generated by `runs/worst_paths.py` from the
 sign-off run's reports, gives the worst path of each mode, corner and
 check.
 
@@ -175,9 +173,17 @@ Release 1.0 is run 15:
 | Open | setup (slow), one hold pin (fast), the reset bound in `shift`, SRAM pin slew and load, slow-corner skew in the own clock check; the `routing` top-layer item is the command's (`tool:`) |
 | Hand-off | GDS, LVS and simulation netlists, LEF, Liberty and SPEF for three corners, SDC of three modes, timing and IR reports, pad map; the first `make handoff` stopped at the timing reports, and the views come from a second one after the fix of commit `74dc517` |
 
-Later commits change the sign-off configuration (`sdc` port entries), the
-hand-off path re-report, the pending list, a Makefile comment and the
-documents only.
+Later commits change the RTL (row occupied flags), the constraints (tester
+timing in `shift`), the flow (clock tree, repair margins, post-route stage)
+and the sign-off configuration. They were built as runs 17 to 19, which
+were not handed off, so the hand-off views above still describe release
+1.0.
+
+| Run | Built by | Result |
+|---|---|---|
+| 17 | fresh clone of `5c98b9f`, `make signoff NUM_CORES=10`, 2 h 35 min | `SIGNOFF FAIL`, 25 passed: setup -0.277 ns, hold -0.015 ns, two clock pins at 170 ps, SRAM pins (`runs/17_closure.rst`) |
+| 18 | run 17's placement, flow of `45dca88` from the clock tree on, `make signoff NUM_CORES=8` | `SIGNOFF FAIL`, 26 passed: the figures above (`runs/18_balance_groups.rst`) |
+| 19 | run 17's route through the post-route stage of `40d7d17`, `make signoff ECO=1 NUM_CORES=7` | setup -1.013 ns, hold and clocks met, one antenna net, SRAM slew (`runs/19_post_route_stage.rst`) |
 
 ## Tools
 
