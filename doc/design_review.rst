@@ -25,7 +25,8 @@ run 14, DR-53 to DR-56 in run 14's sign-off reports, DR-57 to DR-60 in a
 review of the scan clock tap change made from the requirements, the
 specification and the change alone, DR-61 to DR-64 in run 15, DR-65 and
 DR-66 in CI and in a comparison of run 15's estimated and extracted
-parasitics, and DR-67 to DR-69 in the post-route stage and in run 17. Run 14
+parasitics, DR-67 to DR-69 in the post-route stage and in run 17, and
+DR-70 in run 19. Run 14
 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
 setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
 by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
@@ -717,6 +718,17 @@ or the flow step that covers it.
        each group with its own chain. The post-route stage upsizes a tree
        buffer whose clock pins exceed 0.20 ns at the slow corner.
      - Sign-off clocks
+   * - DR-70
+     - Run 19: the post-route stage's design repair found 14 fanout misses
+       on run 17's route, where sign-off found none, and buffered them. A
+       sg13g2_buf_1 of that repair drives 180 fF at 1.14 ns of slew on the
+       new worst path, legalization moved one changed cell by 123.6 um, and
+       setup fell from -0.277 to -1.013 ns on 539 endpoints. Design repair
+       counts the router's antenna diodes as fanout and sign-off does not,
+       which probably explains the 14 misses. Not confirmed.
+     - high
+     - Open. The stage stays off by default.
+     - Sign-off slack after the post-route stage
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger
