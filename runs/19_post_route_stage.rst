@@ -72,6 +72,7 @@ Slew, SRAM input pins        4 pins, worst 0.830 ns                4 pins, worst
 Capacitance, SRAM outputs    2 pins, worst 87.2 fF                 met
 Antennas                     clean                                 1 net, ratio 218.7 against 200
 Routing markers              none (top-layer item aside)           none (top-layer item aside)
+DRC on the filled GDS        clean                                 clean
 ===========================  ====================================  ====================================
 
 The stage closed hold, the clock-pin slew and the SRAM output loads, and its
@@ -85,5 +86,7 @@ fanout, which design repair does, so those 14 nets are probably the ones
 that carry diodes. That cause has not been confirmed. The stage stays off
 by default.
 
-Not run for this record: the DRC of run 19's GDS had not finished when the
-record was written, and no own check or hand-off ran on it.
+DRC on run 19's filled GDS and LVS passed, and sign-off ended
+``SIGNOFF FAIL`` with 25 checks passed (antenna, slack and electrical
+failed). The own checks that ``make signoff`` runs after sign-off had not
+finished when this record was written, and no hand-off ran on it.

@@ -32,7 +32,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 16     post-route stage    -1.661     -267.6      met        n/a             53,558    n/a
 17     GDS, sign-off       -0.277     -12.79      -0.015     0 / 0           0         865,866
 18     GDS, sign-off       -0.188     -0.530      -0.053     0 / 0           0         867,185
-19     post-route stage    -1.013     -217.7      met        n/a             R19DRC    R19AREA
+19     post-route stage    -1.013     -217.7      met        n/a             0         866,933
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of

@@ -183,7 +183,7 @@ were not handed off, so the hand-off views above still describe release
 |---|---|---|
 | 17 | fresh clone of `5c98b9f`, `make signoff NUM_CORES=10`, 2 h 35 min | `SIGNOFF FAIL`, 25 passed: setup -0.277 ns, hold -0.015 ns, two clock pins at 170 ps, SRAM pins (`runs/17_closure.rst`) |
 | 18 | run 17's placement, flow of `45dca88` from the clock tree on, `make signoff NUM_CORES=8` | `SIGNOFF FAIL`, 26 passed: the figures above (`runs/18_balance_groups.rst`) |
-| 19 | run 17's route through the post-route stage of `40d7d17`, `make signoff ECO=1 NUM_CORES=7` | setup -1.013 ns, hold and clocks met, one antenna net, SRAM slew (`runs/19_post_route_stage.rst`) |
+| 19 | run 17's route through the post-route stage of `40d7d17`, `make signoff ECO=1 NUM_CORES=7` | `SIGNOFF FAIL`, 25 passed: setup -1.013 ns, one antenna net, SRAM slew; hold, clocks, DRC and LVS clean (`runs/19_post_route_stage.rst`) |
 
 ## Tools
 
