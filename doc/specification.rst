@@ -701,9 +701,13 @@ gap to the latest sink. A chain of delay cells goes in front of the highest
 tree cell whose whole subtree is early by at least 0.2 ns, sized to that
 subtree's least gap less 0.05 ns, so one chain serves every sink below it
 and no other sink moves. Sinks hanging directly on a net share one chain in
-front of their own pins, which ends in a ``sg13g2_buf_4``. The chain cells
-are sized from their delays at the slow corner, and three rounds on fresh
-arrivals make up for chains that fall short.
+front of their own pins for each group of sinks within a 120 um square,
+which ends in a ``sg13g2_buf_4``. The chain cells are sized from their
+delays at the slow corner, and three rounds on fresh arrivals make up for
+chains that fall short. The balance estimates clock wires with Metal4's
+resistance and capacitance, because the long tree nets route on Metal3 to
+Metal5 and the platform's clock wire values made them up to 0.35 ns slower
+than extracted (run 15).
 
 The insertion delay from the pad must stay within 3.5 ns and the skew within
 0.6 ns, macro clock pins included. Measured figures are given in the run

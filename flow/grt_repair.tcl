@@ -41,10 +41,10 @@ set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 # Slew, capacitance, setup and hold
 # ------------------------------------------------------------------------------
 
-# Nets above 60 fF came out of run 15's detailed routing with a median of
+# Nets above 60 fF came out of run 15's nominal extraction with a median of
 # 17% more capacitance than global route estimated, and up to 60% more on
 # the long nets into the derandomizer macros, whose pins allow 0.595 ns of
-# slew and 64 fF. The margins cover that step.
+# slew and 64 fF. The slow corner adds 12%. The margins cover that step.
 ::nufenen::grt_repair "after design" {repair_design -slew_margin 30 -cap_margin 25}
 # Setup repair keeps every buffer and leaves the delay chains of
 # hold_inputs.tcl alone. Removing or resizing them took the hold delay off
