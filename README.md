@@ -20,11 +20,12 @@ short, no open), clocks, IR, power, the gate-level simulations and
 equivalence have nothing left that fails, and every own check passes, the
 clock skew included (0.359 ns at the slow corner). What still misses is
 setup at the slow corner (-0.188 ns on 7 endpoints, the image load path),
-hold into one SRAM data pin (-0.053 ns at the fast corner, and a few ps to
-0.04 ns at other corners and on four scan paths in `shift`), and the slew
-and load limits of eight SRAM pins. Run 19 took run 17's route through the
-post-route stage, which met hold, clocks and the SRAM loads but lost setup
-in its full reroute (-1.013 ns). Each open item is listed below and, with
+hold into one SRAM data pin (-0.053 ns at the fast corner, 7 to 29 ps at
+the other corners, and up to 40 ps on four scan paths in `shift`), and the
+slew and load limits of eight SRAM pins. Run 19 took run 17's route through
+the post-route stage, which met hold, clocks and the SRAM loads with a clean
+route but lost setup (-1.013 ns) behind buffers that its design repair
+added. Each open item is listed below and, with
 its figure and cause, in `signoff/pending`.
 
 ## Targets and results
