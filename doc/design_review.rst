@@ -724,10 +724,12 @@ or the flow step that covers it.
        sg13g2_buf_1 of that repair drives 180 fF at 1.14 ns of slew on the
        new worst path, legalization moved one changed cell by 123.6 um, and
        setup fell from -0.277 to -1.013 ns on 539 endpoints. Design repair
-       counts the router's antenna diodes as fanout and sign-off does not,
-       which probably explains the 14 misses. Not confirmed.
+       counts the router's antenna diodes as fanout and sign-off does not.
+       On run 17's route 15 signal nets carry more than 8 loads, and every
+       one of them carries 8 or fewer without its diodes.
      - high
-     - Open. The stage stays off by default.
+     - Open. The stage's design repair must leave the diodes out of the
+       fanout count. The stage stays off by default.
      - Sign-off slack after the post-route stage
 
 The latency budget of the first plan also counted cycle 9 twice. The

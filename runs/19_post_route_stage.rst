@@ -82,8 +82,10 @@ through buffers that the stage's design repair inserted for 14 fanout
 violations: a ``sg13g2_buf_1`` (``fanout27953``) drives 180 fF at 1.14 ns of
 slew, and legalization moved one changed cell by up to 123.6 um. Sign-off
 found no fanout miss on run 17, and it does not count antenna diodes as
-fanout, which design repair does, so those 14 nets are probably the ones
-that carry diodes. That cause has not been confirmed. The stage stays off
+fanout, which design repair does. On run 17's routed database 15 signal
+nets carry more than 8 loads, and each of them carries 8 or fewer without
+its diodes (a count of the database's loads, read after this run), so the
+stage's fanout repair worked on diodes alone (DR-70). The stage stays off
 by default.
 
 DRC on run 19's filled GDS and LVS passed, and sign-off ended

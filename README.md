@@ -103,8 +103,8 @@ each item with its figure and cause.
   17's route (run 19, `runs/19_post_route_stage.rst`) it met hold, the clock
   pins and the SRAM loads with a clean route, but setup fell to -1.013 ns
   on 539 endpoints behind buffers that its design repair inserted for 14
-  fanout misses that sign-off did not report, and one net broke the
-  antenna ratio. It stays off by default.
+  fanout misses that exist only when antenna diodes count as loads, which
+  sign-off does not count (DR-70), and one net broke the antenna ratio. It stays off by default.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
