@@ -135,11 +135,55 @@ set_dont_touch [get_cells -quiet holdin_*]
 # 201 fF), close to the Liberty limit of 2.51 ns. Setup repair could not
 # buffer them on the extracted wires (RSZ-0075), so design repair is held to
 # 1.2 ns of slew here, which buffers such nets.
+#
+# Fanout is not repaired here. The flow repaired it at placement and on the
+# global routes, before any antenna diode existed, and sign-off counts no
+# diode as a load; design repair does. On run 17's route 15 signal nets
+# carried more than 8 loads, each of them 8 or fewer without its diodes, and
+# the buffers that this stage added for them on run 19 (sg13g2_buf_1 on
+# nets of up to 180 fF, one moved 123.6 um by legalization) took setup from
+# -0.277 to -1.013 ns (DR-70). The limit is raised for this stage only, and
+# the nets that exceed 8 loads without their diodes are counted, so that a
+# real fanout miss is reported rather than hidden.
+set fanout_misses 0
+foreach net [[::nufenen::block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    incr fanout_misses
+    utl::warn FLW 977 "[$net getName]: $loads loads without diodes, over the limit of 8"
+  }
+}
+utl::info FLW 978 "signal nets over 8 loads without their diodes: $fanout_misses"
+#
+# The SRAM input pins allow 0.595 ns of slew and the outputs 64 fF at the
+# slow corner. On run 18's route the pins that missed sat on long nets: a
+# hold delay cell (sg13g2_dlygate4sd3_1) driving 91 fF of wire into
+# lb_sram3 A_ADDR[1] (0.838 ns), and lb_sram1 A_DOUT[9] driving 77 fF of
+# wire to two capture flops. The whole chip is routed again after repair,
+# so the margins are those of the repair on global routes.
 foreach mode $modes {
   set_mode $mode
   set_max_transition 1.2 [current_design]
+  set_max_fanout 100 [current_design]
 }
-repair_design -slew_margin 10 -cap_margin 10
+# The delay cells of hold repair are held as they are, so that design repair
+# buffers behind them instead of resizing them into buffers.
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+repair_design -slew_margin 30 -cap_margin 25
+unset_dont_touch $hold_cells
+set_dont_touch [get_cells -quiet holdin_*]
 
 # Clock pins are held to 150 ps of slew at the typical corner, which is
 # about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
@@ -181,6 +225,10 @@ foreach inst [[::nufenen::block] getInsts] {
     lappend changed $inst
   }
 }
+set placed [dict create]
+foreach inst $changed {
+  dict set placed [$inst getName] [$inst getLocation]
+}
 set window [::nufenen::dbu 6.0]
 set freed 0
 foreach inst $changed {
@@ -209,6 +257,25 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# How far legalization moved each new or resized cell from where repair put
+# it; on run 19 one cell moved 123.6 um.
+set moved_max 0.0
+set moved_name ""
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    continue
+  }
+  lassign [dict get $placed $name] x y
+  lassign [$inst getLocation] nx ny
+  set moved [expr {([::tcl::mathfunc::abs [expr {$nx - $x}]] + [::tcl::mathfunc::abs [expr {$ny - $y}]]) / double([[::nufenen::block] getDbUnitsPerMicron])}]
+  if {$moved > $moved_max} {
+    set moved_max $moved
+    set moved_name $name
+  }
+}
+utl::info FLW 979 [format "largest legalization move of a changed cell: %.1f um (%s)" $moved_max $moved_name]
 check_placement -verbose
 global_connect
 utl::info FLW 972 "cells added or resized [llength $changed], decap cells removed $freed"
@@ -239,13 +306,17 @@ utl::info FLW 973 "wires removed for routing again: $destroyed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-foreach round {1 2} {
+# As in the flow's route (MAX_REPAIR_ANTENNAS_ITER_DRT): up to three rounds
+# of diodes, each followed by a route. Run 19 stopped after two rounds with
+# one net over the ratio.
+foreach round {1 2 3} {
   if {![check_antennas]} {
     break
   }
   repair_antennas
   detailed_route {*}$route_args
 }
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # ------------------------------------------------------------------------------
 # Result

@@ -57,6 +57,16 @@ set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 set_dont_touch [get_cells -quiet holdin_*]
 ::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.4 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
 ::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.1 -max_passes 8}
+# Hold repair puts its delay cells at the driver and leaves the long wire
+# behind them: on run 18's route a sg13g2_dlygate4sd3_1 drove 91 fF of wire
+# into lb_sram3 A_ADDR[1] at 0.838 ns of slew against the pin's 0.595 ns.
+# Design repair runs once more, with the delay cells held as they are so
+# that it buffers behind them instead of resizing them into buffers.
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+::nufenen::grt_repair "after hold design" {repair_design -slew_margin 30 -cap_margin 25}
+unset_dont_touch $hold_cells
+set_dont_touch [get_cells -quiet holdin_*]
 
 # Worst endpoints of each clock after repair
 report_checks -path_delay max -group_path_count 10 -format end
