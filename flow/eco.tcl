@@ -136,35 +136,41 @@ set_dont_touch [get_cells -quiet holdin_*]
 # buffer them on the extracted wires (RSZ-0075), so design repair is held to
 # 1.2 ns of slew here, which buffers such nets.
 #
-# Fanout is not repaired here. The flow repaired it at placement and on the
-# global routes, before any antenna diode existed, and sign-off counts no
-# diode as a load; design repair does. On run 17's route 15 signal nets
-# carried more than 8 loads, each of them 8 or fewer without its diodes, and
-# the buffers that this stage added for them on run 19 (sg13g2_buf_1 on
-# nets of up to 180 fF, one moved 123.6 um by legalization) took setup from
-# -0.277 to -1.013 ns (DR-70). The limit is raised for this stage only, and
-# the nets that exceed 8 loads without their diodes are counted, so that a
-# real fanout miss is reported rather than hidden.
+# Fanout counts no antenna diode. The flow repaired fanout at placement and
+# on the global routes, before any diode existed, and sign-off counts no
+# diode as a load, but design repair does, and the Liberty files' default
+# limit of 8 is not relaxed by the constraints. On run 17's route 15 signal
+# nets carried more than 8 loads, each of them 8 or fewer without its
+# diodes, and the buffers that this stage added for them on run 19
+# (sg13g2_buf_1 on nets of up to 180 fF, one moved 123.6 um by
+# legalization) took setup from -0.277 to -1.013 ns (DR-70). Those nets are
+# left to design repair untouched; a net over 8 loads without its diodes is
+# a real miss and is reported.
 set fanout_misses 0
+set diode_nets {}
 foreach net [[::nufenen::block] getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
   set loads 0
+  set diodes 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr loads
+    incr loads
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr diodes
     }
   }
-  if {$loads > 8} {
+  if {$loads - $diodes > 8} {
     incr fanout_misses
-    utl::warn FLW 977 "[$net getName]: $loads loads without diodes, over the limit of 8"
+    utl::warn FLW 977 "[$net getName]: [expr {$loads - $diodes}] loads without diodes, over the limit of 8"
+  } elseif {$loads > 8 && ![$net isDoNotTouch]} {
+    lappend diode_nets $net
   }
 }
-utl::info FLW 978 "signal nets over 8 loads without their diodes: $fanout_misses"
+utl::info FLW 978 "signal nets over 8 loads: $fanout_misses without their diodes, [llength $diode_nets] only with them"
 #
 # The SRAM input pins allow 0.595 ns of slew and the outputs 64 fF at the
 # slow corner. On run 18's route the pins that missed sat on long nets: a
@@ -175,13 +181,18 @@ utl::info FLW 978 "signal nets over 8 loads without their diodes: $fanout_misses
 foreach mode $modes {
   set_mode $mode
   set_max_transition 1.2 [current_design]
-  set_max_fanout 100 [current_design]
 }
 # The delay cells of hold repair are held as they are, so that design repair
 # buffers behind them instead of resizing them into buffers.
 set hold_cells [get_cells -quiet hold*]
 set_dont_touch $hold_cells
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin 30 -cap_margin 25
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 unset_dont_touch $hold_cells
 set_dont_touch [get_cells -quiet holdin_*]
 
@@ -229,22 +240,62 @@ set placed [dict create]
 foreach inst $changed {
   dict set placed [$inst getName] [$inst getLocation]
 }
-set window [::nufenen::dbu 6.0]
-set freed 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach decap [[::nufenen::block] getInsts] {
-    if {![string match DECAP_* [$decap getName]]} {
-      continue
-    }
-    set other [$decap getBBox]
-    if {[$other xMax] > [$box xMin] - $window && [$other xMin] < [$box xMax] + $window &&
-        [$other yMax] > [$box yMin] - $window && [$other yMin] < [$box yMax] + $window} {
-      odb::dbInst_destroy $decap
-      incr freed
-    }
+#
+# Decap fills every gap wider than three sites, so a changed cell finds room
+# only where decap is taken out. The window around each changed cell grows
+# until the decap in it, counting what earlier cells freed, is twice the
+# cell's width: a hold buffer that repair put at an SRAM pin sits inside the
+# macro's 10 um halo, where a 6 um window holds no decap, and on run 18's
+# route legalization failed on one (DPL-0036).
+# The decap cells are binned on a 20 um grid for the search.
+set bin [::nufenen::dbu 20.0]
+set decaps [dict create]
+foreach inst [[::nufenen::block] getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend decaps "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+      [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set removed [dict create]
+set freed 0
+set widest 0.0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set need [expr {2 * ([$box xMax] - [$box xMin])}]
+  foreach size {6.0 12.0 24.0 48.0} {
+    set window [::nufenen::dbu $size]
+    set hits {}
+    set width 0
+    for {set bx [expr {([$box xMin] - $window) / $bin - 1}]} {$bx <= ([$box xMax] + $window) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $window) / $bin - 1}]} {$by <= ([$box yMax] + $window) / $bin} {incr by} {
+        if {![dict exists $decaps "$bx,$by"]} {
+          continue
+        }
+        foreach entry [dict get $decaps "$bx,$by"] {
+          lassign $entry decap x0 y0 x1 y1
+          if {$x1 > [$box xMin] - $window && $x0 < [$box xMax] + $window &&
+              $y1 > [$box yMin] - $window && $y0 < [$box yMax] + $window} {
+            incr width [expr {$x1 - $x0}]
+            if {![dict exists $removed $decap]} {
+              lappend hits $decap
+            }
+          }
+        }
+      }
+    }
+    if {$width >= $need} {
+      break
+    }
+  }
+  set widest [expr {max($widest, $size)}]
+  foreach decap $hits {
+    dict set removed $decap 1
+    odb::dbInst_destroy $decap
+    incr freed
+  }
+}
+utl::info FLW 980 [format "decap window up to %.0f um around a changed cell" $widest]
 
 set locked {}
 foreach inst [[::nufenen::block] getInsts] {
