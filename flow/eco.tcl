@@ -79,8 +79,19 @@ foreach mode $modes {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef $corner
   }
 }
+
+# Constraint commands apply to the mode of the command scene. set_mode leaves
+# that scene where the last read_sdc put it (bist), so until run 20 func and
+# shift were timed here with ideal clocks: on run 18's route func read
+# +0.048 ns of setup where sign-off found -0.188 ns (DR-71).
+proc ::nufenen::command_mode {mode} {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  if {[sta::cmd_mode_name] ne $mode} {
+    error "command mode is [sta::cmd_mode_name], not $mode"
+  }
+}
 foreach mode $modes {
-  set_mode $mode
+  ::nufenen::command_mode $mode
   set_propagated_clock [all_clocks]
 }
 
@@ -179,7 +190,7 @@ utl::info FLW 978 "signal nets over 8 loads: $fanout_misses without their diodes
 # wire to two capture flops. The whole chip is routed again after repair,
 # so the margins are those of the repair on global routes.
 foreach mode $modes {
-  set_mode $mode
+  ::nufenen::command_mode $mode
   set_max_transition 1.2 [current_design]
 }
 # The delay cells of hold repair are held as they are, so that design repair
