@@ -233,13 +233,14 @@ utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized
 # 554 endpoints where its input had missed on 316, hence the margins.
 repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -max_passes 6
+::nufenen::eco_report "repaired"
 
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 
-# New and resized cells take room from the decap around them. Every other
-# cell stays locked, so that only those cells move.
+# New and resized cells are legalized with every other cell locked, so that
+# only they move.
 set changed {}
 foreach inst [[::nufenen::block] getInsts] {
   set name [$inst getName]
@@ -253,60 +254,20 @@ foreach inst $changed {
 }
 #
 # Decap fills every gap wider than three sites, so a changed cell finds room
-# only where decap is taken out. The window around each changed cell grows
-# until the decap in it, counting what earlier cells freed, is twice the
-# cell's width: a hold buffer that repair put at an SRAM pin sits inside the
-# macro's 10 um halo, where a 6 um window holds no decap, and on run 18's
-# route legalization failed on one (DPL-0036).
-# The decap cells are binned on a 20 um grid for the search.
-set bin [::nufenen::dbu 20.0]
-set decaps [dict create]
+# only where decap is taken out. Taking out the decap around each changed
+# cell was not enough: decap_8 is 7 sites wide and a hold delay cell 9, and
+# hold buffers that repair put at an SRAM pin sit inside the macro's 10 um
+# halo; on run 18's route legalization failed on one (DPL-0036) with 6 um
+# and with up to 48 um of decap taken out around each cell. Every decap
+# cell is taken out, the changed cells are legalized with all other cells
+# locked, and decap.tcl fills the empty sites again.
+set freed 0
 foreach inst [[::nufenen::block] getInsts] {
   if {[string match DECAP_* [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend decaps "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
-      [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set removed [dict create]
-set freed 0
-set widest 0.0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set need [expr {2 * ([$box xMax] - [$box xMin])}]
-  foreach size {6.0 12.0 24.0 48.0} {
-    set window [::nufenen::dbu $size]
-    set hits {}
-    set width 0
-    for {set bx [expr {([$box xMin] - $window) / $bin - 1}]} {$bx <= ([$box xMax] + $window) / $bin} {incr bx} {
-      for {set by [expr {([$box yMin] - $window) / $bin - 1}]} {$by <= ([$box yMax] + $window) / $bin} {incr by} {
-        if {![dict exists $decaps "$bx,$by"]} {
-          continue
-        }
-        foreach entry [dict get $decaps "$bx,$by"] {
-          lassign $entry decap x0 y0 x1 y1
-          if {$x1 > [$box xMin] - $window && $x0 < [$box xMax] + $window &&
-              $y1 > [$box yMin] - $window && $y0 < [$box yMax] + $window} {
-            incr width [expr {$x1 - $x0}]
-            if {![dict exists $removed $decap]} {
-              lappend hits $decap
-            }
-          }
-        }
-      }
-    }
-    if {$width >= $need} {
-      break
-    }
-  }
-  set widest [expr {max($widest, $size)}]
-  foreach decap $hits {
-    dict set removed $decap 1
-    odb::dbInst_destroy $decap
+    odb::dbInst_destroy $inst
     incr freed
   }
 }
-utl::info FLW 980 [format "decap window up to %.0f um around a changed cell" $widest]
 
 set locked {}
 foreach inst [[::nufenen::block] getInsts] {
@@ -339,8 +300,9 @@ foreach inst $changed {
 }
 utl::info FLW 979 [format "largest legalization move of a changed cell: %.1f um (%s)" $moved_max $moved_name]
 check_placement -verbose
-global_connect
-utl::info FLW 972 "cells added or resized [llength $changed], decap cells removed $freed"
+utl::info FLW 972 "cells added or resized [llength $changed], decap cells taken out $freed"
+source [file join [file dirname [info script]] decap.tcl]
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Routing
