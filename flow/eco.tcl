@@ -141,24 +141,25 @@ set before [::nufenen::cell_states]
 # The input hold chains of hold_inputs.tcl are delay cells, which repair
 # would otherwise take for slow buffers.
 set_dont_touch [get_cells -quiet holdin_*]
-# The worst routed paths of run 14 ran through single-drive gates on long
-# routes (a nand4_1 at 2.45 ns of slew into 138 fF, a nand3_1 at 2.72 ns into
-# 201 fF), close to the Liberty limit of 2.51 ns. Setup repair could not
-# buffer them on the extracted wires (RSZ-0075), so design repair is held to
-# 1.2 ns of slew here, which buffers such nets.
+# Design repair does not run here. The extraction covers the routed nets
+# only: a net that repair makes or splits has no parasitics, and the timer
+# falls back to wire-load models without wire (EST-0027). Design repair
+# therefore sized its buffers for pin loads alone: on run 18's route (run
+# 20) it put sg13g2_buf_1 cells in front of up to 242 fF of wire into the
+# derandomizer macros' A_BIST_ADDR pins (2.15 ns of slew against 0.595 ns)
+# and of 110 fF into A_DIN pins, 22 SRAM pins over slew where the route had
+# 6. Estimating every net from placement instead replaces the extraction of
+# all of them (worst setup +0.309 ns against -0.188 ns extracted on that
+# route). Slew and load are repaired on the global routes
+# (flow/grt_repair.tcl); this stage resizes cells and adds hold buffers.
 #
-# Fanout counts no antenna diode. The flow repaired fanout at placement and
-# on the global routes, before any diode existed, and sign-off counts no
-# diode as a load, but design repair does, and the Liberty files' default
-# limit of 8 is not relaxed by the constraints. On run 17's route 15 signal
-# nets carried more than 8 loads, each of them 8 or fewer without its
-# diodes, and the buffers that this stage added for them on run 19
-# (sg13g2_buf_1 on nets of up to 180 fF, one moved 123.6 um by
-# legalization) took setup from -0.277 to -1.013 ns (DR-70). Those nets are
-# left to design repair untouched; a net over 8 loads without its diodes is
-# a real miss and is reported.
+# Fanout is reported, not repaired. The flow repaired it at placement and on
+# the global routes, before any antenna diode existed, and sign-off counts
+# no diode as a load; the timer does, and on run 17's route 15 signal nets
+# carried more than 8 loads, each of them 8 or fewer without its diodes
+# (DR-70). A net over 8 loads without its diodes is a real miss.
 set fanout_misses 0
-set diode_nets {}
+set diode_nets 0
 foreach net [[::nufenen::block] getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
@@ -177,35 +178,11 @@ foreach net [[::nufenen::block] getNets] {
   if {$loads - $diodes > 8} {
     incr fanout_misses
     utl::warn FLW 977 "[$net getName]: [expr {$loads - $diodes}] loads without diodes, over the limit of 8"
-  } elseif {$loads > 8 && ![$net isDoNotTouch]} {
-    lappend diode_nets $net
+  } elseif {$loads > 8} {
+    incr diode_nets
   }
 }
-utl::info FLW 978 "signal nets over 8 loads: $fanout_misses without their diodes, [llength $diode_nets] only with them"
-#
-# The SRAM input pins allow 0.595 ns of slew and the outputs 64 fF at the
-# slow corner. On run 18's route the pins that missed sat on long nets: a
-# hold delay cell (sg13g2_dlygate4sd3_1) driving 91 fF of wire into
-# lb_sram3 A_ADDR[1] (0.838 ns), and lb_sram1 A_DOUT[9] driving 77 fF of
-# wire to two capture flops. The whole chip is routed again after repair,
-# so the margins are those of the repair on global routes.
-foreach mode $modes {
-  ::nufenen::command_mode $mode
-  set_max_transition 1.2 [current_design]
-}
-# The delay cells of hold repair are held as they are, so that design repair
-# buffers behind them instead of resizing them into buffers.
-set hold_cells [get_cells -quiet hold*]
-set_dont_touch $hold_cells
-foreach net $diode_nets {
-  $net setDoNotTouch 1
-}
-repair_design -slew_margin 30 -cap_margin 25
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
-unset_dont_touch $hold_cells
-set_dont_touch [get_cells -quiet holdin_*]
+utl::info FLW 978 "signal nets over 8 loads: $fanout_misses without their diodes, $diode_nets only with them"
 
 # Clock pins are held to 150 ps of slew at the typical corner, which is
 # about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
@@ -231,7 +208,10 @@ utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized
 
 # Every wire is routed again below. After that route run 16 missed setup on
 # 554 endpoints where its input had missed on 316, hence the margins.
-repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal
+# Setup repair resizes and swaps pins only, since a buffer or a clone would
+# make a net without parasitics, as above.
+repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.08 -max_passes 6
 ::nufenen::eco_report "repaired"
 
