@@ -206,13 +206,139 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized]"
 
+# ------------------------------------------------------------------------------
+# SRAM pins
+# ------------------------------------------------------------------------------
+
+# The macro's slow Liberty allows its inputs 0.595 ns of slew and its
+# outputs 64 fF. On run 18's route six inputs missed (lb_sram3 A_ADDR[1] at
+# 0.838 ns, behind a hold delay cell and 91 fF of wire) and two outputs
+# (lb_sram1 A_DOUT[9] at 81.9 fF, for 250 um of wire to two capture flops),
+# and repair on global routes with 30% and 25% margin did not reach them.
+# Here the pin gets a buffer of its own beside the macro, just outside its
+# 10 um keep-out: an input whose slew at the slow corner is over 0.50 ns
+# gets a sg13g2_buf_4 that drives only the pin, and an output whose loads
+# lie more than 150 um from it gets a sg13g2_buf_8 that takes the whole
+# load. Placed by rule, the buffers do not rest on the timer's view of the
+# new nets (DR-74), and they are legalized with the other changed cells.
+set macro_pins_buffered 0
+set keep_out [::nufenen::dbu 12.0]
+set blockages {}
+foreach blockage [[::nufenen::block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc ::nufenen::blocked {x0 y0 x1 y1} {
+  foreach box $::blockages {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::nufenen::buffer_macro_pin {iterm master_name} {
+  set block [::nufenen::block]
+  set macro [$iterm getInst]
+  set master [[ord::get_db] findMaster $master_name]
+  set mbox [$macro getBBox]
+  set pbox [$iterm getBBox]
+  set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+  set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  # The buffer goes outside the keep-out on the macro side the pin faces.
+  set sides [list \
+    [expr {$py - [$mbox yMin]}] south \
+    [expr {[$mbox yMax] - $py}] north \
+    [expr {$px - [$mbox xMin]}] west \
+    [expr {[$mbox xMax] - $px}] east]
+  set side [lindex [lsort -stride 2 -integer -index 0 $sides] 1]
+  switch $side {
+    south { set x [expr {$px - $width / 2}]; set y [expr {[$mbox yMin] - $::keep_out - $height}] }
+    north { set x [expr {$px - $width / 2}]; set y [expr {[$mbox yMax] + $::keep_out}] }
+    west  { set x [expr {[$mbox xMin] - $::keep_out - $width}]; set y [expr {$py - $height / 2}] }
+    east  { set x [expr {[$mbox xMax] + $::keep_out}]; set y [expr {$py - $height / 2}] }
+  }
+  if {[::nufenen::blocked $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+    utl::warn FLW 982 "[$macro getName]/[[$iterm getMTerm] getName]: no site beside the pin, not buffered"
+    return 0
+  }
+  set net [$iterm getNet]
+  set name "sram_buf_[incr ::macro_pins_buffered]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm X]
+  if {[$iterm isOutputSignal]} {
+    # The macro drives only the buffer; the buffer takes every load.
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $new_net
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      error "[$net getName] reaches a port, not buffered"
+    }
+    $input connect $net
+    $output connect $new_net
+  } else {
+    # The buffer drives only the macro pin.
+    $iterm disconnect
+    $iterm connect $new_net
+    $input connect $net
+    $output connect $new_net
+  }
+  utl::info FLW 981 [format "%-32s %-14s %-5s %s" "[$macro getName]/[[$iterm getMTerm] getName]" \
+    $master_name $side $name]
+  return 1
+}
+set far [::nufenen::dbu 150.0]
+foreach macro [::nufenen::instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$macro getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal]} {
+      # Tie cells and nets driven from a port are left as they are.
+      if {[llength $pin] == 0 || [get_property $pin slew_max] <= 0.50} {
+        continue
+      }
+      ::nufenen::buffer_macro_pin $iterm sg13g2_buf_4
+    } elseif {[$iterm isOutputSignal]} {
+      set pbox [$iterm getBBox]
+      set reach 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        set lbox [[$load getInst] getBBox]
+        set lx [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+        set ly [expr {([$lbox yMin] + [$lbox yMax]) / 2}]
+        set reach [expr {max($reach, abs($lx - [$pbox xMin]) + abs($ly - [$pbox yMin]))}]
+      }
+      if {$reach > $far} {
+        ::nufenen::buffer_macro_pin $iterm sg13g2_buf_8
+      }
+    }
+  }
+}
+utl::info FLW 983 "SRAM pins buffered: $macro_pins_buffered"
+
 # Every wire is routed again below. After that route run 16 missed setup on
 # 554 endpoints where its input had missed on 316, hence the margins.
 # Setup repair resizes and swaps pins only, since a buffer or a clone would
 # make a net without parasitics, as above.
 repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.08 -max_passes 6
+# Hold repair keeps the setup margin: on run 21's route setup repair reached
+# +0.139 ns and the hold buffers after it took that to +0.032 ns.
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.15 -max_passes 6
 ::nufenen::eco_report "repaired"
 
 # ------------------------------------------------------------------------------
