@@ -26,7 +26,8 @@ review of the scan clock tap change made from the requirements, the
 specification and the change alone, DR-61 to DR-64 in run 15, DR-65 and
 DR-66 in CI and in a comparison of run 15's estimated and extracted
 parasitics, DR-67 to DR-69 in the post-route stage and in run 17, and
-DR-70 in run 19. Run 14
+DR-70 in run 19, DR-71 to DR-75 in run 18's route and the post-route
+stage of run 20, DR-76 in run 21. Run 14
 closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
 setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
 by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
@@ -728,9 +729,93 @@ or the flow step that covers it.
        On run 17's route 15 signal nets carry more than 8 loads, and every
        one of them carries 8 or fewer without its diodes.
      - high
-     - Open. The stage's design repair must leave the diodes out of the
-       fanout count. The stage stays off by default.
+     - The stage no longer repairs fanout (nor runs design repair at all,
+       DR-74). It counts the nets over 8 loads without their diodes and
+       reports each as a miss. ``set_max_fanout`` in the stage did not
+       serve, since the Liberty files' default limit of 8 stays in force.
+       On run 18's route the stage found 18 nets over 8 loads only with
+       their diodes and none without them (run 20).
+     - Sign-off slack and ``max_fanout`` after the post-route stage
+   * - DR-71
+     - Run 20: the post-route stage applied ``set_propagated_clock`` and its
+       slew limit per mode through ``set_mode``, which leaves the command
+       mode where the last ``read_sdc`` put it (``bist``). ``func`` and
+       ``shift`` were timed with ideal clocks: on run 18's route ``func``
+       read +0.048 ns of setup where sign-off found -0.188 ns, and
+       ``shift`` at the fast corner +0.168 ns of hold against sign-off's
+       -0.040 ns, so the stage could not see those misses.
+     - high
+     - Each mode's commands go through its command scene
+       (``sta::set_cmd_scene``), and the stage stops when the command mode
+       is not the one asked for. All six scenes then matched sign-off
+       before repair.
      - Sign-off slack after the post-route stage
+   * - DR-72
+     - Run 18: hold repair on the global routes puts its delay cell at the
+       driver, and the long wire stays behind it. A ``sg13g2_dlygate4sd3_1``
+       drove 91 fF of wire into ``A_ADDR[1]`` of ``u_lb_sram3`` at 0.838 ns
+       of slew (limit 0.595 ns), and no design repair followed hold repair.
+     - medium
+     - Design repair runs again after hold repair on the global routes and
+       in the post-route stage, with the delay cells of hold repair held
+       as they are so that it buffers behind them (on run 18's global
+       routes: 33 slew misses to 18, setup and hold unchanged).
+     - Sign-off ``electrical`` slew
+   * - DR-73
+     - Run 20: legalization in the post-route stage failed (DPL-0036) on
+       one hold buffer. Decap fills every gap wider than three sites, a
+       ``sg13g2_decap_8`` is 7 sites and a ``sg13g2_dlygate4sd3_1`` 9, and
+       the buffer sat at an SRAM pin inside the macro's 10 um halo. Taking
+       out the decap within 6 um, and within up to 48 um, of each changed
+       cell both failed.
+     - high
+     - Every decap cell is taken out before legalization, the changed cells
+       are legalized with all other cells locked, and ``flow/decap.tcl``
+       fills the empty sites again (67.5% of them on run 18's route).
+     - Post-route stage log, sign-off ``placement``, ``make check-layout``
+       decap share
+   * - DR-74
+     - Run 20: the post-route stage times on the extraction, which covers
+       the routed nets only. A net that repair makes or splits has no
+       parasitics, and the timer falls back to wire-load models without
+       wire (EST-0027), so design repair sized its buffers for pin loads:
+       ``sg13g2_buf_1`` cells in front of up to 242 fF of wire into the
+       derandomizer macros' ``A_BIST_ADDR`` pins (2.15 ns of slew against
+       0.595 ns) and of about 110 fF into ``A_DIN`` pins, 22 SRAM pins over
+       slew after the stage's route where run 18's route had 6.
+       Estimating every net from placement instead replaces the extraction
+       of every net (worst setup +0.309 ns against -0.188 ns extracted).
+     - high
+     - The stage runs no design repair, and its setup repair resizes cells
+       and swaps pins but adds no buffer and no clone. Slew and load are
+       repaired on the global routes. Hold buffers remain, on nets that the
+       timer sees without wire.
+     - Sign-off ``electrical`` and ``slack`` after the post-route stage
+   * - DR-75
+     - Runs 17 to 20: SRAM inputs over their 0.595 ns of slew and outputs
+       over their 64 fF survive every repair. On run 18's route six inputs
+       missed (``A_ADDR[1]`` of ``u_lb_sram3`` at 0.838 ns) and two outputs
+       (``A_DOUT[9]`` of ``u_lb_sram1`` at 81.9 fF, for 250 um of wire to
+       two capture flops), after repair on global routes with 30% slew and
+       25% capacitance margin; the routes into and out of the macros come
+       out of detailed routing longer than global routing estimated.
+     - high
+     - The post-route stage gives such a pin a buffer of its own, placed by
+       rule beside the macro just outside its keep-out: an input over
+       0.50 ns at the slow corner gets a ``sg13g2_buf_4`` that drives only
+       the pin, an output whose loads lie more than 150 um away a
+       ``sg13g2_buf_8`` that takes the whole load. On run 18's route that
+       is 77 pins (26 inputs, 51 outputs), the timer's slew misses went
+       from 6 to 0, and legalization moved no buffer more than 40.3 um
+       (a session of the stage stopped before routing).
+     - Sign-off ``electrical`` after the post-route stage
+   * - DR-76
+     - Run 21: the post-route stage's setup repair reached +0.139 ns at the
+       slow corner and its hold repair after it took that to +0.032 ns,
+       below the 0.15 ns margin kept for the step to the new route.
+     - medium
+     - Hold repair keeps the same 0.15 ns setup margin.
+     - Sign-off setup and hold after the post-route stage
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -735,8 +735,11 @@ grid point inside a macro or its keep-out moves to the nearest free site.
 Every standard cell must lie within 250 um of a group (about 198 um at most
 estimated). The spare cells are placed into their sites once the clock
 tree and its repair are done, and decap fills at least half of the empty
-sites before detailed routing, so that the router sees it. Filler goes in
-after routing. The seal ring and density fill are added to the GDS.
+sites before detailed routing, so that the router sees it. The post-route
+stage takes every decap cell out before it legalizes the cells it added or
+resized, and fills the empty sites with decap again before it routes the
+chip anew. Filler goes in after routing. The seal ring and density fill are
+added to the GDS.
 
 10 Power grid and IR budget
 ===========================
