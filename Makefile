@@ -109,13 +109,13 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/grt
 $(RESULTS)/5_2_route.odb: $(KEYS)/route
 	$(ORFS) do-5_2_route
 
-# Repair on the extracted routes in every mode, then filler; the stage
-# writes the database that the flow's fill step would. With ECO=0 the routed
-# database goes to the fill step as it is. The stage is off by default: on
-# run 17's route (run 19) it met hold, the clock pins and the SRAM loads with
-# a clean route, but setup fell from -0.277 to -1.013 ns behind the buffers
-# of its design repair.
-ECO ?= 0
+# Repair on the extracted routes in every mode, buffers at the SRAM pins,
+# a new route of the whole chip, then filler; the stage writes the database
+# that the flow's fill step would. With ECO=0 the routed database goes to
+# the fill step as it is. The stage is on by default since run 21, whose
+# sign-off met every slack and electrical item with it (run 18, without it:
+# setup -0.188 ns, hold -0.053 ns, eight SRAM pins over their limits).
+ECO ?= 1
 
 $(RESULTS)/5_route.odb: $(KEYS)/eco
 ifeq ($(ECO),1)

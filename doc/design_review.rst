@@ -32,7 +32,9 @@ closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
 setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
 by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
 and DR-56. Run 17 closed DR-26 (routed skew 0.372 ns at the slow corner, by
-DR-66), DR-61 and DR-62, and run 18 closed DR-69 (clock-pin slew). The table below gives each
+DR-66), DR-61 and DR-62, and run 18 closed DR-69 (clock-pin slew). Run
+21, whose sign-off run met every slack and electrical item in all modes
+and corners, closed DR-36's post-route part and DR-70 to DR-76. The table below gives each
 case, its severity, the fix, and the testbench run (by its ``+test`` name)
 or the flow step that covers it.
 

@@ -33,6 +33,9 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 17     GDS, sign-off       -0.277     -12.79      -0.015     0 / 0           0         865,866
 18     GDS, sign-off       -0.188     -0.530      -0.053     0 / 0           0         867,185
 19     post-route stage    -1.013     -217.7      met        n/a             0         866,933
+20     post-route stage    +0.009     n/a         +0.072     n/a             0         n/a
+21     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
+22     post-route stage    -0.055     n/a         +0.068     n/a             0         n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -67,6 +70,10 @@ on the filled GDS, since the stage's route broke the minimum-area rules
 that the router's own count did not show.
 Run 17 was built from a fresh clone. Run 18 took run 17's placement and
 the flow from the clock tree on, and run 19 took run 17's route through the
-post-route stage; both are read like run 15. The picture
-``nufenen_placed.png`` shows run 12 after detailed placement,
-``nufenen_routed.png`` run 18 routed.
+post-route stage; both are read like run 15. Runs 20 and 22 took run
+18's route through the post-route stage and were not signed off; their
+figures are the stage's own timing on a fresh extraction of its route at
+sign-off's corner capacitance, and their DRC column the router's count.
+Run 21 is release 1.1, built from a fresh clone with the post-route stage,
+and read like run 15. The picture ``nufenen_placed.png`` shows run 12
+after detailed placement, ``nufenen_routed.png`` run 21 routed.

@@ -4,17 +4,17 @@ nufenen,bench_port_trigger_to_lane_ns,484
 nufenen,bench_trigger_latency_cycles,20
 nufenen,bench_workload_end_ns,40100
 nufenen,bench_workload_start_ns,30175
-nufenen,cell_area_um2,867185
+nufenen,cell_area_um2,871674
 nufenen,core_area_um2,2.19561e+06
 nufenen,die_area_um2,4.6656e+06
 nufenen,excepted_endpoints,3256
 nufenen,exceptions,17
-nufenen,hold_slack_ns,-0.053325
+nufenen,hold_slack_ns,0.069288
 nufenen,max_delays_ns,8.51
 nufenen,multicycles,3
 nufenen,period_ns,8.51
-nufenen,power_mw,31.8169
-nufenen,setup_slack_ns,-0.187818
+nufenen,power_mw,31.7981
+nufenen,setup_slack_ns,0.060549
 nufenen,synth_cells,39709
 nufenen,timed_endpoints,63989
-nufenen,wire_length_um,3.58146e+06
+nufenen,wire_length_um,3.58447e+06

@@ -9,53 +9,52 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Routed chip, run 18](runs/nufenen_routed.png)
+![Routed chip, run 21](runs/nufenen_routed.png)
 
-**Release 1.0** is run 15 (`runs/15_release.rst`), whose hand-off views are
-the current ones. The chip is **not signed off**. Runs 17 to 19 followed it
-and were not handed off. Run 18 is the flow of the current commits (post-route
-stage off). Its sign-off run ended `SIGNOFF FAIL` with 26 checks passed: DRC
-on the filled GDS with seal ring, LVS, antennas, routing (no marker, no
-short, no open), clocks, IR, power, the gate-level simulations and
-equivalence have nothing left that fails, and every own check passes, the
-clock skew included (0.359 ns at the slow corner). What still misses is
-setup at the slow corner (-0.188 ns on 7 endpoints, the image load path),
-hold into one SRAM data pin (-0.053 ns at the fast corner, 7 to 29 ps at
-the other corners, and up to 40 ps on four scan paths in `shift`), and the
-slew and load limits of eight SRAM pins. Run 19 took run 17's route through
-the post-route stage, which met hold, clocks and the SRAM loads with a clean
-route but lost setup (-1.013 ns) behind buffers that its design repair
-added. Each open item is listed below and, with
-its figure and cause, in `signoff/pending`.
+**Release 1.1** is run 21 (`runs/21_release.rst`), built from a fresh clone
+by `make signoff ECO=1` and `make handoff`; its figures come from commit
+`2465530`. Its sign-off run ended `SIGNOFF OPEN` with 28 checks passed:
+setup and hold in `func`, `shift` and `bist` at the slow, typical and fast
+corners (worst setup +0.060 ns at slow, worst hold +0.069 ns at fast), the
+slew, load and fanout limits, clocks, DRC on the filled GDS with seal ring,
+LVS, antennas, IR, power, the gate-level simulations and equivalence. Every
+own check passes on the same layout. The chip is **not signed off**: the
+one item still failing is the top-layer item of `routing`, which counts the
+55 port nets because their bond pads lie on TopMetal2. That is the sign-off
+command not serving a padded chip, so the item stays open in
+`signoff/pending` with a reason that starts with `tool:`, and the layout
+check's own `top_layer` item stands in for it (no signal or clock wire or
+via above Metal5 on 47,690 routed nets, and it fails on a damaged copy).
+Only `SIGNOFF PASS` is signed off.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured. Testbench and layout figures come from run 18 and its sign-off run
-(extracted parasitics), on the RTL of commit `8184c55` and the flow of commit
-`45dca88`, unless stated.
+measured. Testbench and layout figures come from run 21 and its sign-off run
+(extracted parasitics), commit `2465530`, unless stated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
 | Starting core utilization | 52% | 52.1% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 61.3% of the core in cells and macros, fill and decap left out | sign-off `placement` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,069 standard cells besides fill, decap and pads, 6 macros | sign-off `size` |
-| Core clock setup, slow corner | 8.51 ns period | -0.188 ns, 7 of 14,730 endpoints miss (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | -0.053 ns at one SRAM data pin (5 endpoints, `func`, `bist`, fast), -0.029 ns typical, -0.007 ns slow; `shift` -0.040 ns on 4 scan paths (fast) | sign-off `slack` |
+| Final core utilization | reported | 61.4% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,322 standard cells besides fill and decap, 6 macros (31,505 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.51 ns period | met, +0.060 ns (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | met: +0.069 ns fast, +0.134 ns typical, +0.236 ns slow; `shift` +0.072 ns fast | sign-off `slack` |
+| Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.459 ns slow, 1.629 ns typical, 1.221 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.359 ns slow, 0.272 ns typical, 0.290 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 97.4 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.822 ns (`spi_miso` register) | sign-off `clocks` |
-| Global-route overflow | none | 0 (21.5% average use) | run 18 |
-| Router violations | none | 0 | run 18, sign-off `routing` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.447 ns slow, 1.615 ns typical, 1.212 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.355 ns slow, 0.256 ns typical, 0.278 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 99.8 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.836 ns (`spi_miso` register) | sign-off `clocks` |
+| Global-route overflow | none | 0 | run 21 |
+| Router violations | none | 0 | run 21, sign-off `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 67.7% | `make check-layout` |
+| Decap share of the empty sites | at least half | 67.6% | `make check-layout` |
 | Spare groups within 250 um of every cell | yes | 49 groups, worst 156.7 um, all inputs tied | `make check-layout` |
 | Power at the workload | (reported) | 31.8 mW, 13.5 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
-| Static IR drop | at most 1.6% at the workload's power | 0.216% VDD, 0.209% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| Static IR drop | at most 1.6% at the workload's power | 0.214% VDD, 0.207% VSS, fed at the ten core pads' straps | sign-off `ir` |
 | DRC | clean | clean, density rules included | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,693, 1,693, 1,692, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
@@ -76,40 +75,23 @@ occupied flag with each row and the row units pick rows from these flags
 
 ## Open items
 
-What the sign-off run of run 18 failed, by class; `signoff/pending` lists
-each item with its figure and cause.
+What the sign-off run of run 21 left open; `signoff/pending` lists it with
+its figure and cause.
 
-- Setup: 7 endpoints miss at the slow corner in `func` and `bist`, worst
-  -0.188 ns (run 15: -1.758 ns on 316, run 17: -0.277 ns on 101), on the
-  image load path from the window's `drain_set` through the region decode
-  and single-drive buffers of placement repair. The row units' prefetch,
-  which held every miss of run 15, no longer appears. Repair on global
-  routes did not reach its 0.4 ns margin, and the path lost 0.34 ns from
-  global route to extraction in run 17.
-- Hold: the derandomizer's write data into `A_DIN[4]` of `u_dr_sram0`
-  misses by 0.053 ns at the fast corner (5 endpoints), 0.029 ns at typical
-  and 0.007 ns at slow, and four scan paths into the derandomizer miss by up
-  to 0.040 ns in `shift` at the fast corner. They were met with 0.1 ns of
-  margin on the global routes, and no repair ran on the extracted routes.
-- Electrical: six SRAM input pins are over their slew limit at the slow
-  corner (worst `A_ADDR[1]` of `u_lb_sram3`, 0.838 ns against 0.595 ns) and
-  two read-data outputs over their 64 fF load (`A_DOUT[9]` of `u_lb_sram1`,
-  81.9 fF), even with 30% slew and 25% capacitance margin on global routes.
-- Post-route repair: `flow/eco.tcl` (`ECO=1`) repairs on the extracted
-  routes in all three modes, removes every wire and routes again. Two faults
-  were found and fixed: it extracted before writing its database, which
-  dropped the router's minimum-area patches (run 16's 53,558 DRC markers,
-  DR-67), and it timed both corners on nominal capacitance (DR-68). On run
-  17's route (run 19, `runs/19_post_route_stage.rst`) it met hold, the clock
-  pins and the SRAM loads with a clean route, but setup fell to -1.013 ns
-  on 539 endpoints behind buffers that its design repair inserted for 14
-  fanout misses that exist only when antenna diodes count as loads, which
-  sign-off does not count (DR-70), and one net broke the antenna ratio. It stays off by default.
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 47,450 routed nets in run 18, and it fails on a damaged copy).
+  (0 shapes on 47,690 routed nets in run 21, and 3 shapes found on a
+  damaged copy).
+
+Margins that are small, though met: setup at the slow corner is +0.060 ns
+on the image load path from the window's `drain_set` (the path that missed
+by 0.188 ns before the post-route stage, and by 0.055 ns after the same
+stage on run 18's route), and hold at the fast corner is +0.069 ns into an
+SRAM data pin. The post-route stage routes the whole chip again, and its
+setup figure moved by -0.08 to -0.18 ns from repair to the new route in
+runs 20 to 22, so a rebuild that changes the route can miss again.
 
 ## Verification
 
@@ -122,7 +104,7 @@ simulation model (`tb/sram_fault_model.sv`, given to sign-off as the
 macro's model), and checks that BIST reports that macro alone and then
 passes clean. Coverage over all runs is 100% of lines and 98.9% of
 branches. The mutant check catches 27 of 30 mutants over all modules and 18
-of 20 in control logic (sign-off run of run 18). The survivors:
+of 20 in control logic (sign-off run of run 21). The survivors:
 
 | Survivor | Reason |
 |---|---|
@@ -140,14 +122,14 @@ the clock insertion and skew check (`tests/check_clock.tcl`), the layout
 check of utilization, decap share, spare cells and the top layers
 (`tests/check_layout.tcl`) and the floorplan and scan check, which also
 requires every chain to start on front-end flops
-(`tests/check_floorplan.tcl`). On run 18 all of them pass, the clock check's
+(`tests/check_floorplan.tcl`). On run 21 all of them pass, the clock check's
 skew included (run 15 missed it at 0.626 ns). The row unit mutant that
 survived run 14 (`local_first[0]` stuck at 0) is caught by the `caps` run,
 which now sends lone hits six columns apart. Static IR drop fed from the ten core supply
 pads alone is judged by the sign-off run's own `ir` check, with
 `[power] sources` in `signoff/nufenen.toml` at the strap of each pad (the pad
 ring's own rail is not modelled; see the specification, section 10).
-`runs/18_worst_paths.rst`, generated by `runs/worst_paths.py` from the
+`runs/21_worst_paths.rst`, generated by `runs/worst_paths.py` from the
 sign-off run's reports, gives the worst path of each mode, corner and
 check.
 
@@ -163,28 +145,28 @@ three modes, and timing and IR reports. The pad map is `doc/pad_map.rst`,
 generated from the same database, and `doc/integration.rst` holds the
 integration notes.
 
-Release 1.0 is run 15:
+Release 1.1 is run 21:
 
 | | |
 |---|---|
-| Version | 1.0 |
-| Commit of its figures | `cc7c9de` (flow, constraints, RTL and testbench as built) |
-| Built by | `make signoff NUM_CORES=14`, then `make handoff`, from a fresh clone with an empty `build/`; `make signoff` took 1 h 53 min (flow to the filled GDS 63 min), the hand-off 2 min |
-| Signed off | no: `SIGNOFF FAIL`, 22 checks passed |
-| Open | setup (slow), one hold pin (fast), the reset bound in `shift`, SRAM pin slew and load, slow-corner skew in the own clock check; the `routing` top-layer item is the command's (`tool:`) |
-| Hand-off | GDS, LVS and simulation netlists, LEF, Liberty and SPEF for three corners, SDC of three modes, timing and IR reports, pad map; the first `make handoff` stopped at the timing reports, and the views come from a second one after the fix of commit `74dc517` |
+| Version | 1.1 |
+| Commit of its figures | `2465530` (flow, constraints, RTL and testbench as built) |
+| Built by | `make signoff ECO=1`, then `make handoff`, in a fresh clone with an empty `build/`; see `runs/21_release.rst` for how its post-route stage and sign-off run were started again in that clone, 5 h 22 min from the clone to the end of the own checks |
+| Signed off | no: `SIGNOFF OPEN`, 28 checks passed, every slack, electrical, DRC and LVS item met |
+| Open | the `routing` top-layer item, the command's (`tool:`); the layout check's `top_layer` item stands in |
+| Hand-off | GDS, LVS and simulation netlists, LEF, Liberty and SPEF for three corners, SDC of three modes, timing and IR reports, pad map (see `runs/21_release.rst`) |
 
-Later commits change the RTL (row occupied flags), the constraints (tester
-timing in `shift`), the flow (clock tree, repair margins, post-route stage)
-and the sign-off configuration. They were built as runs 17 to 19, which
-were not handed off, so the hand-off views above still describe release
-1.0.
+Release 1.0 was run 15 (`runs/15_release.rst`, commit `cc7c9de`), which
+missed setup, hold and the SRAM pin limits. Release 1.1 supersedes it.
 
 | Run | Built by | Result |
 |---|---|---|
 | 17 | fresh clone of `5c98b9f`, `make signoff NUM_CORES=10`, 2 h 35 min | `SIGNOFF FAIL`, 25 passed: setup -0.277 ns, hold -0.015 ns, two clock pins at 170 ps, SRAM pins (`runs/17_closure.rst`) |
-| 18 | run 17's placement, flow of `45dca88` from the clock tree on, `make signoff NUM_CORES=8` | `SIGNOFF FAIL`, 26 passed: the figures above (`runs/18_balance_groups.rst`) |
+| 18 | run 17's placement, flow of `45dca88` from the clock tree on, `make signoff NUM_CORES=8` | `SIGNOFF FAIL`, 26 passed: setup -0.188 ns, hold -0.053 ns, SRAM pins (`runs/18_balance_groups.rst`) |
 | 19 | run 17's route through the post-route stage of `40d7d17`, `make signoff ECO=1 NUM_CORES=7` | `SIGNOFF FAIL`, 25 passed: setup -1.013 ns, one antenna net, SRAM slew; hold, clocks, DRC and LVS clean (`runs/19_post_route_stage.rst`) |
+| 20 | run 18's route through the post-route stage, four starts with the fixes of DR-70 to DR-74 | no sign-off run: the stage's own timing met setup (+0.009 ns) and hold, but 22 SRAM pins missed slew behind buffers sized without wire (`runs/20_post_route_fixes.rst`) |
+| 21 | fresh clone, `make signoff ECO=1` | `SIGNOFF OPEN`, 28 passed: release 1.1 (`runs/21_release.rst`) |
+| 22 | run 18's route through the post-route stage of `aae5a2f`, as in run 21 | no sign-off run (stopped for run 21's): the stage's own timing read setup -0.055 ns at slow, hold +0.068 ns, no slew or load miss |
 
 ## Tools
 
@@ -203,7 +185,7 @@ The project needs the installed tools and nothing else from outside:
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after checking the tools |
 | `make ci` | testbench, design description, lock, mutants and coverage through `signoff`, then the flow through placement and scan stitching, the constraint check, the early sign-off run and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; a stage reruns when the content of its inputs changes; `eco` is the post-route repair stage, off unless `ECO=1`; `finish` ends with `nufenen.gds`, seal ring and fill included |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; a stage reruns when the content of its inputs changes; `eco` is the post-route stage, on unless `ECO=0`; `finish` ends with `nufenen.gds`, seal ring and fill included |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, keep-out, pad-side, scan-flop and scan-chain targets, and the same check on a damaged database, which must fail |
