@@ -13,10 +13,14 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The figures in this note are taken from run 15 (release 1.0), the latest
-layout run, and from its whole sign-off run with extracted parasitics, unless
-a section says otherwise. Run 15 is not signed off, and section 12 lists what
-is still open.
+The hand-off views are those of run 21 (release 1.1), the latest layout
+run. Sections 10 and 12 give the figures of run 21's whole sign-off run with
+extracted parasitics. The figures of the other sections (supply currents,
+IR drop, pin margins, scan and BIST figures) were measured on run 15
+(release 1.0) and are marked so; they were not measured again on run 21,
+whose sign-off run gives 31.8 mW at the workload, 0.214% static drop on VDD
+and 0.207% on VSS, and met every pin margin of section 4. The chip is not
+signed off, and section 12 lists what is still open.
 
 1 Supplies and power
 ====================
@@ -338,52 +342,36 @@ the outputs after the chain length.
 
 The chip is signed off as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 15 ended
-with SIGNOFF FAIL. Its checks are summarized below.
+25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 21 ended
+with SIGNOFF OPEN. Its checks are summarized below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 15
+Checks                                          Result in run 21
 ==============================================  ====================================================
-design, bench, coverage, mutants, gatesim,      passed (22 checks)
+design, bench, coverage, mutants, gatesim,      passed (28 checks)
 size, equiv, rtl, structure, crossings,
 placement, macros, grid, antenna, power, ir,
-lvs, corners, parasitics, constrained,
-exceptions, goals
+lvs, drc, corners, parasitics, constrained,
+exceptions, sdc, clocks, electrical, slack,
+lock
+slack                                           passed: worst setup +0.060 ns at the slow corner
+                                                (``func``, ``bist``), worst hold +0.069 ns at the
+                                                fast corner, ``shift`` hold +0.072 ns
+electrical                                      passed: no pin over its slew, load or fanout
+                                                limit, the SRAM pins included
+clocks                                          passed: clock-pin slew 99.8 ps at typical, port
+                                                skew in ``shift`` 0.836 ns
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
                                                 shorts and rule violations)
-electrical                                      open: slew of 11 SRAM pins at the slow corner
-                                                (worst ``u_dr_sram0`` ``A_DIN[11]``, 0.842 ns
-                                                against 0.595 ns), load of two SRAM read-data
-                                                outputs over 64 fF (68.5 fF), and one SRAM pin's
-                                                slew at typical
-slack                                           failed: setup -1.758 ns at the slow corner in
-                                                ``func`` and ``bist`` (316 endpoints), hold
-                                                -0.045 ns at one SRAM BIST address pin at the fast
-                                                corner (``func`` and ``bist``), recovery
-                                                -0.148 ns in ``shift`` at the slow corner
-                                                (24 endpoints)
-sdc                                             failed: the ``shift`` input and output delays of
-                                                the tester's ports were judged against the pin
-                                                edge (inputs at 2.358 to 12.36 ns at the slow
-                                                corner)
-drc                                             failed on stale pending rows only, 0 markers
-clocks                                          failed on stale pending rows only, clock-pin slew
-                                                120.3 ps and port skew in ``shift`` 0.903 ns
-lock, frozen, rebuilt, levels, faults, record   not applicable
+frozen, rebuilt, levels, faults, record         not applicable
 ==============================================  ====================================================
 
 A check whose failing items all have a row in ``signoff/pending`` ends open,
-and a row under which nothing fails any more fails its check. The run read
-the pending list of run 14. Its rows for the density and pad strap rules, the
-clock-pin slew, the port skew in ``shift`` and seven hold misses no longer
-fail. Those rows alone failed drc and clocks, and the seven hold rows also
-failed slack besides its own misses. The lock check did not apply, because
-the clone had no reference copy to compare with. The tester is now timed
-from the ``clk`` pin (section 9), and with those constraints the sdc check
-passes 34 of 34 items on run 15's layout. The pending list now
-holds a row for every other item that run 15 missed.
+and a row under which nothing fails any more fails its check. The layout
+check's ``top_layer`` item stands in for the open one: no signal or clock
+wire or via above Metal5 on 47,690 routed nets.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -449,37 +437,21 @@ pad map and ring picture in ``doc`` from the same database.
 12 Open items
 =============
 
-Run 15 (release 1.0) is the latest layout run, and the chip is not signed
-off. Its sign-off run failed the checks of section 10, and every open item is
-listed with its figure and cause in ``signoff/pending`` and, by class, in the
-README. The open items of run 15 are listed below.
+Run 21 (release 1.1) is the latest layout run. Its sign-off run met every
+slack, electrical, DRC and LVS item, and the chip is not signed off only
+because of the top-layer item of ``routing``:
 
 ==============================  ==================================================================
-Item                            Figure in run 15
+Item                            Figure in run 21
 ==============================  ==================================================================
-Setup, slow corner              -1.758 ns on 316 of 14,619 endpoints in ``func`` and ``bist``, on
-                                the row units' prefetch from the image
-Hold, fast corner               -0.045 ns at ``u_dr_sram0`` ``A_BIST_ADDR[5]`` in ``func`` and
-                                ``bist``
-Reset bound in ``shift``        recovery -0.148 ns on 24 flops of the event packer at the slow
-                                corner
-SRAM pin slew                   11 pins at the slow corner, worst ``u_dr_sram0`` ``A_DIN[11]``
-                                0.842 ns against 0.595 ns, and that pin at typical, 0.507 ns
-                                against 0.476 ns
-SRAM output load                ``u_dr_sram0`` ``A_DOUT[6]`` 68.5 fF and ``A_DOUT[0]`` 66.8 fF
-                                against 64 fF at the slow corner
-Clock skew                      0.626 ns against 0.6 ns at the slow corner (``make check-clock``)
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
-                                sign-off command for a padded chip
+                                sign-off command for a padded chip (``tool:`` in
+                                ``signoff/pending``); no signal or clock wire or via lies above
+                                Metal5
 ==============================  ==================================================================
 
-The supply currents, IR drop, pin margins and scan chains above are those of
-run 15 and will change with the run that is signed off.
-
-Runs 17 and 18 followed the release with the changes recorded in ``runs/``
-(row occupied flags, tester timing from the pin, clock wire estimate,
-grouped delay chains and repair margins) and were not handed off. Run 18,
-from the flow of the current commit, misses setup by 0.188 ns on 7
-endpoints and hold by 0.053 ns at ``u_dr_sram0`` ``A_DIN[4]``, and six SRAM
-pins are over slew and two over load. Its clocks and the reset recovery in
-``shift`` pass. The README and ``signoff/pending`` list its open items.
+The smallest margins are setup at the slow corner, +0.060 ns on the image
+load path, and hold at the fast corner, +0.069 ns into an SRAM data pin.
+Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the
+SRAM pin limits and the slow corner's clock skew; runs 17 to 21 closed them
+(``runs/``).

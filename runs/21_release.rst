@@ -74,7 +74,9 @@ capacitance)::
    after eco    slew misses 0, capacitance misses 0
 
 The fast corner's +0.008 ns after repair is the output port ``out_data[2]``
-against ``out_clk``, which repair cannot reach and routing does not change.
+against ``out_clk`` as the stage times it; sign-off found +3.333 ns of
+output hold there. The stage's view of that port path differs from
+sign-off's, and the cause was not looked into.
 
 Sign-off
 ========
@@ -120,3 +122,41 @@ from one, the top-layer check above, clock insertion 2.447 / 1.615 /
 1.212 ns and skew 0.355 / 0.256 / 0.278 ns at the slow, typical and fast
 corners (limits 3.5 and 0.6 ns), the scan shift through all four chains
 and the four-state reset simulation on the final netlist.
+
+Hand-off
+========
+
+``make handoff ECO=1`` wrote every view in 2 min (18:20 to 18:23) from the
+files that the second sign-off run checked::
+
+   abstract: 59 pins (55 signal, 4 supply nets with 12 more bond pads), 71 ports, 1 obstruction block
+   model slow_1p08V_125C: 55 ports, 1 cell, 59 pins, 109 arcs
+   model typ_1p20V_25C: 55 ports, 1 cell, 59 pins, 109 arcs
+   model fast_1p32V_m40C: 55 ports, 1 cell, 59 pins, 109 arcs
+   pad map: 71 pads, 55 signal, west 18, south 18, north 18, east 17
+   145982390  gds/nufenen.gds
+     8952996  netlist/nufenen.pg.v
+     7476928  netlist/nufenen.v
+      287603  lef/nufenen.lef
+    61522531  spef/slow_1p08V_125C.spef
+
+Excerpt of ``reports/timing/summary.txt`` (``func``, and ``shift`` hold)::
+
+   mode   corner           check         slack    result  worst path
+   func   slow_1p08V_125C  setup         0.0605   PASS    u_window.drain_set to u_image.g_row[0].bits[27]/D
+   func   slow_1p08V_125C  recovery      0.8402   PASS    u_core_cfg.dp_rst_n_q to u_window...frame[8]/RESET_B
+   func   slow_1p08V_125C  output_setup  1.4335   PASS    u_spi_regs.miso to spi_miso
+   func   slow_1p08V_125C  hold          0.2360   PASS    u_mbist.bist_addr[0] to u_lb_sram3 A_BIST_ADDR[0]
+   func   typ_1p20V_25C    hold          0.1342   PASS    u_mbist.bist_addr[0] to u_lb_sram3 A_BIST_ADDR[0]
+   func   fast_1p32V_m40C  hold          0.0693   PASS    u_lb_ctrl.lb_din[89] to u_lb_sram2 A_DIN[25]
+   func   fast_1p32V_m40C  removal       0.3195   PASS    u_fe_rst_sync.stage2 to u_fe_reset_sync.q/RESET_B
+   func   fast_1p32V_m40C  output_hold   3.3332   PASS    u_out_ser.lane_data[2] to out_data[2]
+   shift  slow_1p08V_125C  hold          0.2637   PASS    u_image.g_row[3].bits[32] to g_row[3].bits[34]/SCD
+
+Excerpt of ``reports/ir/summary.txt``::
+
+   VDD  power 23.1 mW  worst drop 2.57 mV (0.21 % of 1.2 V)  average 1.26 mV  at (1353.4, 1213.4) um
+   VSS  power 23.1 mW  worst drop 2.48 mV (0.21 % of 1.2 V)  average 1.08 mV  at (1254.0, 1217.2) um
+
+The pad map in ``doc/pad_map.rst`` and ``doc/pad_ring.png`` was renewed from
+the same database; only the database's checksum in it changed.
