@@ -31,7 +31,7 @@ GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_i
                    flow/global_route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl \
-                   $(if $(filter 1,$(ECO)),flow/eco.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
+                   $(if $(filter 1,$(ECO)),flow/eco.tcl flow/decap.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
 FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/finish.tcl flow/final_names.tcl flow/pad_straps.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish FORCE

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing, slew and antenna repair on the routed database
+# eco.tcl : timing repair, SRAM pin buffers and a new route on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
