@@ -150,7 +150,7 @@ Release 1.1 is run 21:
 | | |
 |---|---|
 | Version | 1.1 |
-| Commit of its figures | `2465530` (flow, constraints, RTL and testbench as built) |
+| Commit of its figures | `2465530` (flow, constraints, RTL and testbench as built); later commits change documents, the default of `ECO` (now 1, as built) and the post-route stage's key list (now with `flow/decap.tcl`, which makes a build of `2465530` redo that stage once on the same inputs) |
 | Built by | `make signoff ECO=1`, then `make handoff`, in a fresh clone with an empty `build/`; see `runs/21_release.rst` for how its post-route stage and sign-off run were started again in that clone, 5 h 22 min from the clone to the end of the own checks |
 | Signed off | no: `SIGNOFF OPEN`, 28 checks passed, every slack, electrical, DRC and LVS item met |
 | Open | the `routing` top-layer item, the command's (`tool:`); the layout check's `top_layer` item stands in |
