@@ -213,6 +213,31 @@ check-layout: $(RESULTS)/2_floorplan.odb $(RESULTS)/nufenen.gds
 	done
 	@echo "PASS  layout check fails on a damaged floorplan and final database"
 
+# Antenna ratios of the nets into the output pads, whose input gate area the
+# kit's LEF leaves out, so that the sign-off antenna check skips them.
+CHECK_PAD_ANTENNA  = $(OPENROAD) tests/check_pad_antenna.tcl
+PAD_ANTENNA_DAMAGE = tests/cases/pad_antenna_damage.tcl
+PAD_ANTENNA_ODB   ?= $(RESULTS)/6_final.odb
+
+.PHONY: check-pad-antenna check-pad-antenna-damaged
+
+check-pad-antenna: $(PAD_ANTENNA_ODB)
+	ODB=$(PAD_ANTENNA_ODB) $(CHECK_PAD_ANTENNA)
+
+check-pad-antenna-damaged: $(PAD_ANTENNA_ODB)
+	@mkdir -p build
+	@if ODB=$(PAD_ANTENNA_ODB) DAMAGE=$(PAD_ANTENNA_DAMAGE) $(CHECK_PAD_ANTENNA) \
+	    > build/check_pad_antenna_damaged.log 2>&1; then \
+	  echo "FAIL  pad antenna check passed a damaged database"; exit 1; \
+	elif grep -q "^FAIL  setup" build/check_pad_antenna_damaged.log || \
+	     ! grep -qE "^FAIL  out_data\[0\] +worst Metal2 cumulative" build/check_pad_antenna_damaged.log; then \
+	  cat build/check_pad_antenna_damaged.log; \
+	  echo "FAIL  damaged database did not fail out_data[0] on Metal2"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/check_pad_antenna_damaged.log; \
+	  echo "PASS  pad antenna check fails on a damaged output pad net"; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -299,7 +324,8 @@ check-clock-damaged: $(RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
-             scan-shift scan-shift-damaged reset-sim reset-sim-damaged
+             scan-shift scan-shift-damaged reset-sim reset-sim-damaged \
+             check-pad-antenna check-pad-antenna-damaged
 
 .PHONY: signoff own-checks
 
@@ -313,44 +339,63 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; \
 	echo "PASS  own checks"
 
+# Release 1.1 and release 1.2 (ECO 1 on release 1.1's database), each with
+# its sign-off run and own checks.
 signoff: $(RESULTS)/nufenen.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
-HANDOFF         := build/handoff
+# The hand-off is release 1.2's, the ECO'd chip. RELEASE=1.1 gives release
+# 1.1's views instead.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+HANDOFF_RESULTS := $(RESULTS)
 SIGNOFF_RUN     := build/signoff/nufenen
+else
+HANDOFF_RESULTS := $(BUILD)/results/ihp-sg13g2/nufenen/eco1
+SIGNOFF_RUN     := build/signoff/nufenen_eco1
+endif
+HANDOFF         := build/handoff
+HANDOFF_SPEF    := $(SIGNOFF_RUN)/parasitics
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC     := $(addprefix constraints/,func.sdc shift.sdc bist.sdc)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/nufenen_$(corner).lib)
-HANDOFF_ODB     := $(RESULTS)/6_final.odb
+HANDOFF_ODB     := $(HANDOFF_RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-liberty handoff-reports \
-        handoff-pad-map pad-map
+        handoff-pad-map handoff-masks pad-map
 
-handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-pad-map
+ifeq ($(RELEASE),1.1)
+HANDOFF_ECO :=
+else
+HANDOFF_ECO := handoff-masks eco1-pad-map
+endif
+
+handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-pad-map $(HANDOFF_ECO)
 	@find $(HANDOFF) -type f -printf '%12s  %P\n' | sort -k2
 
 # The views are built from the files that the last sign-off run checked, and
 # never from a newer flow run: no stage of the flow is a prerequisite, and
 # the database, GDS and mode constraints must match the run's record.
 handoff-inputs:
-	python3 flow/handoff_inputs.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(RESULTS)/nufenen.gds $(HANDOFF_SDC)
+	python3 flow/handoff_inputs.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(HANDOFF_RESULTS)/nufenen.gds $(HANDOFF_SDC)
 
 # The mode constraints source constraints/common.sdc from the repository
 # root, so they keep that folder and resolve from $(HANDOFF)/sdc.
 handoff-files: handoff-inputs
 	@rm -rf $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc/constraints
-	cp $(RESULTS)/nufenen.gds $(HANDOFF)/gds/nufenen.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/netlist/nufenen.v
+	cp $(HANDOFF_RESULTS)/nufenen.gds $(HANDOFF)/gds/nufenen.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/netlist/nufenen.v
 	cp $(SIGNOFF_RUN)/layout/final.pg.v $(HANDOFF)/netlist/nufenen.pg.v
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(HANDOFF)/spef/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/$(corner).spef) $(HANDOFF)/spef/
 	cp constraints/common.sdc $(HANDOFF_SDC) $(HANDOFF)/sdc/constraints/
 
 handoff-lef: handoff-inputs
@@ -367,7 +412,7 @@ handoff-liberty: $(HANDOFF_LIBS)
 $(HANDOFF_LIBS): $(HANDOFF)/lib/nufenen_%.lib: handoff-inputs
 	@rm -f $@
 	@mkdir -p $(FLOW_LOGS)
-	ODB=$(HANDOFF_ODB) SDC=constraints/func.sdc SPEF=$(SIGNOFF_SPEF)/$*.spef CORNER=$* LIB=$@ \
+	ODB=$(HANDOFF_ODB) SDC=constraints/func.sdc SPEF=$(HANDOFF_SPEF)/$*.spef CORNER=$* LIB=$@ \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff_liberty.tcl \
 	  > $(FLOW_LOGS)/handoff_liberty_$*.log 2>&1 || { tail -5 $(FLOW_LOGS)/handoff_liberty_$*.log; exit 1; }
 	@grep "^model" $(FLOW_LOGS)/handoff_liberty_$*.log
@@ -376,9 +421,20 @@ $(HANDOFF_LIBS): $(HANDOFF)/lib/nufenen_%.lib: handoff-inputs
 # its reports leave out is reported again by flow/handoff_paths.tcl.
 handoff-reports: handoff-inputs
 	@rm -rf $(HANDOFF)/reports
-	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff_timing.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(SIGNOFF_SPEF) \
+	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff_timing.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(HANDOFF_SPEF) \
 	  $(HANDOFF)/reports/timing
 	python3 flow/handoff_ir.py $(SIGNOFF_RUN)/ir $(HANDOFF)/reports/ir
+
+# Mask layers that release 1.2 changes, from both GDS files compared layer by
+# layer; the patched interface specification goes with them.
+handoff-masks: handoff-inputs
+	@rm -rf $(HANDOFF)/eco1
+	@mkdir -p $(HANDOFF)/eco1
+	klayout -b -r flow/gds_compare.py -rd base=$(RESULTS)/nufenen.gds -rd changed=$(HANDOFF_RESULTS)/nufenen.gds \
+	  -rd out=$(HANDOFF)/eco1/mask_layers.rst -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  -rd threads=$(NUM_CORES) > $(ECO1)/gds_compare.log 2>&1 || { tail -5 $(ECO1)/gds_compare.log; exit 1; }
+	@tail -1 $(ECO1)/gds_compare.log
+	cp $(ECO1_SRC)/doc/interface.rst $(HANDOFF)/eco1/interface.rst
 
 handoff-pad-map: handoff-inputs
 	@rm -rf $(HANDOFF)/pad_map
@@ -404,3 +460,137 @@ picture: $(RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/6_final.odb IMAGE=$(abspath build/nufenen_routed_full.png) \
 	  $(OPENROAD) flow/picture.tcl > build/picture.log 2>&1
 	convert build/nufenen_routed_full.png -resize 560x560 -colors 32 PNG8:runs/nufenen_routed.png
+
+# ==============================================================================
+# ECO 1 : truncated events keep their cluster counts (release 1.2)
+# ==============================================================================
+
+# Release 1.1's sources stay as they are. The ECO's RTL, model, testbench and
+# interface changes are patches in eco/eco1, applied in name order to a copy.
+ECO1         := build/eco1
+ECO1_SRC     := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED  := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv)) doc/interface.rst
+ECO1_CONFIG  := signoff/nufenen_eco1.toml
+ECO1_RESULTS := $(BUILD)/results/ihp-sg13g2/nufenen/eco1
+
+.PHONY: eco1-sources eco1-synth eco1-bench
+
+eco1-sources: $(ECO1_SRC)/patched
+
+$(ECO1)/sources.key: FORCE
+	$(call update_key,$(ECO1_COPIED) $(ECO1_PATCHES))
+
+$(ECO1_SRC)/patched: $(ECO1)/sources.key
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "patch $$patch"; patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# The patched RTL is synthesized as the flow variant eco1, whose netlist is
+# the reference for equivalence with the edited layout.
+eco1-synth: eco1-sources
+	$(MAKE) --no-print-directory VARIANT=eco1 RTL="$(addprefix $(ECO1_SRC)/,$(RTL))" synth
+
+eco1-bench: eco1-sources
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco1-bench
+
+# ------------------------------------------------------------------------------
+# ECO 1 layout
+# ------------------------------------------------------------------------------
+
+# The ECO runs as the flow variant eco1 on release 1.1's final database. Its
+# final report skips the finish hook, whose names and pad straps are already
+# in that database.
+ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+              WORK_HOME=$(CURDIR)/$(BUILD) \
+              FLOW_VARIANT=eco1 \
+              NUM_CORES=$(NUM_CORES) \
+              VERILOG_FILES="$(abspath $(addprefix $(ECO1_SRC)/,$(RTL)))"
+
+ECO1_LAYOUT_INPUTS = eco/eco1.tcl eco/netlist.tcl eco/route_changed.tcl flow/setup.tcl
+ECO1_KEYS          = $(BUILD)/keys/eco1
+
+.PHONY: eco1 eco1-layout
+
+eco1: $(ECO1_RESULTS)/nufenen.gds
+
+$(ECO1_KEYS)/layout: $(RESULTS)/6_final.odb FORCE
+	$(call update_key,$(ECO1_LAYOUT_INPUTS) $(KEYS)/finish)
+
+# Connection edits, then a route of the changed nets alone
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_KEYS)/layout
+	@mkdir -p $(ECO1_RESULTS)
+	BASE_ODB=$(abspath $(RESULTS)/6_final.odb) $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1_edit
+	IN_ODB=$(abspath $(ECO1_RESULTS)/6_0_edited.odb) NETS=$(abspath $(ECO1_RESULTS)/eco1_nets.txt) \
+	  OUT_ODB=$(abspath $(ECO1_RESULTS)/6_1_fill.odb) \
+	  $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO1) PRE_FINAL_REPORT_TCL= do-6_report
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(ORFS_ECO1) do-gds
+
+$(ECO1_RESULTS)/nufenen.gds: $(ECO1_RESULTS)/6_final.gds flow/gds_finish.py
+	@rm -f $@
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -rd in_gds=$< -rd out_gds=$@ -rd threads=$(NUM_CORES) \
+	  -r flow/gds_finish.py > $(ECO1)/gds_finish.log 2>&1 || \
+	  { tail -5 $(ECO1)/gds_finish.log; exit 1; }
+	@sed -n '/^layer/,$$p' $(ECO1)/gds_finish.log
+
+# ------------------------------------------------------------------------------
+# ECO 1 checks
+# ------------------------------------------------------------------------------
+
+ECO1_SIGNOFF_RUN := build/signoff/nufenen_eco1
+ECO1_SPEF        := $(ECO1_SIGNOFF_RUN)/parasitics
+PAD_MAP          := $(OPENROAD) flow/pad_map.tcl
+
+.PHONY: eco1-signoff eco1-own-checks eco1-pad-map
+
+# The own checks that read the final layout, on the ECO's. The floorplan
+# check and the damaged runs stay with release 1.1, whose floorplan and
+# checks the ECO does not change.
+eco1-own-checks: $(ECO1_RESULTS)/6_final.odb
+	@failed=""; \
+	ODB=$(ECO1_RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT) || failed="$$failed check-layout"; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner SPEF=$(ECO1_SPEF)/$$corner.spef ODB=$(ECO1_RESULTS)/6_final.odb SDC=constraints/func.sdc \
+	    $(OPENROAD) tests/check_clock.tcl || failed="$$failed check-clock-$$corner"; \
+	done; \
+	tests/scan_shift/run.sh $(ECO1_RESULTS)/6_final.v $(SCAN_REPORT) $(ECO1)/scan_shift || failed="$$failed scan-shift"; \
+	$(RESET_SIM) $(ECO1_RESULTS)/6_final.v || failed="$$failed reset-sim"; \
+	ODB=$(ECO1_RESULTS)/6_final.odb $(CHECK_PAD_ANTENNA) || failed="$$failed check-pad-antenna"; \
+	$(MAKE) --no-print-directory eco1-pad-map || failed="$$failed pad-map"; \
+	if [ -n "$$failed" ]; then echo "FAIL  ECO 1 own checks:$$failed"; exit 1; fi; \
+	echo "PASS  ECO 1 own checks"
+
+# The ECO leaves the pads alone, so both databases give the same pad map.
+eco1-pad-map: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(ECO1)/pad_map/base $(ECO1)/pad_map/eco1
+	ODB=$(RESULTS)/6_final.odb RST=$(ECO1)/pad_map/base/pad_map.rst TSV=$(ECO1)/pad_map/base/pads.tsv \
+	  $(PAD_MAP) > $(ECO1)/pad_map/base.log 2>&1 || { tail -5 $(ECO1)/pad_map/base.log; exit 1; }
+	ODB=$(ECO1_RESULTS)/6_final.odb RST=$(ECO1)/pad_map/eco1/pad_map.rst TSV=$(ECO1)/pad_map/eco1/pads.tsv \
+	  $(PAD_MAP) > $(ECO1)/pad_map/eco1.log 2>&1 || { tail -5 $(ECO1)/pad_map/eco1.log; exit 1; }
+	@if ! [ -s $(ECO1)/pad_map/base/pads.tsv ]; then \
+	  echo "FAIL  pad map: no pads written"; exit 1; \
+	elif cmp -s $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv; then \
+	  echo "PASS  pad map: $$(wc -l < $(ECO1)/pad_map/eco1/pads.tsv) lines equal to release 1.1's"; \
+	else \
+	  diff $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv | head -20; \
+	  echo "FAIL  pad map differs from release 1.1's"; exit 1; \
+	fi
+
+eco1-signoff: eco1-synth $(ECO1_RESULTS)/nufenen.gds
+	@status=0; \
+	signoff run $(ECO1_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status

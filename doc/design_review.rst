@@ -27,16 +27,18 @@ specification and the change alone, DR-61 to DR-64 in run 15, DR-65 and
 DR-66 in CI and in a comparison of run 15's estimated and extracted
 parasitics, DR-67 to DR-69 in the post-route stage and in run 17, and
 DR-70 in run 19, DR-71 to DR-75 in run 18's route and the post-route
-stage of run 20, DR-76 in run 21. Run 14
-closed DR-32 (by DR-40), DR-33 (by DR-38), DR-35, DR-39, DR-41's output
-setup and DR-42; DR-29 gave way to DR-34. Run 15 closed DR-37 (shift hold,
-by DR-54), DR-41's port skew in ``shift`` (by DR-55), DR-43 (fill density)
-and DR-56. Run 17 closed DR-26 (routed skew 0.372 ns at the slow corner, by
-DR-66), DR-61 and DR-62, and run 18 closed DR-69 (clock-pin slew). Run
-21, whose sign-off run met every slack and electrical item in all modes
-and corners, closed DR-36's post-route part and DR-70 to DR-76. The table below gives each
-case, its severity, the fix, and the testbench run (by its ``+test`` name)
-or the flow step that covers it.
+stage of run 20, DR-76 in run 21, and DR-77 to DR-81 in a review of release
+1.1's documents, flow and sign-off reports. Run 13's layout check covered
+DR-12. Run 14 closed DR-29 (by DR-34), DR-32 (by DR-40), DR-33 (by DR-38),
+DR-35, DR-39, DR-41's output setup, DR-42 and DR-46 (planned size corrected
+from its counts). Run 15 closed DR-37 (shift hold, by DR-54), DR-41's port
+skew in ``shift`` (by DR-55), DR-43 (fill density) and DR-56. Run 17 closed
+DR-26 (routed skew 0.372 ns at the slow corner, by DR-66), DR-61 and DR-62,
+and run 18 closed DR-69 (clock-pin slew). Run 21, whose sign-off run met
+every slack and electrical item in all modes and corners, closed DR-36's
+post-route part and DR-70 to DR-76. The table below gives each case, its
+severity, the fix, and the testbench run (by its ``+test`` name) or the
+flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +160,8 @@ or the flow step that covers it.
        spare-cell grid leaves cells up to 297 um from a group.
      - low
      - A 220 um grid, with blocked points moved to the nearest free site.
-     - Not yet checked. The flow reserves the spare sites, and no script
-       measures the distance yet
+     - Layout check ``spare_distance`` (at most 250 um) from run 13 on:
+       worst cell 155.1 um from a group in run 13, 156.7 um in run 21
    * - DR-13
      - Nothing told the receiver which of the two bits starts a crossing.
        If ``fe_reset`` ends one ``fe_clk`` edge off, every frame mixes two
@@ -287,17 +289,19 @@ or the flow step that covers it.
        from the balance: a delay cell in front of a leaf net's driver also
        delayed every subtree below that driver.
      - high
-     - Open, improved in run 13. Delay goes in front of the highest tree
-       cell whose whole subtree is early, sized to its least gap to the
-       latest sink, in three rounds; a buffer beside the ``clk`` pad takes
-       the run to the root. After the tree, with placement parasitics:
-       insertion 3.219 ns and skew 0.410 ns slow, 1.946 ns and 0.447 ns
-       fast, with 1,519 delay cells in place of 2,725. Routed and extracted,
+     - Closed in run 17 (DR-66). From run 13 on, delay goes in front of
+       the highest tree cell whose whole subtree is early, sized to its
+       least gap to the latest sink, in three rounds; a buffer beside the
+       ``clk`` pad takes the run to the root. After the tree, with
+       placement parasitics: insertion 3.219 ns and skew 0.410 ns slow,
+       1.946 ns and 0.447 ns fast, with 1,519 delay cells in place of
+       2,725. Routed and extracted,
        insertion is met (3.222 / 2.048 / 1.404 ns) but skew is 1.115 ns
        slow and 0.652 ns typical (0.426 ns fast), because the routed wires
        are faster than the estimate that sized the cells. Run 17 estimates
-       clock wires with Metal4's values instead (DR-66), and its routed
-       skew is 0.372, 0.262 and 0.282 ns.
+       clock wires with Metal4's values instead, and its routed skew is
+       0.372, 0.262 and 0.282 ns (run 21: 0.355, 0.256 and 0.278 ns).
+       The limit is 0.6 ns.
      - Clock check on the routed database
    * - DR-27
      - The balance walks the tree through buffers, delay cells and clock
@@ -324,8 +328,10 @@ or the flow step that covers it.
        copies load the enables with 64 to 90 pins and switch every cycle
        (about 4 mW at the typical corner, estimated).
      - low
-     - Open. Fill clusters to eight within 80 um.
-     - Cell count and power of the next build
+     - Closed in run 14 by DR-34, which replaced this fix: 510 copies for
+       clusters of at most 48 registers in place of 1,655, and 13.3 mW in
+       the clock network in place of 33.9 mW (typical corner, estimated).
+     - Cell count and power of run 14
    * - DR-30
      - The scan chain table of section 8.1 put the lockup latches on chains
        1 and 2, and the text said a latch sits only on the way into the core
@@ -354,8 +360,8 @@ or the flow step that covers it.
        Both cannot hold. A false path for the unsampled pin would remove the
        crossing's bound, which sign-off does not allow.
      - medium
-     - Open. Stitch every chain to start on a front-end flop, so the scan
-       input's first path stays in ``clk_fe``.
+     - Closed in run 14 by DR-40. Every chain starts on a front-end flop,
+       so the scan input's first path stays in ``clk_fe``.
      - Setup in ``func`` and ``bist``, hold in ``shift``
    * - DR-33
      - The core ring meets the pad ring over straps on the east and west
@@ -364,7 +370,10 @@ or the flow step that covers it.
        no tool here models, and the sign-off IR run can only feed them at the
        nearest west-edge strap.
      - medium
-     - Open. Draw straps from the ring to each supply pad on every edge.
+     - Closed in run 14 by DR-38, straps from the ring to every I/O cell on
+       the north and south edges. Fed at the ten pads' straps, the static
+       drop was 0.228% on VDD and 0.215% on VSS (run 21: 0.214% and
+       0.207%). The 20 strap markers of run 14's DRC were cleared in run 15.
      - IR drop fed from the ten pads
 
    * - DR-34
@@ -461,8 +470,10 @@ or the flow step that covers it.
      - 22 fill windows lie under the kit's minimum density (M2.j, M2Fil.h to
        M5Fil.h).
      - medium
-     - Open in this review; the tiled fill of ``flow/gds_finish.py`` is judged
-       on the next layout.
+     - Closed in run 15. Fill of ``flow/gds_finish.py`` goes around the
+       pad cells' shapes, over the SRAMs above their own metal layers and
+       in small pieces between routed wires. Run 14's DRC still found 19
+       density items, run 15's none.
      - Sign-off ``drc``
    * - DR-44
      - The SPI shifter's asynchronous clear comes from ``spi_cs_n`` in test
@@ -485,9 +496,11 @@ or the flow step that covers it.
    * - DR-46
      - 49,647 placed cells against about 31,000 planned, with two row units.
      - medium
-     - Open in this review: the planned size is corrected from the measured
-       counts per unit and per cause.
-     - Cell count of the next layout
+     - Closed in run 14. The planned size is corrected from that run's
+       counts per unit and per cause (specification, section 4): about
+       32,000 instances after synthesis and about 49,000 placed, against
+       the limit of 62,000. Run 21 placed 48,322.
+     - Cell count of run 14 (``runs/cell_count.tcl``), sign-off ``size``
    * - DR-47
      - Review of DR-34: an ungated leaf group needs a 0.54 ns chain, a single
        delay cell, which then drives the flops (0.17 ns slew at typical with 7
@@ -818,6 +831,51 @@ or the flow step that covers it.
      - medium
      - Hold repair keeps the same 0.15 ns setup margin.
      - Sign-off setup and hold after the post-route stage
+   * - DR-77
+     - Sections 1 to 9 of the integration notes still give run 15's supply
+       currents, IR drop and pin margins, while the hand-off views are
+       those of run 21. The notes must give the figures of the release
+       that they ship with.
+     - medium
+     - The figures of sections 1 to 9 are taken again from the sign-off
+       run of the release.
+     - Release 1.2 run
+   * - DR-78
+     - DR-12, DR-26, DR-29, DR-32, DR-33, DR-43 and DR-46 still read "Open"
+       or "not yet checked" in this table, while runs 13 to 21 closed them.
+     - low
+     - Each row gives its status and the run that closed it.
+     - None (document)
+   * - DR-79
+     - In run 21 the post-route stage timed output hold at ``out_data[2]``
+       at +0.008 ns at the fast corner after its repair, where sign-off
+       found +3.333 ns. The stage's view of the port paths differs from
+       sign-off's, so its hold repair can spend delay on a port path that
+       sign-off finds 3.3 ns clear.
+     - medium
+     - Open. The cause is not yet found.
+     - Post-route stage log against sign-off ``output_hold``, release 1.2
+       run
+   * - DR-80
+     - The post-route stage removes every wire and routes the whole chip
+       again after its repair. Between its repair and the new route, setup
+       at the slow corner moved by -0.08 to -0.18 ns in runs 20 to 22 (run
+       21: +0.139 to +0.061 ns), so release 1.1's +0.060 ns rests on a
+       single new route.
+     - medium
+     - Open.
+     - Sign-off setup after the post-route stage, release 1.2 run
+   * - DR-81
+     - The sign-off run's antenna section reports that the inputs of
+       ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70`` are not checked, since
+       the kit's LEF gives them no ANTENNAGATEAREA, while the README
+       reports antennas clean without that caveat.
+     - low
+     - An own check computes the antenna ratios of the six nets that drive
+       output pads, with the rules of the technology LEF and the pad
+       input's gate area from the kit's pad netlist
+       (``tests/check_pad_antenna.tcl``).
+     - ``make check-pad-antenna``, release 1.2 run
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -825,3 +825,52 @@ toggling and checks that no SRAM is enabled while ``scan_en`` is high, and
 the four-state reset simulation checks that no control output is unknown
 after reset. The IR drop fed from the ten core pads alone is the sign-off
 run's own, with ``[power] sources`` at the pads' straps.
+
+12 ECO 1 (release 1.2)
+======================
+
+12.1 Change
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as a metal-only
+ECO on release 1.1's final database. A truncated event (interface
+specification, section 5) carries in its header the pixel and strip counts
+of the clusters that it would have kept after the caps, as a whole event
+does, instead of 0. ``truncated`` = 1 tells the receiver that no cluster
+words follow, and the event still takes one word. Every other field, flag
+and counter is unchanged. The data acquisition uses the counts of the
+events that it loses for its dead-time and efficiency monitoring.
+
+Release 1.1's RTL, model, testbench, constraints and flow scripts stay as
+they are, so that ``make`` still rebuilds its database. The RTL, model,
+testbench and interface changes are patches in ``eco/eco1``, which make
+applies in name order to a copy in ``build/eco1/src``. The patched RTL is
+synthesized as the flow variant ``eco1``, and that netlist is the reference
+against which sign-off proves the edited layout equivalent.
+
+12.2 Netlist edit
+-----------------
+
+In release 1.1's netlist each of the eight count bits of the header word
+(``dr_wr_data[45:38]``) reaches the derandomizer's write register through an
+``o21ai`` gate whose A2 input is !(``header_go`` and ``whole``). All eight A2
+pins hang on one buffer. The ECO moves that buffer's input to a spare
+inverter of ``header_go``, which turns each gate into ``header_go ? count :
+pending``. The new logic is one spare inverter. The script
+(``eco/netlist.tcl``) finds the gates by query from the write registers,
+checks the function of each input against the count, pending and
+``header_go`` registers, and stops if the netlist has another shape. It
+picks the free spare inverter with the shortest path from a ``header_go``
+net that has room for one more load under the fanout limit of 8.
+
+12.3 Routing
+------------
+
+Only the nets whose connections change are routed again, and every other
+net keeps its wiring exactly. The routing script (``eco/route_changed.tcl``)
+works on a copy in which every other net is held as a fixed net, routes the
+changed nets, repairs their antennas by layer changes alone, and copies
+their wires back into the edited database. It stops if a held net's wiring
+differs afterwards. Filler, decap, spare cells and every other cell keep
+their places, and the seal ring and density fill are added to the GDS as in
+release 1.1, so fill changes only where the wires changed.

@@ -61,7 +61,7 @@ proc eco_register {source} {
 }
 
 proc eco_fail {message} {
-  utl::error FLW 971 "ECO 1: $message"
+  utl::error FLW 980 "ECO 1: $message"
 }
 
 proc eco_register_name {name} {
@@ -232,8 +232,12 @@ set tie_net     [$spare_input getNet]
 set old_net     [$buffer_input getNet]
 set new_net     [odb::dbNet_create $eco_block eco1_header_go_n]
 
+# The spare and its tie net are dont_touch, which forbids any connection
+# change. The tie net keeps its other pins and is held again.
 $spare setDoNotTouch 0
+$tie_net setDoNotTouch 0
 $spare_input disconnect
+$tie_net setDoNotTouch 1
 $spare_input connect $source_net
 [$spare findITerm Y] connect $new_net
 $buffer_input disconnect
@@ -242,5 +246,5 @@ $buffer_input connect $new_net
 set eco_changed_nets [list [$source_net getName] [$tie_net getName] [$old_net getName] [$new_net getName]]
 set eco_spares [list [$spare getName]]
 
-utl::info FLW 972 "ECO 1: [$spare getName] drives [$buffer getName]/A from [$source_net getName] (path [format %.1f [expr {$length / 1000.0}]] um); [$buffer getName]/A left [$old_net getName], [$spare getName]/A left [$tie_net getName]"
-utl::info FLW 973 "ECO 1: nets changed [llength $eco_changed_nets] ($eco_changed_nets), spares used [llength $eco_spares]"
+utl::info FLW 981 "ECO 1: [$spare getName] drives [$buffer getName]/A from [$source_net getName] (path [format %.1f [expr {$length / 1000.0}]] um); [$buffer getName]/A left [$old_net getName], [$spare getName]/A left [$tie_net getName]"
+utl::info FLW 982 "ECO 1: nets changed [llength $eco_changed_nets] ($eco_changed_nets), spares used [llength $eco_spares]"

@@ -90,6 +90,27 @@ while read -r name; do
 done < "$out/spi_flops.txt" > "$out/spi_flops.svh"
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+# Spare scan flops stay outside the chains, with clock, data, scan and reset
+# pins on their group's tie cells. A spare flop that an ECO takes into use
+# would show here with a pin on another net.
+awk '/^ *sg13g2_sdf[a-z0-9_]+ +spare_[0-9]+_sdff[0-9]+ / {name = $2; text = ""}
+     name != "" {text = text $0}
+     name != "" && /\);/ {print name, text; name = ""}' "$netlist" > "$out/spare_flops.txt"
+spares=$(wc -l < "$out/spare_flops.txt")
+[ "$spares" -gt 0 ] || fail "no spare flops (spare_NN_sdffN) in $netlist"
+untied=$(grep -oE '^[^ ]+|\.(CLK|D|SCD|SCE|RESET_B)\([^)]*\)' "$out/spare_flops.txt" \
+  | awk '/^spare_/ {name = $0; next} !/\(spare_[0-9]+_tie[0-9]+(_net)?\)/ {print name, $0}')
+if [ -n "$untied" ]; then
+  echo "$untied"
+  fail "spare flops with pins off their tie cells"
+fi
+echo "PASS  spare flops: $spares outside the chains, every clock, data, scan and reset pin tied" \
+  "($(awk '{print $1}' "$out/spare_flops.txt" | head -3 | tr '\n' ' ')...)"
+
+# ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
