@@ -512,7 +512,7 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               NUM_CORES=$(NUM_CORES) \
               VERILOG_FILES="$(abspath $(addprefix $(ECO1_SRC)/,$(RTL)))"
 
-ECO1_LAYOUT_INPUTS = eco/eco1.tcl eco/netlist.tcl eco/route_changed.tcl flow/setup.tcl
+ECO1_LAYOUT_INPUTS = eco/eco1.tcl eco/netlist.tcl eco/route_changed.tcl eco/hold_nets.tcl eco/check_changed.tcl
 ECO1_KEYS          = $(BUILD)/keys/eco1
 
 .PHONY: eco1 eco1-layout

@@ -853,9 +853,16 @@ flow step that covers it.
        sign-off's, so its hold repair can spend delay on a port path that
        sign-off finds 3.3 ns clear.
      - medium
-     - Open. The cause is not yet found.
-     - Post-route stage log against sign-off ``output_hold``, release 1.2
-       run
+     - Sign-off is right. The stage loads the slow and the fast corner in
+       one session, and the generated ``clk_out`` then takes the slow
+       corner's latency at the fast corner too. On release 1.1's placed
+       tree the same path reads -0.60 ns with both corners loaded and
+       +3.42 ns with the fast corner alone. The ECO's timing
+       (``eco/timing.tcl``) loads one corner per session. The post-route
+       stage of release 1.1 stays as it is, and its repair has spent hold
+       delay on the output lanes.
+     - ``eco/timing.tcl`` on both final databases against sign-off,
+       release 1.2 run
    * - DR-80
      - The post-route stage removes every wire and routes the whole chip
        again after its repair. Between its repair and the new route, setup

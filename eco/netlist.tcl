@@ -14,6 +14,8 @@
 # header_go. The gates are found by query and checked one by one, so that a
 # netlist of another shape stops the ECO instead of being edited.
 
+source [file join [file dirname [info script]] hold_nets.tcl]
+
 set eco_block [ord::get_db_block]
 set enable_terms {}
 
@@ -190,9 +192,9 @@ if {![llength $sources]} {
   eco_fail "no header_go net has room for another load"
 }
 
-# The spare inverter that makes the shortest path from a source pin to the
-# buffer, by Manhattan distance between pin centres
-set best ""
+# Each free spare inverter with its shortest path from a source pin to the
+# buffer, by Manhattan distance between cell centres
+set candidates {}
 foreach inst [$eco_block getInsts] {
   if {![regexp {^spare_\d+_inv\d$} [$inst getName]]} {
     continue
@@ -205,6 +207,7 @@ foreach inst [$eco_block getInsts] {
   set spare_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set spare_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set to_buffer [expr {abs($spare_x - $buffer_x) + abs($spare_y - $buffer_y)}]
+  set best ""
   foreach candidate $sources {
     lassign $candidate net pins
     foreach pin $pins {
@@ -217,9 +220,76 @@ foreach inst [$eco_block getInsts] {
       }
     }
   }
+  lappend candidates $best
+}
+
+# A spare output under another net's Metal1 or Metal2 wire has no access
+# point, and routing to it would move that net too. The nearest spare whose
+# output is clear is taken. Its own tie net is routed again anyway.
+# Nets are sorted out by the boxes of their route guides first. A routed net
+# without guides is always looked at shape by shape.
+set wire_boxes {}
+foreach net [$eco_block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {![llength $guides]} {
+    lappend wire_boxes [list $net -inf -inf inf inf]
+    continue
+  }
+  set box [[lindex $guides 0] getBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  foreach guide $guides {
+    set box [$guide getBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  lappend wire_boxes [list $net $x1 $y1 $x2 $y2]
+}
+
+proc eco_covering_net {iterm wire_boxes rerouted} {
+  set margin 200
+  set box [$iterm getBBox]
+  set left   [expr {[$box xMin] - $margin}]
+  set bottom [expr {[$box yMin] - $margin}]
+  set right  [expr {[$box xMax] + $margin}]
+  set top    [expr {[$box yMax] + $margin}]
+  foreach entry $wire_boxes {
+    lassign $entry net x1 y1 x2 y2
+    if {[$net getName] eq $rerouted} {
+      continue
+    }
+    if {$x1 > $right || $x2 < $left || $y1 > $top || $y2 < $bottom} {
+      continue
+    }
+    foreach shape [::eco::wire_boxes [$net getWire]] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer in {Metal1 Via1 Metal2} && $x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+        return [$net getName]
+      }
+    }
+  }
+  return ""
+}
+
+set best ""
+foreach candidate [lsort -integer -index 0 $candidates] {
+  lassign $candidate length inst net
+  set covering [eco_covering_net [$inst findITerm Y] $wire_boxes [[[$inst findITerm A] getNet] getName]]
+  if {$covering eq ""} {
+    set best $candidate
+    break
+  }
+  utl::info FLW 983 "ECO 1: [$inst getName]/Y lies under $covering, not taken"
 }
 if {$best eq ""} {
-  eco_fail "no free spare inverter"
+  eco_fail "no free spare inverter with a clear output"
 }
 lassign $best length spare source_net
 
