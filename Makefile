@@ -561,7 +561,7 @@ PAD_MAP          := $(OPENROAD) flow/pad_map.tcl
 # checks the ECO does not change.
 eco1-own-checks: $(ECO1_RESULTS)/6_final.odb
 	@failed=""; \
-	ODB=$(ECO1_RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT) || failed="$$failed check-layout"; \
+	USED_SPARES=$(ECO1_RESULTS)/eco1_spares.txt ODB=$(ECO1_RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT) || failed="$$failed check-layout"; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CORNER=$$corner SPEF=$(ECO1_SPEF)/$$corner.spef ODB=$(ECO1_RESULTS)/6_final.odb SDC=constraints/func.sdc \
 	    $(OPENROAD) tests/check_clock.tcl || failed="$$failed check-clock-$$corner"; \

@@ -874,3 +874,20 @@ their wires back into the edited database. It stops if a held net's wiring
 differs afterwards. Filler, decap, spare cells and every other cell keep
 their places, and the seal ring and density fill are added to the GDS as in
 release 1.1, so fill changes only where the wires changed.
+
+12.4 Targets
+------------
+
+The ECO's own targets are set as goals in ``signoff/nufenen_eco1.toml``. They
+follow from a metal-only change of four nets.
+
+============================================  ==================  ==================================================
+Target                                        Limit               Reason
+============================================  ==================  ==================================================
+nets routed again (``nets_rerouted``)         at most 4           source net, spare tie net, buffer's old input net
+                                                                  and the new net
+cells added, removed, moved or resized        0                   base layers unchanged
+spares used                                   1 inverter          one inversion of ``header_go`` is needed
+setup and hold slack                          release 1.1's       +0.060549 ns setup, +0.069288 ns hold
+frozen base layers, clock tree, ports, pins   unchanged           ``[frozen]`` against release 1.1's final database
+============================================  ==================  ==================================================

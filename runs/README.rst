@@ -36,6 +36,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 20     post-route stage    +0.009     n/a         +0.072     n/a             0         n/a
 21     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 22     post-route stage    -0.055     n/a         +0.068     n/a             0         n/a
+23     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -76,4 +77,6 @@ figures are the stage's own timing on a fresh extraction of its route at
 sign-off's corner capacitance, and their DRC column the router's count.
 Run 21 is release 1.1, built from a fresh clone with the post-route stage,
 and read like run 15. The picture ``nufenen_placed.png`` shows run 12
-after detailed placement, ``nufenen_routed.png`` run 21 routed.
+after detailed placement, ``nufenen_routed.png`` run 21 routed. Run 23 rebuilt
+release 1.1 with ``make`` and took it through ECO 1 (release 1.2); its row
+gives the ECO's sign-off run, whose figures equal release 1.1's.

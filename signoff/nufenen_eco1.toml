@@ -190,3 +190,27 @@ reason = "snapshot acknowledge into the spi domain, through sync_2ff"
 scheme = "qualified"
 from   = ["u_core.u_status.snap_data"]
 reason = "status snapshot held in the core from the request until the next one, loaded into the MISO shifter only once the synchronized acknowledge matches the request"
+
+# ------------------------------------------------------------------------------
+# ECO targets
+# ------------------------------------------------------------------------------
+
+# A metal-only change that routes the four nets whose connections change,
+# adds, removes, moves or resizes no cell, and leaves every slack at least at
+# release 1.1's (setup +0.060549 ns at slow, hold +0.069288 ns at fast).
+[[goal]]
+figure = "nets_rerouted"
+max    = 4
+
+[[goal]]
+figure = "cells_changed"
+value  = "cells_added + cells_removed + cells_moved + cells_resized"
+max    = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.060549
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.069288

@@ -282,11 +282,36 @@ if {$cells == 0 || $unplaced > 0 || [llength $centres] == 0} {
 # Spare inputs
 # ------------------------------------------------------------------------------
 
-# Every signal input of a spare cell is on a net driven by a tie cell alone
+# Every signal input of a spare cell is on a net driven by a tie cell alone.
+# Spares that an ECO has taken into use are named in USED_SPARES and must
+# drive a net.
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  if {[catch {open $::env(USED_SPARES)} source]} {
+    stop "USED_SPARES $::env(USED_SPARES) cannot be read"
+  }
+  set used [lsearch -all -inline -not [split [read $source] \n] {}]
+  close $source
+  foreach name $used {
+    set inst [$block findInst $name]
+    set driving 0
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          set driving 1
+        }
+      }
+    }
+    check spare_used $driving "$name [expr {$driving ? {drives a net} : {is not in use}}]"
+  }
+}
 set inputs 0
 set untied {}
 dict for {group insts} $members {
   foreach inst $insts {
+    if {[$inst getName] in $used} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
         continue

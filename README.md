@@ -27,6 +27,22 @@ check's own `top_layer` item stands in for it (no signal or clock wire or
 via above Metal5 on 47,690 routed nets, and it fails on a damaged copy).
 Only `SIGNOFF PASS` is signed off.
 
+**Release 1.2** (ECO 1, specification section 12) is release 1.1 with one
+change made as a metal-only ECO on its final database: a truncated event's
+header carries the pixel and strip counts of the event it stands for. One
+spare inverter and four rerouted nets; no cell added, moved or resized.
+Run 23 (`runs/23_eco1.rst`, commit of this section) rebuilt release 1.1 and
+made the ECO: its sign-off run held `[frozen]` (base layers, clock tree,
+ports, pins, outline, grid layers), proved equivalence with the patched RTL,
+passed the patched testbench with its new truncation checks, and read every
+slack exactly at release 1.1's (setup +0.060549 ns, hold +0.069288 ns; every
+mode and corner equal). Its only failing item is the same top-layer item,
+since listed as `tool:` in `signoff/pending`. Release 1.2 is **not signed
+off** and its release run (one `make signoff` and `make handoff` from a
+fresh clone) has not been made. The output-pad nets, whose pad inputs the
+sign-off antenna check skips for want of gate area in the kit's LEF, are
+covered by the own check `make check-pad-antenna` (worst 22.97 of 200).
+
 ## Targets and results
 
 The table gives each target of the specification against what has been
