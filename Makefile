@@ -554,7 +554,7 @@ ECO1_SIGNOFF_RUN := build/signoff/nufenen_eco1
 ECO1_SPEF        := $(ECO1_SIGNOFF_RUN)/parasitics
 PAD_MAP          := $(OPENROAD) flow/pad_map.tcl
 
-.PHONY: eco1-signoff eco1-own-checks eco1-pad-map
+.PHONY: eco1-signoff eco1-own-checks eco1-pad-map eco1-pad-map-damaged
 
 # The own checks that read the final layout, on the ECO's. The floorplan
 # check and the damaged runs stay with release 1.1, whose floorplan and
@@ -569,7 +569,7 @@ eco1-own-checks: $(ECO1_RESULTS)/6_final.odb
 	tests/scan_shift/run.sh $(ECO1_RESULTS)/6_final.v $(SCAN_REPORT) $(ECO1)/scan_shift || failed="$$failed scan-shift"; \
 	$(RESET_SIM) $(ECO1_RESULTS)/6_final.v || failed="$$failed reset-sim"; \
 	ODB=$(ECO1_RESULTS)/6_final.odb $(CHECK_PAD_ANTENNA) || failed="$$failed check-pad-antenna"; \
-	$(MAKE) --no-print-directory eco1-pad-map || failed="$$failed pad-map"; \
+	$(MAKE) --no-print-directory eco1-pad-map-damaged || failed="$$failed pad-map"; \
 	if [ -n "$$failed" ]; then echo "FAIL  ECO 1 own checks:$$failed"; exit 1; fi; \
 	echo "PASS  ECO 1 own checks"
 
@@ -580,13 +580,18 @@ eco1-pad-map: $(ECO1_RESULTS)/6_final.odb
 	  $(PAD_MAP) > $(ECO1)/pad_map/base.log 2>&1 || { tail -5 $(ECO1)/pad_map/base.log; exit 1; }
 	ODB=$(ECO1_RESULTS)/6_final.odb RST=$(ECO1)/pad_map/eco1/pad_map.rst TSV=$(ECO1)/pad_map/eco1/pads.tsv \
 	  $(PAD_MAP) > $(ECO1)/pad_map/eco1.log 2>&1 || { tail -5 $(ECO1)/pad_map/eco1.log; exit 1; }
-	@if ! [ -s $(ECO1)/pad_map/base/pads.tsv ]; then \
-	  echo "FAIL  pad map: no pads written"; exit 1; \
-	elif cmp -s $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv; then \
-	  echo "PASS  pad map: $$(wc -l < $(ECO1)/pad_map/eco1/pads.tsv) lines equal to release 1.1's"; \
+	tests/compare_pad_map.sh $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv
+
+# The same comparison fails on the ECO's pad map with two ports swapped.
+eco1-pad-map-damaged: eco1-pad-map
+	tests/cases/pad_map_swap.sh $(ECO1)/pad_map/eco1/pads.tsv $(ECO1)/pad_map/swapped.tsv
+	@if tests/compare_pad_map.sh $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/swapped.tsv \
+	    > $(ECO1)/pad_map/swapped.log 2>&1; then \
+	  echo "FAIL  pad map comparison passed two swapped ports"; exit 1; \
+	elif ! grep -q "out_data\[1\]" $(ECO1)/pad_map/swapped.log; then \
+	  cat $(ECO1)/pad_map/swapped.log; echo "FAIL  pad map comparison did not name the swapped ports"; exit 1; \
 	else \
-	  diff $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv | head -20; \
-	  echo "FAIL  pad map differs from release 1.1's"; exit 1; \
+	  echo "PASS  pad map comparison fails on two swapped ports"; \
 	fi
 
 eco1-signoff: eco1-synth $(ECO1_RESULTS)/nufenen.gds
