@@ -370,7 +370,7 @@ HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/nufenen_$(
 HANDOFF_ODB     := $(HANDOFF_RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-liberty handoff-reports \
-        handoff-pad-map handoff-masks pad-map
+        handoff-pad-map handoff-masks handoff-port-margins pad-map
 
 ifeq ($(RELEASE),1.1)
 HANDOFF_ECO :=
@@ -424,6 +424,29 @@ handoff-reports: handoff-inputs
 	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff_timing.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(HANDOFF_SPEF) \
 	  $(HANDOFF)/reports/timing
 	python3 flow/handoff_ir.py $(SIGNOFF_RUN)/ir $(HANDOFF)/reports/ir
+	$(MAKE) --no-print-directory handoff-port-margins
+
+# Worst slack at each group of ports, for every mode and corner, one OpenROAD
+# session each (run side by side) on the sign-off run's parasitics.
+HANDOFF_MODES := func shift bist
+PORT_MARGINS  := $(HANDOFF)/reports/timing/port_margins
+
+handoff-port-margins: handoff-inputs
+	@rm -rf $(PORT_MARGINS) $(PORT_MARGINS).tsv
+	@mkdir -p $(PORT_MARGINS)
+	@pids=""; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  ODB=$(HANDOFF_ODB) SDC=constraints/$$mode.sdc SPEF=$(HANDOFF_SPEF)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	    OUT=$(PORT_MARGINS)/$${mode}_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/port_margins.tcl > $(PORT_MARGINS)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -l -i error $(PORT_MARGINS)/*.log; echo "FAIL  port margins: a session failed"; exit 1; fi
+	@printf 'mode\tcorner\tgroup\tside\tcheck\tslack_ns\tstart\tend\n' > $(PORT_MARGINS).tsv
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  cat $(PORT_MARGINS)/$${mode}_$$corner.tsv >> $(PORT_MARGINS).tsv || exit 1; \
+	done; done
+	@echo "port margins: $$(($$(wc -l < $(PORT_MARGINS).tsv) - 1)) rows in $(PORT_MARGINS).tsv"
 
 # Mask layers that release 1.2 changes, from both GDS files compared layer by
 # layer; the patched interface specification goes with them.
