@@ -22,13 +22,16 @@ def main():
     report = json.loads(report_json.read_text())
     recorded = report.get("inputs", {})
 
-    # Files are matched to the sign-off record by name, so a copy of the
-    # signed-off database passes wherever it lies.
+    # Files are matched to the sign-off record by path, and otherwise by name,
+    # so a copy of the signed-off database passes wherever it lies. An ECO's
+    # record holds its frozen start database under the same name.
     for name in sys.argv[2:]:
         path = pathlib.Path(name)
         if not path.is_file():
             fail(f"{path} does not exist")
-        matches = [key for key in recorded if pathlib.PurePath(key).name == path.name]
+        matches = [key for key in recorded if pathlib.PurePath(key) == pathlib.PurePath(name)]
+        if not matches:
+            matches = [key for key in recorded if pathlib.PurePath(key).name == path.name]
         if len(matches) != 1:
             fail(f"the sign-off run records {len(matches)} inputs named {path.name}")
         digest = hashlib.sha256()
