@@ -36,7 +36,9 @@ skew in ``shift`` (by DR-55), DR-43 (fill density) and DR-56. Run 17 closed
 DR-26 (routed skew 0.372 ns at the slow corner, by DR-66), DR-61 and DR-62,
 and run 18 closed DR-69 (clock-pin slew). Run 21, whose sign-off run met
 every slack and electrical item in all modes and corners, closed DR-36's
-post-route part and DR-70 to DR-76. The table below gives each case, its
+post-route part and DR-70 to DR-76. Run 25, the release run of release 1.2,
+closed DR-77, DR-79 and DR-81, and DR-78 was closed in this document. The
+table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -838,13 +840,15 @@ flow step that covers it.
        that they ship with.
      - medium
      - The figures of sections 1 to 9 are taken again from the sign-off
-       run of the release.
-     - Release 1.2 run
+       run of the release, and the pin margins from a hand-off report of the
+       worst slack at each port group (``flow/port_margins.tcl``). Closed in
+       run 25.
+     - Release 1.2 run (run 25), ``make handoff``
    * - DR-78
      - DR-12, DR-26, DR-29, DR-32, DR-33, DR-43 and DR-46 still read "Open"
        or "not yet checked" in this table, while runs 13 to 21 closed them.
      - low
-     - Each row gives its status and the run that closed it.
+     - Each row gives its status and the run that closed it. Closed.
      - None (document)
    * - DR-79
      - In run 21 the post-route stage timed output hold at ``out_data[2]``
@@ -860,7 +864,9 @@ flow step that covers it.
        +3.42 ns with the fast corner alone. The ECO's timing
        (``eco/timing.tcl``) loads one corner per session. The post-route
        stage of release 1.1 stays as it is, and its repair has spent hold
-       delay on the output lanes.
+       delay on the output lanes. Closed in run 25, where the hand-off
+       report, one corner per session, read +3.333 ns at ``out_data[2]``
+       at the fast corner, as sign-off did.
      - ``eco/timing.tcl`` on both final databases against sign-off,
        release 1.2 run
    * - DR-80
@@ -870,8 +876,13 @@ flow step that covers it.
        21: +0.139 to +0.061 ns), so release 1.1's +0.060 ns rests on a
        single new route.
      - medium
-     - Open.
-     - Sign-off setup after the post-route stage, release 1.2 run
+     - Open for the next release of the base. Routing only the changed nets
+       was tried (run 24): once held wires were restored after extraction and
+       the held nets that block the new routes were routed again too (587
+       nets), the route converged, but slow setup fell 128 ps from the
+       repaired figure, more than the full reroute's 78 ps, on a net that
+       the held wires pushed from Metal5 to Metal3.
+     - Sign-off setup after the post-route stage, run 24
    * - DR-81
      - The sign-off run's antenna section reports that the inputs of
        ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70`` are not checked, since
@@ -881,8 +892,9 @@ flow step that covers it.
      - An own check computes the antenna ratios of the six nets that drive
        output pads, with the rules of the technology LEF and the pad
        input's gate area from the kit's pad netlist
-       (``tests/check_pad_antenna.tcl``).
-     - ``make check-pad-antenna``, release 1.2 run
+       (``tests/check_pad_antenna.tcl``). Closed in run 25, which passed
+       it on both layouts.
+     - ``make check-pad-antenna``, release 1.2 run (run 25)
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -13,14 +13,16 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of run 21 (release 1.1), the latest layout
-run. Sections 10 and 12 give the figures of run 21's whole sign-off run with
-extracted parasitics. The figures of the other sections (supply currents,
-IR drop, pin margins, scan and BIST figures) were measured on run 15
-(release 1.0) and are marked so; they were not measured again on run 21,
-whose sign-off run gives 31.8 mW at the workload, 0.214% static drop on VDD
-and 0.207% on VSS, and met every pin margin of section 4. The chip is not
-signed off, and section 12 lists what is still open.
+The hand-off views are those of release 1.2, built and signed off in run 25.
+Release 1.2 is release 1.1's layout with ECO 1, a metal-only change by which
+the header of a truncated event carries the pixel and strip counts of the
+event that it stands for. The interface specification of release 1.2 goes
+with the views (section 11), and section 6 gives what the change means for
+a receiver. Every figure below was measured in run 25, on release 1.2's
+sign-off run and the hand-off reports built from it. Release 1.1's sign-off
+run in the same build gave the same figures except where a section says
+otherwise. The chip is not signed off, and section 12 lists what is still
+open.
 
 1 Supplies and power
 ====================
@@ -45,13 +47,13 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of run 15 computed 31.38 mW for the testbench's sustained
-workload (``+test=workload``, triggers at the minimum spacing with full
-frames) in ``func`` mode at the typical corner, with extracted parasitics.
-Of this, 8.65 mW is dissipated in the pads, almost all of it by the five
-output pads driving 5 pF each, and is drawn from IOVDD. The remaining
-22.7 mW is the core's, 13.1 mW of it in the clock network, and is drawn from
-VDD. This is the split that the sign-off IR analysis uses.
+The sign-off run of release 1.2 computed 31.80 mW for the testbench's
+sustained workload (``+test=workload``, triggers at the minimum spacing with
+full frames) in ``func`` mode at the typical corner, with extracted
+parasitics. Of this, 8.65 mW is dissipated in the pads, almost all of it by
+the five output pads driving 5 pF each, and is drawn from IOVDD. The
+remaining 23.15 mW is the core's, 13.49 mW of it in the clock network, and
+is drawn from VDD. This is the split that the sign-off IR analysis uses.
 
 The power figures are estimates. They were computed at the typical corner
 only, with activity from a simulation without cell delays, so glitch power
@@ -64,22 +66,21 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     18.9 mA           23.7 mA           3.8 mA         4.7 mA
-VSS      5     18.9 mA           23.7 mA           3.8 mA         4.7 mA
+VDD      5     19.3 mA           24.1 mA           3.9 mA         4.8 mA
+VSS      5     19.3 mA           24.1 mA           3.9 mA         4.8 mA
 IOVDD    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 15 the static drop at the workload was 3.02 mV
-(0.252%) on VDD and 2.39 mV (0.1995%) on VSS against 1.6%, so about 3.8 mV
-(0.32%) and 3.0 mV (0.25%) at 1.25 times the power against the 2% limit.
-The worst points are at ``clkbuf_4_11__f_clk_core_regs`` (1,347.6,
-1,145.85 um) on VDD and at ``clkbuf_3_5_0_clk_core_regs`` (1,423.44,
-1,315.05 um) on VSS, both clock buffers of the core tree. The analysis
-feeds each rail at the strap of each of its five pads. Since run 14 the north
-and south pads have straps of their own. The drop rests on the estimated core
-power above and is an estimate too.
+(section 10) is set. In run 25 the static drop at the workload was 2.57 mV
+(0.214%) on VDD and 2.48 mV (0.207%) on VSS against 1.6%, so about 3.2 mV
+(0.27%) and 3.1 mV (0.26%) at 1.25 times the power against the 2% limit.
+The worst points are at ``clkdelay_32225804`` (1,319.11, 1,213.66 um) on
+VDD and at ``clkdelay_35725839`` (1,243.38, 1,217.46 um) on VSS, both delay
+cells of the core clock tree. The analysis feeds each rail at the strap of
+each of its five pads. The drop rests on the estimated core power above and
+is an estimate too.
 
 2 Power-up and reset
 ====================
@@ -129,21 +130,23 @@ change on rising ``clk`` edges in every second cycle, and ``out_clk`` rises
 The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
-margin column gives the worst slack that the sign-off run of run 15 found at
-the pins in ``func`` mode over its three corners. Every margin below is met.
+margin column gives the worst slack at the pins in ``func`` mode over the
+three corners, from the hand-off report ``port_margins.tsv`` of run 25, which
+times the sign-off run's parasitics and constraints (``bist`` gives the same
+figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 15
+Ports                       Reference             Requirement                               Margin in run 25
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 1.50 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.30 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 3.14 ns (slow), hold 3.38 ns
-                                                  after it                                  (typical)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.66 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 4.79 ns (slow) and
-                                                                                            removal 0.60 ns (fast, both
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.08 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.33 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 3.19 ns (slow), hold 3.06 ns
+                                                  after it                                  (slow)
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.64 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 5.03 ns (slow) and
+                                                                                            removal 0.38 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.03 ns (slow), hold 53.0 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.43 ns (slow), hold 52.9 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -156,16 +159,15 @@ of the margins above. The chip samples the lanes 12.5 ns after the
 launching ``fe_clk`` edge and allows 0.38 ns of clock uncertainty within that
 period.
 
-The ``fe_data`` margin is that of the data inputs of the receiver registers.
-The scan inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]`` also reach the
-scan data pins of the first flops of chains 0 to 3 (section 9), a receiver
-register for chain 0 and front-end FIFO flops for the others. In run 15 these
-paths met setup by 2.24 ns at the slow corner and hold by 0.83 ns at the fast
-corner.
+The ``fe_data`` margin is that of the lanes other than the four scan
+inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
+lists apart because they also reach the first flops of chains 0 to 3
+(section 9). In run 25 the paths from the scan inputs met setup by 2.23 ns at
+the slow corner and hold by 0.82 ns at the fast corner in ``func`` mode.
 
-``spi_miso`` met its 40 ns output budget by 1.03 ns at the slow corner in
-run 15, so a master that samples exactly 40 ns after the falling edge has
-about 1 ns of margin there. The SPI frame timing is listed below.
+``spi_miso`` met its 40 ns output budget by 1.43 ns at the slow corner in
+run 25, so a master that samples exactly 40 ns after the falling edge has
+about 1.4 ns of margin there. The SPI frame timing is listed below.
 
 =============================================  ========  ========
 Parameter                                      Min       Max
@@ -221,9 +223,13 @@ idle words even if it starts late. The procedure is as follows.
 3. When the window equals the idle word, take the next nibble as the first
    of a word. Confirm on the next word, which must again be the idle word.
 4. From then on read word by word. A word that is not the idle word is an
-   event header, and the event takes ceil((32 + 14P + 10S) / 64) words, with
-   P and S the pixel and strip counts of the header. Do not search for the
-   idle word inside an event.
+   event header. If its ``truncated`` bit (bit 0) is 1, the header is the
+   whole event and takes one word. Otherwise the event takes
+   ceil((32 + 14P + 10S) / 64) words, with P and S the pixel and strip
+   counts of the header. Do not search for the idle word inside an event.
+   Release 1.1 wrote counts of 0 into a truncated header, so a receiver that
+   took the word count from P and S alone worked there. On release 1.2 it
+   loses the word boundary at the first truncated event.
 5. Realign after every ``rst_n``, ``core_reset`` and BIST, because the lanes
    may stop within a word.
 
@@ -293,24 +299,28 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 15. Every chain starts on a front-end
-flop. Lockup latches and falling-edge flops add no shift cycle.
+report (``scan_chains.rpt``) of run 25. Every chain starts on a front-end
+flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
+of the spare groups are not in any chain, and each of their pins is tied.
 
 =====  ===============  ================  =====  =======  ============
 Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 =====  ===============  ================  =====  =======  ============
-0      ``fe_data[0]``   ``out_data[0]``   1,689  1        1,689
-1      ``fe_data[13]``  ``out_data[1]``   1,689  1        1,689
-2      ``fe_data[26]``  ``out_data[2]``   1,689  2        1,688
-3      ``fe_data[39]``  ``out_data[3]``   1,688  1        1,687
+0      ``fe_data[0]``   ``out_data[0]``   1,693  1        1,693
+1      ``fe_data[13]``  ``out_data[1]``   1,693  1        1,693
+2      ``fe_data[26]``  ``out_data[2]``   1,692  1        1,691
+3      ``fe_data[39]``  ``out_data[3]``   1,693  2        1,692
 =====  ===============  ================  =====  =======  ============
 
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. The scan clock
-reaches the registers 1.0 to 2.6 ns after the pin, so inputs that change 3 ns
-after the edge hold every first flop of a chain without delay cells.
+are valid 10 ns before the next edge and held 0 ns after it. In run 25 the
+scan clock reached the registers 0.98 ns (fast corner) to 2.21 ns (slow
+corner) after the pin on average, and 3.05 ns at most (slow, the
+``spi_miso`` register). Inputs that change 3 ns after the edge therefore
+hold every first flop of a chain without delay cells, by 3.57 ns at the fast
+corner, and the scan outputs hold by 2.23 ns.
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -342,18 +352,26 @@ the outputs after the chain length.
 
 The chip is signed off as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). The whole sign-off run of run 21 ended
-with SIGNOFF OPEN. Its checks are summarized below.
+25 C and fast 1.32 V -40 C (min RC). Release 1.2's sign-off run in run 25
+ended with SIGNOFF OPEN, as did release 1.1's in the same build. Release
+1.2's checks are summarized below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 21
+Checks                                          Result in run 25
 ==============================================  ====================================================
-design, bench, coverage, mutants, gatesim,      passed (28 checks)
+design, bench, coverage, mutants, gatesim,      passed (29 checks)
 size, equiv, rtl, structure, crossings,
 placement, macros, grid, antenna, power, ir,
 lvs, drc, corners, parasitics, constrained,
 exceptions, sdc, clocks, electrical, slack,
-lock
+lock, goals, frozen
+frozen                                          passed: ports, pins and their order, outline,
+                                                clock tree, base layers (every cell in its place,
+                                                fill included) and TopMetal1 and 2 with their
+                                                vias unchanged from release 1.1; 4 nets routed
+                                                again
+equiv                                           passed: the layout equals the netlist of the
+                                                patched RTL
 slack                                           passed: worst setup +0.060 ns at the slow corner
                                                 (``func``, ``bist``), worst hold +0.069 ns at the
                                                 fast corner, ``shift`` hold +0.072 ns
@@ -365,13 +383,13 @@ routing                                         open: the top-layer item counts 
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
                                                 shorts and rule violations)
-frozen, rebuilt, levels, faults, record         not applicable
+rebuilt, levels, faults, record                 not applicable
 ==============================================  ====================================================
 
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 47,690 routed nets.
+wire or via above Metal5 on 47,691 routed nets of release 1.2.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -403,7 +421,9 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. The views are build outputs in
-``build/handoff`` and are not kept in the repository. They are listed below.
+``build/handoff`` and are not kept in the repository. ``make handoff`` gives
+release 1.2's views, and ``make handoff RELEASE=1.1`` those of release 1.1.
+They are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -422,9 +442,13 @@ SPEF                ``spef/<corner>.spef``                    parasitics of the 
 SDC                 ``sdc/constraints/*.sdc``                 ``func``, ``shift`` and ``bist`` as signed off, with
                                                               ``common.sdc``, read from ``build/handoff/sdc``
 timing reports      ``reports/timing``                        summary of every mode, corner and check, the worst path of
-                                                              each check, the sign-off run's path reports
+                                                              each check, the sign-off run's path reports, the worst
+                                                              slack at each port group (``port_margins.tsv``)
 IR reports          ``reports/ir``                            worst static drop per rail and where, map of the drop
 pad map             ``pad_map``                               table of the 71 pads and a picture of the ring
+ECO 1               ``eco1/mask_layers.rst``,                 GDS layers that differ from release 1.1, from a per-layer
+                    ``eco1/interface.rst``                    XOR of the two files, and the interface specification with
+                                                              ECO 1's change
 ==================  ========================================  ============================================================
 
 The Liberty models are written in one OpenROAD session per corner, because
@@ -437,12 +461,12 @@ pad map and ring picture in ``doc`` from the same database.
 12 Open items
 =============
 
-Run 21 (release 1.1) is the latest layout run. Its sign-off run met every
-slack, electrical, DRC and LVS item, and the chip is not signed off only
-because of the top-layer item of ``routing``:
+Release 1.2 (run 25) is the latest layout. Its sign-off run met every
+slack, electrical, DRC, LVS and frozen item, and the chip is not signed off
+only because of the top-layer item of ``routing``, as for release 1.1:
 
 ==============================  ==================================================================
-Item                            Figure in run 21
+Item                            Figure in run 25
 ==============================  ==================================================================
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in

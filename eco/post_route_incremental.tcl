@@ -512,10 +512,46 @@ utl::info FLW 1141 "cells added, resized or moved $cells_changed, removed $remov
  nets with changed terminals $rewired, removed $gone; nets to route [dict size $nets]"
 
 # ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+
+# Extraction rebuilds every wire in its own order and without the router's
+# minimum-area patches. Written as rebuilt, 47,186 held wires differed from
+# the route, and the router's check read 1,207 markers in a 35 by 25 um box
+# where the route had none. Every net that is not routed again takes its
+# wire back from the routed database.
+source [file join $project eco hold_nets.tcl]
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_2_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+set restored 0
+foreach source_net [$routed_block getNets] {
+  set name [$source_net getName]
+  set net [[::nufenen::block] findNet $name]
+  if {[dict exists $nets $name] || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$source_net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source_net getWire]
+  if {[::eco::wire_text $wire] ne [::eco::wire_text [$source_net getWire]]} {
+    utl::error FLW 1142 "$name: the restored wire differs from the routed one"
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $routed_db
+utl::info FLW 1143 "held wires restored from the route: $restored"
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-# The route of the listed nets follows in eco/route_changed.tcl, which holds
+# The route of the listed nets follows in eco/route_widened.tcl, which holds
 # every other wire as it is.
 set nets_file [open $::env(RESULTS_DIR)/5_4_incr_nets.txt w]
 puts $nets_file [join [lsort [dict keys $nets]] \n]

@@ -37,6 +37,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 21     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 22     post-route stage    -0.055     n/a         +0.068     n/a             0         n/a
 23     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
+24     post-route stage    +0.011     n/a         +0.078     n/a             0         n/a
+25     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -79,4 +81,9 @@ Run 21 is release 1.1, built from a fresh clone with the post-route stage,
 and read like run 15. The picture ``nufenen_placed.png`` shows run 12
 after detailed placement, ``nufenen_routed.png`` run 21 routed. Run 23 rebuilt
 release 1.1 with ``make`` and took it through ECO 1 (release 1.2); its row
-gives the ECO's sign-off run, whose figures equal release 1.1's.
+gives the ECO's sign-off run, whose figures equal release 1.1's. Run 24 routed only
+the post-route stage's changed nets on a copy of the first route; its row
+gives the second attempt, read like run 20 (hold at the fast corner from one
+corner per session). Run 25 is the release run of release 1.2 from a fresh
+clone; its row gives release 1.2's sign-off run, whose figures equal
+release 1.1's in the same build.

@@ -24,6 +24,7 @@ nufenen_eco1,bench_trigger_latency_cycles,20
 nufenen_eco1,bench_workload_end_ns,40100
 nufenen_eco1,bench_workload_start_ns,30175
 nufenen_eco1,cell_area_um2,871674
+nufenen_eco1,cells_changed,0
 nufenen_eco1,core_area_um2,2.19561e+06
 nufenen_eco1,die_area_um2,4.6656e+06
 nufenen_eco1,excepted_endpoints,3256

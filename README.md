@@ -9,7 +9,7 @@ leaves on four output lanes through a derandomizer of two more SRAMs. The
 core runs at 117.5 MHz inside a 71-pad ring, configured over SPI, with memory
 BIST and full scan.
 
-![Routed chip, run 21](runs/nufenen_routed.png)
+![Routed chip, run 21 (release 1.2 differs in four nets)](runs/nufenen_routed.png)
 
 **Release 1.1** is run 21 (`runs/21_release.rst`), built from a fresh clone
 by `make signoff ECO=1` and `make handoff`; its figures come from commit
@@ -29,25 +29,29 @@ Only `SIGNOFF PASS` is signed off.
 
 **Release 1.2** (ECO 1, specification section 12) is release 1.1 with one
 change made as a metal-only ECO on its final database: a truncated event's
-header carries the pixel and strip counts of the event it stands for. One
-spare inverter and four rerouted nets; no cell added, moved or resized.
-Run 23 (`runs/23_eco1.rst`, commit of this section) rebuilt release 1.1 and
-made the ECO: its sign-off run held `[frozen]` (base layers, clock tree,
-ports, pins, outline, grid layers), proved equivalence with the patched RTL,
-passed the patched testbench with its new truncation checks, and read every
-slack exactly at release 1.1's (setup +0.060549 ns, hold +0.069288 ns; every
-mode and corner equal). Its only failing item is the same top-layer item,
-since listed as `tool:` in `signoff/pending`. Release 1.2 is **not signed
-off** and its release run (one `make signoff` and `make handoff` from a
-fresh clone) has not been made. The output-pad nets, whose pad inputs the
-sign-off antenna check skips for want of gate area in the kit's LEF, are
-covered by the own check `make check-pad-antenna` (worst 22.97 of 200).
+header carries the pixel and strip counts of the event it stands for. Its
+release run is run 25 (`runs/25_release_1_2.rst`): one `make signoff` from a
+fresh clone of `8a94a0b` rebuilt release 1.1 exactly and signed it off
+(`SIGNOFF OPEN`, 28 passed, only the top-layer item), made the ECO (one
+spare inverter, four nets routed again, no cell added, removed, moved or
+resized) and signed it off: `SIGNOFF OPEN`, 29 checks passed, `[frozen]`
+holding the base layers, clock tree, ports, pins and outline against release
+1.1, equivalence with the patched RTL, the patched testbench with its
+truncation checks, every ECO goal met, and every slack equal to release
+1.1's. Every own check passed on both layouts. Release 1.2 is **not signed
+off** for the same single reason as release 1.1, the command's top-layer
+item (`tool:` in `signoff/pending`). The output-pad nets, whose pad inputs
+the sign-off antenna check skips for want of gate area in the kit's LEF, are
+covered by the own check `make check-pad-antenna` (worst 22.97 of 200 on
+both layouts).
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
 measured. Testbench and layout figures come from run 21 and its sign-off run
-(extracted parasitics), commit `2465530`, unless stated.
+(extracted parasitics), commit `2465530`, unless stated. Run 25 rebuilt
+release 1.1 at commit `8a94a0b` and read the same figures, and release 1.2's
+are the same except where section "Hand-off and release" says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -91,15 +95,16 @@ occupied flag with each row and the row units pick rows from these flags
 
 ## Open items
 
-What the sign-off run of run 21 left open; `signoff/pending` lists it with
-its figure and cause.
+What the sign-off runs of run 25 (release 1.1 and release 1.2) left open;
+`signoff/pending` lists it with its figure and cause for each configuration.
 
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip; its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 47,690 routed nets in run 21, and 3 shapes found on a
-  damaged copy).
+  (0 shapes on 47,690 routed nets of release 1.1 and 47,691 of release 1.2
+  in run 25, and 3 shapes found on a damaged copy). The item was tried
+  again in run 25 and still counts the port nets.
 
 Margins that are small, though met: setup at the slow corner is +0.060 ns
 on the image load path from the window's `drain_set` (the path that missed
@@ -107,7 +112,9 @@ by 0.188 ns before the post-route stage, and by 0.055 ns after the same
 stage on run 18's route), and hold at the fast corner is +0.069 ns into an
 SRAM data pin. The post-route stage routes the whole chip again, and its
 setup figure moved by -0.08 to -0.18 ns from repair to the new route in
-runs 20 to 22, so a rebuild that changes the route can miss again.
+runs 20 to 22, so a rebuild that changes the route can miss again. Routing
+only the changed nets does not help (run 24): it lost 128 ps on a net that
+the held wires pushed from Metal5 to Metal3 (DR-80).
 
 ## Verification
 
@@ -157,9 +164,33 @@ and stops when one of them differs from that run's record: the filled GDS
 with seal ring, the LVS netlist with supplies and the simulation netlist, an
 abstract LEF of the chip (59 pins on the 71 bond pads), a Liberty model of
 the ports for each corner in `func`, the SPEF of each corner, the SDC of the
-three modes, and timing and IR reports. The pad map is `doc/pad_map.rst`,
+three modes, timing and IR reports, and the worst slack at each port group
+for every mode and corner. For release 1.2 it adds the patched interface
+specification and the table of mask layers that differ from release 1.1,
+from a layer-by-layer XOR of the two GDS files, and compares the pad map of
+both databases. The pad map is `doc/pad_map.rst`,
 generated from the same database, and `doc/integration.rst` holds the
 integration notes.
+
+Release 1.2 is run 25, and `make handoff` builds its views; `make handoff
+RELEASE=1.1` builds release 1.1's:
+
+| | |
+|---|---|
+| Version | 1.2 (ECO 1 on release 1.1) |
+| Change | a truncated event's header carries the pixel and strip counts of the event it stands for (interface specification, sections 4.3 and 5, patched in `eco/eco1`) |
+| Commit of its figures | `8a94a0b` (`make signoff`); hand-off at `2aa78bf`, whose changes are the hand-off's own |
+| Built by | fresh clone, empty `build/`, `make signoff NUM_CORES=8` once (3 h 23 min for both layouts, both sign-off runs and every own check), then `make handoff` (3 min 41 s) |
+| Sign-off, release 1.1 | `SIGNOFF OPEN`, 28 passed, only `routing:top_layer` open |
+| Sign-off, release 1.2 | `SIGNOFF OPEN`, 29 passed (`frozen` 10 of 10, `equiv` 6 of 6, `goals` 7 of 7), only `routing:top_layer` open |
+| Nets routed again | 4, goal at most 4 (`net23641`, `spare_40_tie3_net`, `net17958`, `eco1_header_go_n`) |
+| Cells added, removed, moved, resized | 0, 0, 0, 0, goal 0 |
+| Spares used | 1 inverter (`spare_40_inv1`) |
+| Setup against release 1.1 | slow +0.060549 ns in both (`func`, `bist`); typical +3.096228 against +3.096217; fast +3.358242 against +3.358245 (3 fs less); `shift` equal |
+| Hold against release 1.1 | equal in every mode and corner: +0.236, +0.134, +0.069288 ns (`func`, `bist`), +0.264, +0.157, +0.072 ns (`shift`) |
+| Mask layers changed | Metal1 (one polygon of 0.008 um2), Via1, Metal2, Via2, Metal3, Via3, Metal4, and the Metal2 to Metal4 fill; no base layer, Metal5 or TopMetal |
+| Own checks | pass on both layouts: layout (with the used spare), clock, scan shift on the ECO netlist (98 spare flops outside the chains), reset, output-pad antennas, pad map equal to release 1.1's |
+| Open | `routing:top_layer`, the command's (`tool:`); the post-route stage's reroute risk (DR-80, run 24) |
 
 Release 1.1 is run 21:
 
@@ -183,6 +214,9 @@ missed setup, hold and the SRAM pin limits. Release 1.1 supersedes it.
 | 20 | run 18's route through the post-route stage, four starts with the fixes of DR-70 to DR-74 | no sign-off run: the stage's own timing met setup (+0.009 ns) and hold, but 22 SRAM pins missed slew behind buffers sized without wire (`runs/20_post_route_fixes.rst`) |
 | 21 | fresh clone, `make signoff ECO=1` | `SIGNOFF OPEN`, 28 passed: release 1.1 (`runs/21_release.rst`) |
 | 22 | run 18's route through the post-route stage of `aae5a2f`, as in run 21 | no sign-off run (stopped for run 21's): the stage's own timing read setup -0.055 ns at slow, hold +0.068 ns, no slew or load miss |
+| 23 | `make finish` and `make eco1` from `619cd83`, sign-off runs by hand | ECO 1 first made: release 1.1 `SIGNOFF OPEN`, release 1.2 `SIGNOFF FAIL` on the top-layer item before its pending row (`runs/23_eco1.rst`) |
+| 24 | post-route stage with only the changed nets routed, on copies of the first route | no sign-off run: converged on the second attempt with 587 nets, but slow setup fell 128 ps from the repaired figure (`runs/24_incremental_post_route.rst`) |
+| 25 | fresh clone of `8a94a0b`, `make signoff`, then `make handoff` | release 1.2: both `SIGNOFF OPEN` (28 and 29 passed), only the top-layer item (`runs/25_release_1_2.rst`) |
 
 ## Tools
 
@@ -205,11 +239,13 @@ The project needs the installed tools and nothing else from outside:
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, keep-out, pad-side, scan-flop and scan-chain targets, and the same check on a damaged database, which must fail |
-| `make signoff` | the whole flow to GDS, `signoff run --record`, then every own check (`make own-checks`) |
+| `make signoff` | the whole flow to GDS, `signoff run --record`, every own check (`make own-checks`), then ECO 1 and its sign-off and own checks |
 | `make own-checks` | layout, clock, scan shift and reset checks, each with its damaged run |
 | `make picture` | the routed chip for `runs/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the database that the last sign-off run checked: GDS, LVS and simulation netlists, abstract LEF, Liberty models per corner, SPEF, SDC, timing and IR reports, pad map |
 | `make pad-map` | the pad map `doc/pad_map.rst` and `doc/pad_ring.png` from the same database |
+| `make eco1` | ECO 1 on release 1.1's final database: patched sources and their synthesis, the connection edit, the route of the changed nets alone and its check, the final report and GDS |
+| `make eco1-signoff` | release 1.2's sign-off run (`signoff/nufenen_eco1.toml`) and the own checks on its layout; `make signoff` runs it after release 1.1's |
 
 `build/` holds every result and is not part of the repository.
 
