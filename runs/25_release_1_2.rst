@@ -24,8 +24,8 @@ No stage of the flow or of the ECO ran again after either pull.
 Wall time and threads
 ---------------------
 
-Every OpenROAD, router and KLayout step ran at 8 threads. A trial of the
-post-route stage (below) shared the machine at 4 threads from 16:30 on.
+Every OpenROAD, router and KLayout step ran at 8 threads. Run 24's second
+attempt shared the machine at 4 threads from 15:35 on.
 
 ==========================================  ========  =========
 Step                                        End       From start

@@ -37,13 +37,14 @@ spare inverter, four nets routed again, no cell added, removed, moved or
 resized) and signed it off: `SIGNOFF OPEN`, 29 checks passed, `[frozen]`
 holding the base layers, clock tree, ports, pins and outline against release
 1.1, equivalence with the patched RTL, the patched testbench with its
-truncation checks, every ECO goal met, and every slack equal to release
-1.1's. Every own check passed on both layouts. Release 1.2 is **not signed
-off** for the same single reason as release 1.1, the command's top-layer
-item (`tool:` in `signoff/pending`). The output-pad nets, whose pad inputs
-the sign-off antenna check skips for want of gate area in the kit's LEF, are
-covered by the own check `make check-pad-antenna` (worst 22.97 of 200 on
-both layouts).
+truncation checks, every ECO goal met, worst setup and hold equal to release
+1.1's, and every other slack within 0.02 ps of it. Every own check passed on
+release 1.1's layout, and every one that reads the final layout on release
+1.2's. Release 1.2 is **not signed off** for the same single reason as
+release 1.1, the command's top-layer item (`tool:` in `signoff/pending`).
+The output-pad nets, whose pad inputs the sign-off antenna check skips for
+want of gate area in the kit's LEF, are covered by the own check `make
+check-pad-antenna` (worst 22.97 of 200 on both layouts).
 
 ## Targets and results
 
