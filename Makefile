@@ -370,15 +370,17 @@ HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/nufenen_$(
 HANDOFF_ODB     := $(HANDOFF_RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-liberty handoff-reports \
-        handoff-pad-map handoff-masks handoff-port-margins pad-map
+        handoff-pad-map handoff-masks handoff-port-margins pad-map \
+        handoff-masks-damaged handoff-port-margins-damaged
 
 ifeq ($(RELEASE),1.1)
 HANDOFF_ECO :=
 else
-HANDOFF_ECO := handoff-masks eco1-pad-map
+HANDOFF_ECO := handoff-masks handoff-masks-damaged eco1-pad-map
 endif
 
-handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-pad-map $(HANDOFF_ECO)
+handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-port-margins-damaged \
+         handoff-pad-map $(HANDOFF_ECO)
 	@find $(HANDOFF) -type f -printf '%12s  %P\n' | sort -k2
 
 # The views are built from the files that the last sign-off run checked, and
@@ -448,6 +450,20 @@ handoff-port-margins: handoff-inputs
 	done; done
 	@echo "port margins: $$(($$(wc -l < $(PORT_MARGINS).tsv) - 1)) rows in $(PORT_MARGINS).tsv"
 
+# The report stops when the front-end lanes lose their input delays.
+handoff-port-margins-damaged: handoff-inputs
+	@mkdir -p build/handoff_damaged
+	@if DAMAGE=tests/cases/port_margins_damage.tcl ODB=$(HANDOFF_ODB) SDC=constraints/func.sdc \
+	    SPEF=$(HANDOFF_SPEF)/slow_1p08V_125C.spef CORNER=slow_1p08V_125C MODE=func \
+	    OUT=build/handoff_damaged/port_margins.tsv FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/port_margins.tcl > build/handoff_damaged/port_margins.log 2>&1; then \
+	  echo "FAIL  port margin report passed lanes without input delays"; exit 1; \
+	elif ! grep -q "no timed max path for the port group fe_data" build/handoff_damaged/port_margins.log; then \
+	  tail -5 build/handoff_damaged/port_margins.log; echo "FAIL  port margin report failed for another reason"; exit 1; \
+	else \
+	  echo "PASS  port margin report fails on lanes without input delays"; \
+	fi
+
 # Mask layers that release 1.2 changes, from both GDS files compared layer by
 # layer; the patched interface specification goes with them.
 handoff-masks: handoff-inputs
@@ -458,6 +474,23 @@ handoff-masks: handoff-inputs
 	  -rd threads=$(NUM_CORES) > $(ECO1)/gds_compare.log 2>&1 || { tail -5 $(ECO1)/gds_compare.log; exit 1; }
 	@tail -1 $(ECO1)/gds_compare.log
 	cp $(ECO1_SRC)/doc/interface.rst $(HANDOFF)/eco1/interface.rst
+
+# The same comparison must list Metal5 for a copy of the ECO's GDS with one
+# Metal5 box added.
+handoff-masks-damaged: handoff-inputs
+	@mkdir -p build/handoff_damaged
+	klayout -b -r tests/cases/gds_extra_box.py -rd in_gds=$(HANDOFF_RESULTS)/nufenen.gds \
+	  -rd out_gds=build/handoff_damaged/extra_box.gds > build/handoff_damaged/extra_box.log 2>&1
+	klayout -b -r flow/gds_compare.py -rd base=$(HANDOFF_RESULTS)/nufenen.gds -rd changed=build/handoff_damaged/extra_box.gds \
+	  -rd out=build/handoff_damaged/mask_layers.rst -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  -rd threads=$(NUM_CORES) > build/handoff_damaged/gds_compare.log 2>&1
+	@if grep -qE "^67/0 +Metal5.drawing .* 20.000 +1$$" build/handoff_damaged/mask_layers.rst && \
+	    grep -q "1 differ" build/handoff_damaged/mask_layers.rst; then \
+	  echo "PASS  GDS comparison finds one added Metal5 box"; \
+	else \
+	  cat build/handoff_damaged/mask_layers.rst; echo "FAIL  GDS comparison missed an added Metal5 box"; exit 1; \
+	fi
+	@rm -f build/handoff_damaged/extra_box.gds
 
 handoff-pad-map: handoff-inputs
 	@rm -rf $(HANDOFF)/pad_map

@@ -6,8 +6,8 @@
 # and OUT set, on the sign-off run's parasitics of that corner, in the same
 # way as handoff_paths.tcl (whose paths equal the sign-off run's slack). OUT
 # receives one line per port group and side: mode, corner, group, side
-# (max or min), check, slack in ns, start and end of the worst path. A group
-# with no timed path gets the word "untimed" rather than a slack.
+# (max or min), check, slack in ns, start and end of the worst path. Every
+# group is timed in its mode, so a group without a timed path is an error.
 
 foreach variable {ODB SDC SPEF CORNER MODE OUT FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -33,6 +33,9 @@ sta::set_path_divider /
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+  source $::env(DAMAGE)
+}
 
 # ------------------------------------------------------------------------------
 # Port groups
@@ -81,8 +84,8 @@ foreach {group direction ports} [dict get $groups $::env(MODE)] {
     report_checks -path_delay $side $direction [get_ports $ports] -digits 4
     set text [sta::redirect_string_end]
     if {[string match "*No paths found*" $text] || ![string match *Startpoint:* $text]} {
-      puts $out [join [list $::env(MODE) $::env(CORNER) $group $side untimed - - -] \t]
-      continue
+      close $out
+      error "no timed $side path for the port group $group in $::env(MODE) at $::env(CORNER)"
     }
     if {![regexp {Startpoint: (\S+)} $text -> start] ||
         ![regexp {Endpoint: (\S+)\s*\(([^)]*)\)} $text -> end endpoint_kind] ||
