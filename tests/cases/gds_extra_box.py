@@ -10,6 +10,6 @@ layout = pya.Layout()
 layout.read(globals()["in_gds"])
 top = layout.top_cells()[0]
 metal5 = layout.layer(67, 0)
-top.shapes(metal5).insert(pya.DBox(1000.0, 1000.0, 1002.0, 1010.0))
+top.shapes(metal5).insert(pya.DBox(-20.0, -20.0, -18.0, -10.0))
 layout.write(globals()["out_gds"])
-print("added Metal5 box of 20 um2 at 1000, 1000 um")
+print("added Metal5 box of 20 um2 at -20, -20 um, off the die")
