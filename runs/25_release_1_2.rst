@@ -12,14 +12,19 @@ release 1.1's filled GDS, its sign-off run with ``--record`` and every own
 check, then ECO 1's patched sources and their synthesis, the edit and route
 of the changed nets, the ECO's GDS, its sign-off run with ``--record`` and
 the own checks on the ECO's layout. ``make handoff`` followed in the same
-clone after ``git pull`` to commit ``2aa78bf``, whose changes to the build
-are the hand-off's own: the per-layer GDS comparison in one hierarchical
-store, the pad-map comparison as a script with a damaged case, the port
-margin report, and the match of hand-off inputs by path. The first ``make
-handoff``, at ``c12d240``, stopped at its first step, because release 1.2's
-sign-off record also holds release 1.1's database as the frozen start under
-the same name (``the sign-off run records 2 inputs named 6_final.odb``).
-No stage of the flow or of the ECO ran again after either pull.
+clone after ``git pull``. The hand-off of record ran at commit ``538de17``, whose
+changes to the build are the hand-off's own: the per-layer GDS comparison
+in one hierarchical store, the pad-map comparison as a script with a damaged
+case, the port margin report, the match of hand-off inputs by path, and
+damaged cases for the two new reports. The first ``make handoff``, at
+``c12d240``, stopped at its first step, because release 1.2's sign-off record
+also holds release 1.1's database as the frozen start under the same name
+(``the sign-off run records 2 inputs named 6_final.odb``). The second, at
+``2aa78bf``, built every view (17:56 to 17:59). A third, at ``701b56a``,
+failed only its new damaged case, whose added Metal5 box overlapped a wire
+(the comparison rightly read 17.283 um2 in 7 polygons, not the 20 um2 that
+the case expected); the box was moved off the die. No stage of the flow or
+of the ECO ran again after any pull.
 
 Wall time and threads
 ---------------------
@@ -40,7 +45,7 @@ ECO 1 edit and route of the changed nets    17:05     2 h 38 min
 ECO 1 filled GDS                            17:12     2 h 45 min
 release 1.2 sign-off verdict                17:47     3 h 20 min
 release 1.2 own checks, end of ``make``     17:50     3 h 23 min
-``make handoff`` (17:56 to 17:59)            17:59     3 h 32 min
+``make handoff`` of record, from 18:28      18:33     4 h 06 min
 ==========================================  ========  =========
 
 Release 1.1
@@ -140,7 +145,7 @@ was then seen to fail on the ECO's map with two ports swapped
 Hand-off
 --------
 
-``make handoff`` wrote release 1.2's views in 3 min 41 s: GDS, LVS and
+``make handoff`` wrote release 1.2's views in 5 min 15 s: GDS, LVS and
 simulation netlists, the abstract LEF (59 pins on 71 bond pads), Liberty and
 SPEF at three corners, SDC of three modes, timing, port margin and IR
 reports, the pad map, the patched interface specification and the table of
@@ -164,17 +169,19 @@ GDS        Layer                  XOR area (um2)    XOR polygons
 
 Ten mask layers change, from Metal1 to Metal4 with their vias and fill. No
 base layer, Metal5, TopMetal or their vias changes. The Metal1 change is one
-polygon of 0.008 um2 at a pin of the rewired cells. The comparison was seen
-to find a single added Metal2 box in an SRAM macro's GDS, and no difference
-in a file against itself. It was not run on a damaged chip GDS.
+polygon of 0.008 um2 at a pin of the rewired cells. The comparison found one
+Metal5 box added to a copy of the ECO's GDS (``make handoff-masks-damaged``,
+run by ``make handoff``) and no difference in release 1.1's GDS against
+itself. The port margin report stopped, as it should, on front-end lanes
+whose input delays were removed (``make handoff-port-margins-damaged``).
 
 Not run or open
 ---------------
 
 - ``routing:top_layer`` stays open in both configurations (``tool:`` rows);
   the layout check's ``top_layer`` item stands in.
-- The per-layer comparison and the port margin report are new in this run
-  and have no damaged-input case in make.
+- The hand-off ran at a later commit than ``make signoff``; the commits in
+  between change hand-off scripts, tests and documents only.
 - Run 24's second attempt shared the machine during this run at 4 threads;
   thread counts pin every result, so it did not change any figure above.
 

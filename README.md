@@ -180,8 +180,8 @@ RELEASE=1.1` builds release 1.1's:
 |---|---|
 | Version | 1.2 (ECO 1 on release 1.1) |
 | Change | a truncated event's header carries the pixel and strip counts of the event it stands for (interface specification, sections 4.3 and 5, patched in `eco/eco1`) |
-| Commit of its figures | `8a94a0b` (`make signoff`); hand-off at `2aa78bf`, whose changes are the hand-off's own |
-| Built by | fresh clone, empty `build/`, `make signoff NUM_CORES=8` once (3 h 23 min for both layouts, both sign-off runs and every own check), then `make handoff` (3 min 41 s) |
+| Commit of its figures | `8a94a0b` (`make signoff`); hand-off at `538de17`, whose changes are the hand-off's own scripts, tests and documents |
+| Built by | fresh clone, empty `build/`, `make signoff NUM_CORES=8` once (3 h 23 min for both layouts, both sign-off runs and every own check), then `make handoff` (5 min 15 s, with the damaged cases of its reports) |
 | Sign-off, release 1.1 | `SIGNOFF OPEN`, 28 passed, only `routing:top_layer` open |
 | Sign-off, release 1.2 | `SIGNOFF OPEN`, 29 passed (`frozen` 10 of 10, `equiv` 6 of 6, `goals` 7 of 7), only `routing:top_layer` open |
 | Nets routed again | 4, goal at most 4 (`net23641`, `spare_40_tie3_net`, `net17958`, `eco1_header_go_n`) |
