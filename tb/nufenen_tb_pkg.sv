@@ -128,12 +128,16 @@ package nufenen_tb_pkg;
     real           latency_max;
     real           latency_idle_max;
     bit            previous_was_idle;
+    bit            previous_truncated;
+    int            whole_after_short;
     int            accepted_words[$];
     real           accepted_times[$];
     int            accepted_serials[$];
     logic [63:0]   recent[$];
     int            skipped_serials[$];
     int            truncated_serials[$];
+    logic [31:0]   truncated_headers[$];
+    int            truncated_needed[$];
     int            full_serials[$];
 
     function new();
@@ -152,6 +156,8 @@ package nufenen_tb_pkg;
       latency_max          = 0.0;
       latency_idle_max     = 0.0;
       previous_was_idle    = 1'b1;
+      previous_truncated   = 1'b0;
+      whole_after_short    = 0;
     endfunction
 
     function void add(expected_event item);
@@ -164,8 +170,9 @@ package nufenen_tb_pkg;
     // An output reset cuts any event in flight
     function void restart();
       pending.delete();
-      pending_needed    = 0;
-      previous_was_idle = 1'b1;
+      pending_needed     = 0;
+      previous_was_idle  = 1'b1;
+      previous_truncated = 1'b0;
     endfunction
 
     // Later events of the same epoch lose one trigger count when an optional
@@ -195,7 +202,8 @@ package nufenen_tb_pkg;
           if (word != IDLE_WORD)
             return $sformatf("word %016h has pixel count 15 but is not the idle word", word);
           idle_words++;
-          previous_was_idle = 1'b1;
+          previous_was_idle  = 1'b1;
+          previous_truncated = 1'b0;
           return "";
         end
         if (head[13:10] > 4'd8 || head[9:6] > 4'd8)
@@ -272,9 +280,17 @@ package nufenen_tb_pkg;
       if (short_match) begin
         received_truncated++;
         truncated_serials.push_back(head.trigger_serial);
+        truncated_headers.push_back(got[0][63:32]);
+        truncated_needed.push_back(head.full_words.size());
       end else begin
         full_serials.push_back(head.trigger_serial);
       end
+
+      // A receiver that takes the word count from a truncated header's
+      // cluster counts would swallow the event that follows it on the lanes.
+      if (!short_match && previous_truncated && got.size() > 1)
+        whole_after_short++;
+      previous_truncated = short_match;
       accepted_words.push_back(got.size());
       accepted_times.push_back(pending_time);
       accepted_serials.push_back(head.trigger_serial);
