@@ -24,7 +24,8 @@ STAGES           = flow/nufenen
 SYNTH_INPUTS     = $(RTL) constraints/nufenen.sdc constraints/common.sdc $(CONFIG) $(STAGES)/synth.mk
 FLOORPLAN_INPUTS = $(STAGES)/floorplan.mk $(addprefix flow/,setup.tcl padring.tcl tracks.tcl fastroute.tcl \
                      scan.tcl macros.tcl pdn.tcl spares.tcl)
-PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/place.tcl flow/report.tcl flow/image.tcl
+PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/ties.tcl flow/place.tcl flow/report.tcl \
+                   flow/image.tcl
 CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_mux_tap.tcl \
                    flow/cts.tcl
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
@@ -327,7 +328,7 @@ OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
              scan-shift scan-shift-damaged reset-sim reset-sim-damaged \
              check-pad-antenna check-pad-antenna-damaged
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-run signoff-steps own-checks
 
 # Every own check runs even when an earlier one fails, and the target fails
 # if any did. The clock check reads the sign-off run's parasitics.
@@ -339,63 +340,51 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; \
 	echo "PASS  own checks"
 
-# Release 1.1 and release 1.2 (ECO 1 on release 1.1's database), each with
-# its sign-off run and own checks.
+signoff-run: $(RESULTS)/nufenen.gds
+	signoff run $(SIGNOFF_CONFIG) --record
+
+# The sign-off run, then the own checks even when it fails, since the clock
+# check reads its parasitics; the target fails if either did. The sign-off
+# run stays off the line that calls make, which make -n would execute.
+.NOTPARALLEL: signoff-steps
+signoff-steps: signoff-run own-checks
+
 signoff: $(RESULTS)/nufenen.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory --keep-going signoff-steps
 
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# The hand-off is release 1.2's, the ECO'd chip. RELEASE=1.1 gives release
-# 1.1's views instead.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
-HANDOFF_RESULTS := $(RESULTS)
 SIGNOFF_RUN     := build/signoff/nufenen
-else
-HANDOFF_RESULTS := $(BUILD)/results/ihp-sg13g2/nufenen/eco1
-SIGNOFF_RUN     := build/signoff/nufenen_eco1
-endif
 HANDOFF         := build/handoff
 HANDOFF_SPEF    := $(SIGNOFF_RUN)/parasitics
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC     := $(addprefix constraints/,func.sdc shift.sdc bist.sdc)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/nufenen_$(corner).lib)
-HANDOFF_ODB     := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_ODB     := $(RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-liberty handoff-reports \
-        handoff-pad-map handoff-masks handoff-port-margins pad-map \
-        handoff-masks-damaged handoff-port-margins-damaged
-
-ifeq ($(RELEASE),1.1)
-HANDOFF_ECO :=
-else
-HANDOFF_ECO := handoff-masks handoff-masks-damaged eco1-pad-map
-endif
+        handoff-port-margins handoff-port-margins-damaged handoff-pad-map \
+        handoff-pad-map-compare handoff-pad-map-damaged pad-map
 
 handoff: handoff-files handoff-lef handoff-liberty handoff-reports handoff-port-margins-damaged \
-         handoff-pad-map $(HANDOFF_ECO)
+         handoff-pad-map-compare handoff-pad-map-damaged
 	@find $(HANDOFF) -type f -printf '%12s  %P\n' | sort -k2
 
 # The views are built from the files that the last sign-off run checked, and
 # never from a newer flow run: no stage of the flow is a prerequisite, and
 # the database, GDS and mode constraints must match the run's record.
 handoff-inputs:
-	python3 flow/handoff_inputs.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(HANDOFF_RESULTS)/nufenen.gds $(HANDOFF_SDC)
+	python3 flow/handoff_inputs.py $(SIGNOFF_RUN) $(HANDOFF_ODB) $(RESULTS)/nufenen.gds $(HANDOFF_SDC)
 
 # The mode constraints source constraints/common.sdc from the repository
 # root, so they keep that folder and resolve from $(HANDOFF)/sdc.
 handoff-files: handoff-inputs
 	@rm -rf $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc/constraints
-	cp $(HANDOFF_RESULTS)/nufenen.gds $(HANDOFF)/gds/nufenen.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/netlist/nufenen.v
+	cp $(RESULTS)/nufenen.gds $(HANDOFF)/gds/nufenen.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/netlist/nufenen.v
 	cp $(SIGNOFF_RUN)/layout/final.pg.v $(HANDOFF)/netlist/nufenen.pg.v
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/$(corner).spef) $(HANDOFF)/spef/
 	cp constraints/common.sdc $(HANDOFF_SDC) $(HANDOFF)/sdc/constraints/
@@ -464,34 +453,6 @@ handoff-port-margins-damaged: handoff-inputs
 	  echo "PASS  port margin report fails on lanes without input delays"; \
 	fi
 
-# Mask layers that release 1.2 changes, from both GDS files compared layer by
-# layer; the patched interface specification goes with them.
-handoff-masks: handoff-inputs
-	@rm -rf $(HANDOFF)/eco1
-	@mkdir -p $(HANDOFF)/eco1
-	klayout -b -r flow/gds_compare.py -rd base=$(RESULTS)/nufenen.gds -rd changed=$(HANDOFF_RESULTS)/nufenen.gds \
-	  -rd out=$(HANDOFF)/eco1/mask_layers.rst -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  -rd threads=$(NUM_CORES) > $(ECO1)/gds_compare.log 2>&1 || { tail -5 $(ECO1)/gds_compare.log; exit 1; }
-	@tail -1 $(ECO1)/gds_compare.log
-	cp $(ECO1_SRC)/doc/interface.rst $(HANDOFF)/eco1/interface.rst
-
-# The same comparison must list Metal5 for a copy of the ECO's GDS with one
-# Metal5 box added.
-handoff-masks-damaged: handoff-inputs
-	@mkdir -p build/handoff_damaged
-	klayout -b -r tests/cases/gds_extra_box.py -rd in_gds=$(HANDOFF_RESULTS)/nufenen.gds \
-	  -rd out_gds=build/handoff_damaged/extra_box.gds > build/handoff_damaged/extra_box.log 2>&1
-	klayout -b -r flow/gds_compare.py -rd base=$(HANDOFF_RESULTS)/nufenen.gds -rd changed=build/handoff_damaged/extra_box.gds \
-	  -rd out=build/handoff_damaged/mask_layers.rst -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  -rd threads=$(NUM_CORES) > build/handoff_damaged/gds_compare.log 2>&1
-	@if grep -qE "^67/0 +Metal5.drawing .* 20.000 +1$$" build/handoff_damaged/mask_layers.rst && \
-	    grep -q "1 differ" build/handoff_damaged/mask_layers.rst; then \
-	  echo "PASS  GDS comparison finds one added Metal5 box"; \
-	else \
-	  cat build/handoff_damaged/mask_layers.rst; echo "FAIL  GDS comparison missed an added Metal5 box"; exit 1; \
-	fi
-	@rm -f build/handoff_damaged/extra_box.gds
-
 handoff-pad-map: handoff-inputs
 	@rm -rf $(HANDOFF)/pad_map
 	@mkdir -p $(HANDOFF)/pad_map $(FLOW_LOGS)
@@ -500,10 +461,74 @@ handoff-pad-map: handoff-inputs
 	@grep "^pad map" $(FLOW_LOGS)/pad_map.log
 	python3 flow/pad_ring.py $(HANDOFF)/pad_map/pads.tsv $(HANDOFF)/pad_map/pad_ring.png
 
+# The pad ring stays as it is from release to release, so the hand-off's pad
+# table must equal the one in doc/.
+handoff-pad-map-compare: handoff-pad-map
+	tests/compare_pad_map.sh doc/pad_map.tsv $(HANDOFF)/pad_map/pads.tsv
+
+# The same comparison fails on the hand-off's table with two ports swapped.
+handoff-pad-map-damaged: handoff-pad-map
+	@mkdir -p build/handoff_damaged
+	tests/cases/pad_map_swap.sh $(HANDOFF)/pad_map/pads.tsv build/handoff_damaged/pads_swapped.tsv
+	@if tests/compare_pad_map.sh doc/pad_map.tsv build/handoff_damaged/pads_swapped.tsv \
+	    > build/handoff_damaged/pad_map.log 2>&1; then \
+	  echo "FAIL  pad map comparison passed two swapped ports"; exit 1; \
+	elif ! grep -q "out_data\[1\]" build/handoff_damaged/pad_map.log; then \
+	  cat build/handoff_damaged/pad_map.log; echo "FAIL  pad map comparison did not name the swapped ports"; exit 1; \
+	else \
+	  echo "PASS  pad map comparison fails on two swapped ports"; \
+	fi
+
 # The pad map in doc/ is generated, and is renewed from the signed-off database.
 pad-map: handoff-pad-map
 	cp $(HANDOFF)/pad_map/pad_map.rst doc/pad_map.rst
 	cp $(HANDOFF)/pad_map/pad_ring.png doc/pad_ring.png
+	digest=$$(sha256sum $(HANDOFF_ODB)) && \
+	{ printf '# Generated by flow/pad_map.tcl (make pad-map) from 6_final.odb, SHA-256 %.16s...; do not edit by hand\n' \
+	    "$$digest"; cat $(HANDOFF)/pad_map/pads.tsv; } > doc/pad_map.tsv
+
+# ------------------------------------------------------------------------------
+# Mask comparison
+# ------------------------------------------------------------------------------
+
+# Mask layers that differ between two GDS files, compared layer by layer, for
+# a metal-only change: make compare-masks BASE_GDS=... CHANGED_GDS=...
+# No other target runs these two.
+MASKS     := build/compare_masks
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: compare-masks compare-masks-damaged
+
+compare-masks:
+	@if [ -z "$(BASE_GDS)" ] || [ -z "$(CHANGED_GDS)" ]; then \
+	  echo "FAIL  mask comparison needs BASE_GDS and CHANGED_GDS"; exit 1; \
+	fi
+	@rm -f $(MASKS)/mask_layers.rst
+	@mkdir -p $(MASKS)
+	klayout -b -r flow/gds_compare.py -rd base=$(BASE_GDS) -rd changed=$(CHANGED_GDS) \
+	  -rd out=$(MASKS)/mask_layers.rst -rd lyp=$(LAYER_MAP) \
+	  -rd threads=$(NUM_CORES) > $(MASKS)/gds_compare.log 2>&1 || { tail -5 $(MASKS)/gds_compare.log; exit 1; }
+	@tail -1 $(MASKS)/gds_compare.log
+
+# The same comparison must list Metal5 for a copy of CHANGED_GDS with one
+# Metal5 box added.
+compare-masks-damaged:
+	@if [ -z "$(CHANGED_GDS)" ]; then \
+	  echo "FAIL  damaged mask comparison needs CHANGED_GDS"; exit 1; \
+	fi
+	@mkdir -p $(MASKS)/damaged
+	klayout -b -r tests/cases/gds_extra_box.py -rd in_gds=$(CHANGED_GDS) \
+	  -rd out_gds=$(MASKS)/damaged/extra_box.gds > $(MASKS)/damaged/extra_box.log 2>&1
+	klayout -b -r flow/gds_compare.py -rd base=$(CHANGED_GDS) -rd changed=$(MASKS)/damaged/extra_box.gds \
+	  -rd out=$(MASKS)/damaged/mask_layers.rst -rd lyp=$(LAYER_MAP) \
+	  -rd threads=$(NUM_CORES) > $(MASKS)/damaged/gds_compare.log 2>&1
+	@if grep -qE "^67/0 +Metal5.drawing .* 20.000 +1$$" $(MASKS)/damaged/mask_layers.rst && \
+	    grep -q "1 differ" $(MASKS)/damaged/mask_layers.rst; then \
+	  echo "PASS  GDS comparison finds one added Metal5 box"; \
+	else \
+	  cat $(MASKS)/damaged/mask_layers.rst; echo "FAIL  GDS comparison missed an added Metal5 box"; exit 1; \
+	fi
+	@rm -f $(MASKS)/damaged/extra_box.gds
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -516,142 +541,3 @@ picture: $(RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/6_final.odb IMAGE=$(abspath build/nufenen_routed_full.png) \
 	  $(OPENROAD) flow/picture.tcl > build/picture.log 2>&1
 	convert build/nufenen_routed_full.png -resize 560x560 -colors 32 PNG8:runs/nufenen_routed.png
-
-# ==============================================================================
-# ECO 1 : truncated events keep their cluster counts (release 1.2)
-# ==============================================================================
-
-# Release 1.1's sources stay as they are. The ECO's RTL, model, testbench and
-# interface changes are patches in eco/eco1, applied in name order to a copy.
-ECO1         := build/eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED  := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv)) doc/interface.rst
-ECO1_CONFIG  := signoff/nufenen_eco1.toml
-ECO1_RESULTS := $(BUILD)/results/ihp-sg13g2/nufenen/eco1
-
-.PHONY: eco1-sources eco1-synth eco1-bench
-
-eco1-sources: $(ECO1_SRC)/patched
-
-$(ECO1)/sources.key: FORCE
-	$(call update_key,$(ECO1_COPIED) $(ECO1_PATCHES))
-
-$(ECO1_SRC)/patched: $(ECO1)/sources.key
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  echo "patch $$patch"; patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
-	@touch $@
-
-# The patched RTL is synthesized as the flow variant eco1, whose netlist is
-# the reference for equivalence with the edited layout.
-eco1-synth: eco1-sources
-	$(MAKE) --no-print-directory VARIANT=eco1 RTL="$(addprefix $(ECO1_SRC)/,$(RTL))" synth
-
-eco1-bench: eco1-sources
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco1-bench
-
-# ------------------------------------------------------------------------------
-# ECO 1 layout
-# ------------------------------------------------------------------------------
-
-# The ECO runs as the flow variant eco1 on release 1.1's final database. Its
-# final report skips the finish hook, whose names and pad straps are already
-# in that database.
-ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
-              WORK_HOME=$(CURDIR)/$(BUILD) \
-              FLOW_VARIANT=eco1 \
-              NUM_CORES=$(NUM_CORES) \
-              VERILOG_FILES="$(abspath $(addprefix $(ECO1_SRC)/,$(RTL)))"
-
-ECO1_LAYOUT_INPUTS = eco/eco1.tcl eco/netlist.tcl eco/route_changed.tcl eco/hold_nets.tcl eco/check_changed.tcl
-ECO1_KEYS          = $(BUILD)/keys/eco1
-
-.PHONY: eco1 eco1-layout
-
-eco1: $(ECO1_RESULTS)/nufenen.gds
-
-$(ECO1_KEYS)/layout: $(RESULTS)/6_final.odb FORCE
-	$(call update_key,$(ECO1_LAYOUT_INPUTS) $(KEYS)/finish)
-
-# Connection edits, then a route of the changed nets alone
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_KEYS)/layout
-	@mkdir -p $(ECO1_RESULTS)
-	BASE_ODB=$(abspath $(RESULTS)/6_final.odb) $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1_edit
-	IN_ODB=$(abspath $(ECO1_RESULTS)/6_0_edited.odb) NETS=$(abspath $(ECO1_RESULTS)/eco1_nets.txt) \
-	  OUT_ODB=$(abspath $(ECO1_RESULTS)/6_1_fill.odb) \
-	  $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO1) PRE_FINAL_REPORT_TCL= do-6_report
-
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
-	$(ORFS_ECO1) do-gds
-
-$(ECO1_RESULTS)/nufenen.gds: $(ECO1_RESULTS)/6_final.gds flow/gds_finish.py
-	@rm -f $@
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	  klayout -n sg13g2 -zz -rd in_gds=$< -rd out_gds=$@ -rd threads=$(NUM_CORES) \
-	  -r flow/gds_finish.py > $(ECO1)/gds_finish.log 2>&1 || \
-	  { tail -5 $(ECO1)/gds_finish.log; exit 1; }
-	@sed -n '/^layer/,$$p' $(ECO1)/gds_finish.log
-
-# ------------------------------------------------------------------------------
-# ECO 1 checks
-# ------------------------------------------------------------------------------
-
-ECO1_SIGNOFF_RUN := build/signoff/nufenen_eco1
-ECO1_SPEF        := $(ECO1_SIGNOFF_RUN)/parasitics
-PAD_MAP          := $(OPENROAD) flow/pad_map.tcl
-
-.PHONY: eco1-signoff eco1-own-checks eco1-pad-map eco1-pad-map-damaged
-
-# The own checks that read the final layout, on the ECO's. The floorplan
-# check and the damaged runs stay with release 1.1, whose floorplan and
-# checks the ECO does not change.
-eco1-own-checks: $(ECO1_RESULTS)/6_final.odb
-	@failed=""; \
-	USED_SPARES=$(ECO1_RESULTS)/eco1_spares.txt ODB=$(ECO1_RESULTS)/6_final.odb STAGE=final $(CHECK_LAYOUT) || failed="$$failed check-layout"; \
-	for corner in $(CLOCK_CORNERS); do \
-	  CORNER=$$corner SPEF=$(ECO1_SPEF)/$$corner.spef ODB=$(ECO1_RESULTS)/6_final.odb SDC=constraints/func.sdc \
-	    $(OPENROAD) tests/check_clock.tcl || failed="$$failed check-clock-$$corner"; \
-	done; \
-	tests/scan_shift/run.sh $(ECO1_RESULTS)/6_final.v $(SCAN_REPORT) $(ECO1)/scan_shift || failed="$$failed scan-shift"; \
-	$(RESET_SIM) $(ECO1_RESULTS)/6_final.v || failed="$$failed reset-sim"; \
-	ODB=$(ECO1_RESULTS)/6_final.odb $(CHECK_PAD_ANTENNA) || failed="$$failed check-pad-antenna"; \
-	$(MAKE) --no-print-directory eco1-pad-map-damaged || failed="$$failed pad-map"; \
-	if [ -n "$$failed" ]; then echo "FAIL  ECO 1 own checks:$$failed"; exit 1; fi; \
-	echo "PASS  ECO 1 own checks"
-
-# The ECO leaves the pads alone, so both databases give the same pad map.
-eco1-pad-map: $(ECO1_RESULTS)/6_final.odb
-	@mkdir -p $(ECO1)/pad_map/base $(ECO1)/pad_map/eco1
-	ODB=$(RESULTS)/6_final.odb RST=$(ECO1)/pad_map/base/pad_map.rst TSV=$(ECO1)/pad_map/base/pads.tsv \
-	  $(PAD_MAP) > $(ECO1)/pad_map/base.log 2>&1 || { tail -5 $(ECO1)/pad_map/base.log; exit 1; }
-	ODB=$(ECO1_RESULTS)/6_final.odb RST=$(ECO1)/pad_map/eco1/pad_map.rst TSV=$(ECO1)/pad_map/eco1/pads.tsv \
-	  $(PAD_MAP) > $(ECO1)/pad_map/eco1.log 2>&1 || { tail -5 $(ECO1)/pad_map/eco1.log; exit 1; }
-	tests/compare_pad_map.sh $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/eco1/pads.tsv
-
-# The same comparison fails on the ECO's pad map with two ports swapped.
-eco1-pad-map-damaged: eco1-pad-map
-	tests/cases/pad_map_swap.sh $(ECO1)/pad_map/eco1/pads.tsv $(ECO1)/pad_map/swapped.tsv
-	@if tests/compare_pad_map.sh $(ECO1)/pad_map/base/pads.tsv $(ECO1)/pad_map/swapped.tsv \
-	    > $(ECO1)/pad_map/swapped.log 2>&1; then \
-	  echo "FAIL  pad map comparison passed two swapped ports"; exit 1; \
-	elif ! grep -q "out_data\[1\]" $(ECO1)/pad_map/swapped.log; then \
-	  cat $(ECO1)/pad_map/swapped.log; echo "FAIL  pad map comparison did not name the swapped ports"; exit 1; \
-	else \
-	  echo "PASS  pad map comparison fails on two swapped ports"; \
-	fi
-
-eco1-signoff: eco1-synth $(ECO1_RESULTS)/nufenen.gds
-	@status=0; \
-	signoff run $(ECO1_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	exit $$status

@@ -421,9 +421,11 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. The views are build outputs in
-``build/handoff`` and are not kept in the repository. ``make handoff`` gives
-release 1.2's views, and ``make handoff RELEASE=1.1`` those of release 1.1.
-They are listed below.
+``build/handoff`` and are not kept in the repository. Release 1.2's views
+are built by ``make handoff`` at commit ``f6e4d56``, and ``make handoff
+RELEASE=1.1`` there gives those of release 1.1. Later commits build the
+views of their own layout without the ECO 1 files, and fail when its pad
+table differs from release 1.2's. Release 1.2's views are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -456,7 +458,7 @@ with several corners loaded the fast model would get slow delays. A worst
 path that the sign-off run's reports leave out (they list five paths per
 path group) is reported again with the same libraries, parasitics and
 constraints, and must match the sign-off slack. ``make pad-map`` renews the
-pad map and ring picture in ``doc`` from the same database.
+pad map, ring picture and pad table in ``doc`` from the same database.
 
 12 Open items
 =============

@@ -3,12 +3,13 @@ Runs
 ====
 
 Each run that decided something about the flow or the floorplan has a record
-in this folder. The table below gives the figures after the last stage each
-run reached. Slack is read at the slow corner for setup and at the fast
-corner for hold, with ideal clocks up to run 09 and propagated clocks after
-the tree. WNS and TNS are those of ``clk_core``. Overflow is the congested
-gcells and total overflow of a global route. Area is the placed
-standard-cell area, macros and pads left out.
+in this folder, and the releases, each with its commit and the commands that
+rebuild it, are collected in Nufenen-L1DC releases. The table below gives the
+figures after the last stage each run reached. Slack is read at the slow
+corner for setup and at the fast corner for hold, with ideal clocks up to run
+09 and propagated clocks after the tree. WNS and TNS are those of
+``clk_core``. Overflow is the congested gcells and total overflow of a global
+route. Area is the placed standard-cell area, macros and pads left out.
 
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC       Area (um2)

@@ -4,8 +4,8 @@
 # ==============================================================================
 
 # tests/compare_pad_map.sh BASE.tsv CHANGED.tsv
-# Passes when both tables hold the same pad rows, line for line: edge, order,
-# instance, cell, port, direction and place of every pad.
+# Passes when both tables hold the same die size and pad rows, line for line:
+# edge, order, instance, cell, port, direction and place of every pad.
 
 base=$1
 changed=$2
@@ -14,9 +14,17 @@ for file in "$base" "$changed"; do
     echo "FAIL  pad map: no pad rows in $file"; exit 1
   fi
 done
-if cmp -s "$base" "$changed"; then
-  echo "PASS  pad map: $(grep -vc -e '^#' -e '^edge' "$changed") pad rows equal to release 1.1's"
+
+# The die line is compared, every other comment left out, so that the
+# generated-by line of doc/pad_map.tsv does not count.
+work=$(mktemp -d) || exit 1
+trap 'rm -rf "$work"' EXIT
+sed -e '/^# die /b' -e '/^#/d' "$base" > "$work/base" || exit 1
+sed -e '/^# die /b' -e '/^#/d' "$changed" > "$work/changed" || exit 1
+
+if cmp -s "$work/base" "$work/changed"; then
+  echo "PASS  pad map: $(grep -vc -e '^#' -e '^edge' "$changed") pad rows equal to $base"
 else
-  diff "$base" "$changed" | head -20
-  echo "FAIL  pad map differs from release 1.1's"; exit 1
+  diff "$work/base" "$work/changed" | head -20
+  echo "FAIL  pad map differs from $base"; exit 1
 fi
