@@ -62,6 +62,55 @@ foreach inst [$balance_block getInsts] {
     lappend leaves $inst
   }
 }
+# ------------------------------------------------------------------------------
+# Leaf merge
+# ------------------------------------------------------------------------------
+
+# The tree builder fills its leaf clusters to four registers on average. The
+# registers below the leaves of each net are clustered again, eight at most
+# within leaf_span um (width plus height), and the spare leaves go.
+set leaf_span [::nufenen::dbu 150.0]
+set leaves_by_net [dict create]
+foreach leaf $leaves {
+  set input [[$leaf findITerm A] getNet]
+  dict lappend leaves_by_net [$input getName] $leaf
+}
+set removed_leaves 0
+set kept_leaves {}
+dict for {parent group} $leaves_by_net {
+  set sinks {}
+  foreach leaf $group {
+    foreach iterm [::nufenen::clock_loads $leaf] {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [::nufenen::clusters $sinks 8 $leaf_span]
+  if {[llength $clusters] >= [llength $group]} {
+    lappend kept_leaves {*}$group
+    continue
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach cluster $clusters leaf [lrange $group 0 [expr {[llength $clusters] - 1}]] {
+    set net [[$leaf findITerm X] getNet]
+    foreach sink $cluster {
+      [lindex $sink 0] connect $net
+    }
+    ::nufenen::move_to_loads $leaf [lmap sink $cluster {lindex $sink 0}]
+    lappend kept_leaves $leaf
+  }
+  foreach leaf [lrange $group [llength $clusters] end] {
+    set net [[$leaf findITerm X] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr removed_leaves
+  }
+}
+set leaves $kept_leaves
+utl::info FLW 948 "clock leaves merged: [llength $leaves] kept, $removed_leaves removed"
+
 # A buffer that drives leaf buffers and register clock pins together keeps
 # its size but moves to the centre of its loads too. Run 14 left one at the
 # tree builder's branch point, 700 um from its loads, and the register on

@@ -7,31 +7,20 @@ source [file join [file dirname [info script]] setup.tcl]
 # Each clock gate drives up to 300 registers spread over the band. Built as
 # is, every gated net gets a tree of its own below the gate, three to five
 # levels deep, and its registers end up 1 to 2 ns later than the ungated
-# ones. The gate is copied instead, one copy for each cluster of at most 48
-# registers within 300 um (width plus height), and the tree builder puts one
+# ones. The gate is copied instead, one copy for each cluster of at most 64
+# registers within 900 um (width plus height), and the tree builder puts one
 # buffer at each copy's output and leaf buffers of eight below it. The copies
 # share the gate's clock, enable and test-enable nets, so they switch
 # together. The kit's gate has drive 1 only, so no copy drives a register.
-set cluster_size 48
+#
+# Every copy's clock pin and the tree that reaches it switch in every cycle.
+# Run 25's 655 gates and copies of clusters within 300 um took 8.3 mW in the
+# tree's sg13g2_buf_16 levels and 1.3 mW in the gates, of the 13.5 mW clock
+# network at the workload. Below a copy the tree switches only while the
+# gate is enabled (0.5 mW in all).
+set cluster_size 64
 
-set cluster_span [::nufenen::dbu 300.0]
-
-# Clusters of sinks by halving along the longer side of their box, until
-# each is small enough in count and in width plus height
-proc ::nufenen::clusters {sinks size span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [clusters [lrange $sorted $half end] $size $span]]
-}
+set cluster_span [::nufenen::dbu 900.0]
 
 # ------------------------------------------------------------------------------
 # Gates and their sinks

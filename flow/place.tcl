@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # ------------------------------------------------------------------------------
 # Setup repair

@@ -60,3 +60,28 @@ proc ::nufenen::bus {name first last} {
   }
   return $bits
 }
+
+# Clusters of sinks ({item x y}) by splitting along the longer side of their
+# box, until each holds at most size sinks within span (width plus height).
+# A split for count alone gives the first part whole clusters, so that n sinks
+# end in about n / size clusters.
+proc ::nufenen::clusters {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  if {$width + $height <= $span} {
+    set needed [expr {($count + $size - 1) / $size}]
+    set first [expr {$size * (($needed + 1) / 2)}]
+  } else {
+    set first [expr {$count / 2}]
+  }
+  return [concat [clusters [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+                 [clusters [lrange $sorted $first end] $size $span]]
+}

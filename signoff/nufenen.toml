@@ -176,3 +176,52 @@ reason = "snapshot acknowledge into the spi domain, through sync_2ff"
 scheme = "qualified"
 from   = ["u_core.u_status.snap_data"]
 reason = "status snapshot held in the core from the request until the next one, loaded into the MISO shifter only once the synchronized acknowledge matches the request"
+
+# ------------------------------------------------------------------------------
+# Release 1.3 goals
+# ------------------------------------------------------------------------------
+
+# power at the workload, typical corner
+[[goal]]
+figure = "power_mw"
+max    = 28.5
+
+# clock network of the power report
+[[goal]]
+figure = "clock_power_mw"
+max    = 10.5
+
+# standard cells without fill, decap and taps
+[[goal]]
+figure = "placed_cells"
+max    = 46000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 850000
+
+# setup of each mode at the slow corner, no worse than release 1.2
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.060
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min    = 0.060
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min    = 0.060
+
+# hold of each mode at the fast corner, no worse than release 1.2
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.069
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.069
+
+[[goal]]
+figure = "hold_slack_bist_fast_1p32V_m40C_ns"
+min    = 0.069
