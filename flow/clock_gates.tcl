@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # is, every gated net gets a tree of its own below the gate, three to five
 # levels deep, and its registers end up 1 to 2 ns later than the ungated
 # ones. The gate is copied instead, one copy for each cluster of at most 64
-# registers within 900 um (width plus height), and the tree builder puts one
+# registers within 600 um (width plus height), and the tree builder puts one
 # buffer at each copy's output and leaf buffers of eight below it. The copies
 # share the gate's clock, enable and test-enable nets, so they switch
 # together. The kit's gate has drive 1 only, so no copy drives a register.
@@ -17,10 +17,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # Run 25's 655 gates and copies of clusters within 300 um took 8.3 mW in the
 # tree's sg13g2_buf_16 levels and 1.3 mW in the gates, of the 13.5 mW clock
 # network at the workload. Below a copy the tree switches only while the
-# gate is enabled (0.5 mW in all).
+# gate is enabled (0.5 mW in all). Beyond 600 um the clusters can take
+# registers on both sides of the derandomizer pair, whose copy then lands
+# between the macros, and a single buffer below the copy no longer reaches
+# its leaves within the 300 um buffer distance.
 set cluster_size 64
 
-set cluster_span [::nufenen::dbu 900.0]
+set cluster_span [::nufenen::dbu 600.0]
 
 # ------------------------------------------------------------------------------
 # Gates and their sinks

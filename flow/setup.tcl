@@ -63,8 +63,8 @@ proc ::nufenen::bus {name first last} {
 
 # Clusters of sinks ({item x y}) by splitting along the longer side of their
 # box, until each holds at most size sinks within span (width plus height).
-# A split for count alone gives the first part whole clusters, so that n sinks
-# end in about n / size clusters.
+# A split for count alone shares the sinks evenly between the clusters that
+# each part needs, so that n sinks end in n / size clusters, rounded up.
 proc ::nufenen::clusters {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -78,7 +78,7 @@ proc ::nufenen::clusters {sinks size span} {
   set sorted [lsort -real -index $index $sinks]
   if {$width + $height <= $span} {
     set needed [expr {($count + $size - 1) / $size}]
-    set first [expr {$size * (($needed + 1) / 2)}]
+    set first [expr {($count * (($needed + 1) / 2) + $needed - 1) / $needed}]
   } else {
     set first [expr {$count / 2}]
   }

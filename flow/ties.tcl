@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # The flow gives every constant pin a tie cell of its own, 384 of them on
 # the macros' bit-mask and delay pins alone (run 25). The pins of each tie
 # master are clustered, eight at most within tie_span um (width plus
-# height), and one tie at the centre of each cluster drives them all.
+# height), and one tie at the centre of each cluster drives them all. The
+# ties of the spare groups and of the scan lockup latches stay as they are.
 set tie_span [::nufenen::dbu 40.0]
 
 proc ::nufenen::output_net {inst} {
@@ -23,7 +24,7 @@ set tie_before 0
 set tie_after  0
 foreach master {sg13g2_tiehi sg13g2_tielo} {
   set ties [lmap tie [::nufenen::instances_of $master] {
-    expr {[string match spare_* [$tie getName]] ? [continue] : $tie}
+    expr {[regexp {^(spare|scan_lockup)_} [$tie getName]] ? [continue] : $tie}
   }]
   set pins {}
   foreach tie $ties {
