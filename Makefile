@@ -321,12 +321,44 @@ check-clock-damaged: $(RESULTS)/6_final.odb
 	fi
 
 # ------------------------------------------------------------------------------
+# Cells and power by kind
+# ------------------------------------------------------------------------------
+
+SIGNOFF_POWER = build/signoff/nufenen/power/instances.tsv
+CELL_COUNT    = POWER_TSV=$(SIGNOFF_POWER) SPEF=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef SDC=constraints/func.sdc \
+                ACTIVITY=build/signoff/nufenen/activity/activity.tcl $(OPENROAD) runs/cell_count.tcl
+
+.PHONY: cell-count cell-count-damaged
+
+# Cells, area and power at the workload by kind, on the sign-off run's
+# power table and on the flow's own analysis with the same activity
+cell-count: $(RESULTS)/6_final.odb
+	ODB=$(RESULTS)/6_final.odb $(CELL_COUNT) > build/cell_count.rst
+	@sed -n '/^Standard cells by kind/,/^all instances/p' build/cell_count.rst
+
+# The report stops on a power table with one instance renamed.
+cell-count-damaged: $(RESULTS)/6_final.odb
+	@mkdir -p build/cell_count_damaged
+	tests/cases/power_tsv_rename.sh $(SIGNOFF_POWER) build/cell_count_damaged/instances.tsv
+	@if ODB=$(RESULTS)/6_final.odb POWER_TSV=build/cell_count_damaged/instances.tsv \
+	    SPEF=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef SDC=constraints/func.sdc \
+	    ACTIVITY=build/signoff/nufenen/activity/activity.tcl $(OPENROAD) runs/cell_count.tcl \
+	    > build/cell_count_damaged/report.log 2>&1; then \
+	  echo "FAIL  cell count passed a power table with a renamed instance"; exit 1; \
+	elif ! grep -q "not in the database: 1 " build/cell_count_damaged/report.log; then \
+	  tail -3 build/cell_count_damaged/report.log; echo "FAIL  cell count failed for another reason"; exit 1; \
+	else \
+	  echo "PASS  cell count fails on a power table with a renamed instance"; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
              scan-shift scan-shift-damaged reset-sim reset-sim-damaged \
-             check-pad-antenna check-pad-antenna-damaged
+             check-pad-antenna check-pad-antenna-damaged \
+             cell-count cell-count-damaged
 
 .PHONY: signoff signoff-run signoff-steps own-checks
 

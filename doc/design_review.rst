@@ -37,8 +37,11 @@ DR-26 (routed skew 0.372 ns at the slow corner, by DR-66), DR-61 and DR-62,
 and run 18 closed DR-69 (clock-pin slew). Run 21, whose sign-off run met
 every slack and electrical item in all modes and corners, closed DR-36's
 post-route part and DR-70 to DR-76. Run 25, the release run of release 1.2,
-closed DR-77, DR-79 and DR-81, and DR-78 was closed in this document. The
-table below gives each case, its
+closed DR-77, DR-79 and DR-81, and DR-78 was closed in this document.
+DR-82 to DR-85 come from a review of release 1.2's record, scripts,
+configuration, README and reports, and DR-86 to DR-93 from a review of
+release 1.3's clock and tie-cell change, made from the specification and
+the change alone before the release run. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -895,6 +898,115 @@ flow step that covers it.
        (``tests/check_pad_antenna.tcl``). Closed in run 25, which passed
        it on both layouts.
      - ``make check-pad-antenna``, release 1.2 run (run 25)
+   * - DR-82
+     - Release 1.2's goals on slack named only the worst setup and hold.
+       Its fast-corner setup came out 3 fs below release 1.1's
+       (+3.358242 against +3.358245 ns) while every goal passed.
+     - low
+     - Release 1.3's goals state setup at the slow corner and hold at the
+       fast corner for each of ``func``, ``shift`` and ``bist``
+       (``signoff/nufenen.toml``), and its run record compares every mode
+       and corner with release 1.2.
+     - Release 1.3's sign-off run, ``goals``
+   * - DR-83
+     - Two long paragraphs stood between the README's picture and its
+       targets table, and the figures of three releases were mixed in it.
+     - low
+     - The README gives the chip, the picture, one table of releases
+       (commit, run, verdict, change, open items, rebuild command) and the
+       newest release's targets. Older figures are in the record of the
+       releases (``runs/releases.rst``).
+     - README at commit ``e39f16f``
+   * - DR-84
+     - As DR-80: the post-route stage's new route moved slow-corner setup
+       by 78 ps from its repaired estimate in release 1.2 (+0.139 to
+       +0.061 ns), so the margin rests on how one route falls.
+     - medium
+     - The stage reports its setup after repair and after its own route
+       (FLW-0970, ``repaired`` and ``after eco``), and every release record
+       gives both. Release 1.3 aims at a step within 50 ps, and its record
+       gives the cause from the paths where the step is larger.
+     - Post-route stage of every release run
+   * - DR-85
+     - A change to the floorplan, pad ring, clock structure or pipeline
+       could be made without a review of the change itself.
+     - process
+     - Such a change is reviewed from the specification and the change
+       alone before its release run, and the findings enter this table.
+       Release 1.3's clock and tie-cell change was reviewed so (DR-86 to
+       DR-93).
+     - This table
+   * - DR-86
+     - The leaf merge re-clusters register clock pins and removes the
+       spare leaf buffers. A leaf that also drives a scan clock multiplexer
+       or the ``out_clk`` clock inverter would lose that load.
+     - high
+     - None needed in the script as built: a leaf is a buffer whose every
+       load is a flop or latch clock pin, so a buffer that drives a
+       multiplexer or the inverter is never merged, and every pin taken
+       from a removed leaf is connected to a kept leaf on the same net.
+       Sign-off's ``clocks`` and ``constrained`` items find an unclocked
+       register.
+     - Release 1.3 sign-off, ``clocks`` and ``constrained``
+   * - DR-87
+     - With gate copies of up to 900 um, the registers at the pins of both
+       derandomizer macros (about 860 um, width plus height) form one
+       cluster, whose copy lands between the macros, about 210 um from a
+       legal site, and whose leaves lie beyond the 300 um buffer distance.
+     - high
+     - Gate copies span at most 600 um (``flow/clock_gates.tcl``), which
+       keeps the two sides of the pair apart.
+     - Release 1.3 layout, ``make check-clock``
+   * - DR-88
+     - The change gave no insertion delay or skew at the register clock
+       pins at any corner, and a deeper tree below each copy eats the
+       0.48 ns of insertion margin.
+     - high
+     - The trial figures (2.23 to 2.44 ns) are the latencies at every
+       register clock pin after the balance, at the slow corner on
+       placement parasitics. Insertion and skew on sign-off parasitics at
+       all three corners are measured by the clock check of the release
+       run.
+     - ``make check-clock``, release 1.3
+   * - DR-89
+     - Leaves of eight registers within 150 um can carry twice the load
+       of release 1.2's leaves (about 60 to 70 fF against 25 to 35 fF),
+       and the clock-pin slew limit of 0.15 ns is no longer shown.
+     - medium
+     - Measured by sign-off's clock-pin slew on the release 1.3 layout.
+     - Release 1.3 sign-off, ``clocks``
+   * - DR-90
+     - The clock gates' enable setup is checked at the copy's clock pin,
+       which is earlier than the registers by the copy's subtree, so the
+       enable paths lose about 0.23 to 0.34 ns when that subtree grows.
+     - medium
+     - Sign-off times the clock-gating checks in every mode. The enable
+       paths are repaired with the rest after the tree.
+     - Release 1.3 sign-off, ``slack``
+   * - DR-91
+     - A hold margin of 0.06 ns on the global routes leaves every path
+       between 0.06 and 0.08 ns for the routed design, where the post-route
+       stage already ends short of its 0.08 ns target.
+     - medium
+     - The margin on the global routes is 0.08 ns, the post-route stage's
+       own (``flow/grt_repair.tcl``).
+     - Release 1.3 layout, post-route stage
+   * - DR-92
+     - A tie cell or merged leaf buffer put at the centre of its pins can
+       land on a macro's edge or inside a macro.
+     - low
+     - Both steps are followed by detailed placement and the placement
+       check, which move such a cell to a legal site.
+     - Release 1.3 layout, ``check_placement``
+   * - DR-93
+     - The change's power figures (15.0 against 6.7 mW for the
+       free-running clock network) are on another basis than the sign-off
+       power at the workload (13.49 mW for the whole clock network).
+     - low
+     - The trial figures are estimates on placement parasitics with the
+       tool's default enable activity, used only to rank the trials. The
+       targets are judged on sign-off power at the workload.
+     - Release 1.3 sign-off, ``power``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

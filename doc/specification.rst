@@ -829,65 +829,67 @@ run's own, with ``[power] sources`` at the pads' straps.
 12 ECO 1 (release 1.2)
 ======================
 
-12.1 Change
------------
-
 Release 1.2 is release 1.1 with one functional change, made as a metal-only
 ECO on release 1.1's final database. A truncated event (interface
 specification, section 5) carries in its header the pixel and strip counts
 of the clusters that it would have kept after the caps, as a whole event
 does, instead of 0. ``truncated`` = 1 tells the receiver that no cluster
-words follow, and the event still takes one word. Every other field, flag
-and counter is unchanged. The data acquisition uses the counts of the
-events that it loses for its dead-time and efficiency monitoring.
+words follow, and the event still takes one word. The data acquisition uses
+the counts of the events that it loses for its dead-time and efficiency
+monitoring.
 
-Release 1.1's RTL, model, testbench, constraints and flow scripts stay as
-they are, so that ``make`` still rebuilds its database. The RTL, model,
-testbench and interface changes are patches in ``eco/eco1``, which make
-applies in name order to a copy in ``build/eco1/src``. The patched RTL is
-synthesized as the flow variant ``eco1``, and that netlist is the reference
-against which sign-off proves the edited layout equivalent.
+The ECO moved one buffer's input to a spare inverter of ``header_go`` and
+routed the four changed nets alone, with every other net's wiring held. Its
+patches, edit script and sign-off configuration stand at commit
+``f6e4d56``, which rebuilds release 1.1 and then release 1.2 by ``make
+signoff``. From release 1.3 on the change is part of the RTL, the model, the
+testbench and the interface specification, and the general scripts for a
+metal-only change stay in ``eco/``.
 
-12.2 Netlist edit
------------------
+13 Release 1.3
+==============
 
-In release 1.1's netlist each of the eight count bits of the header word
-(``dr_wr_data[45:38]``) reaches the derandomizer's write register through an
-``o21ai`` gate whose A2 input is !(``header_go`` and ``whole``). All eight A2
-pins hang on one buffer. The ECO moves that buffer's input to a spare
-inverter of ``header_go``, which turns each gate into ``header_go ? count :
-pending``. The new logic is one spare inverter. The script
-(``eco/netlist.tcl``) finds the gates by query from the write registers,
-checks the function of each input against the count, pending and
-``header_go`` registers, and stops if the netlist has another shape. It
-picks the free spare inverter with the shortest path from a ``header_go``
-net that has room for one more load under the fanout limit of 8.
+13.1 Change
+-----------
 
-12.3 Routing
+Release 1.3 is a new implementation from synthesis to the filled GDS, with
+ECO 1 in the RTL. The die outline, pad ring, pad map, macro placement and
+power grid stay as they are. It recovers power and area in the clock tree
+and the flow's repairs, without giving away any slack.
+
+Release 1.2's sign-off power at the workload is 31.80 mW, of which 8.65 mW
+is in the pads and 13.49 mW in the clock network (typical corner, an
+estimate). Of the clock network, 8.28 mW is in the 300 ``sg13g2_buf_16``
+cells of the tree above the gate copies, which switch in every cycle, 1.71
+mW in the delay cells on ungated branches and 1.28 mW in the 655 gates and
+copies. The tree below the copies, which switches only while its gate is
+enabled, takes 0.46 mW. The cells and power of release 1.2 by kind are
+given in run 26's record.
+
+13.2 Targets
 ------------
 
-Only the nets whose connections change are routed again, and every other
-net keeps its wiring exactly. The routing script (``eco/route_changed.tcl``)
-works on a copy in which every other net is held as a fixed net, routes the
-changed nets, repairs their antennas by layer changes alone, and copies
-their wires back into the edited database. It stops if a held net's wiring
-differs afterwards. Filler, decap, spare cells and every other cell keep
-their places, and the seal ring and density fill are added to the GDS as in
-release 1.1, so fill changes only where the wires changed.
+The targets below are set as goals in ``signoff/nufenen.toml``. Every other
+target of this specification holds as it stands.
 
-12.4 Targets
-------------
+=======================================  ============  ============  ===================================================
+Figure                                   Release 1.2   Release 1.3   Reason
+=======================================  ============  ============  ===================================================
+power at the workload (``power_mw``)     31.80 mW      28.5 mW max   the clock network's cut below; the pads' 8.65 mW
+                                                                     stay
+clock network (``clock_power_mw``)       13.49 mW      10.5 mW max   fewer gate copies and tree levels that switch in
+                                                                     every cycle
+placed standard cells, fill, decap and   48,322        46,000 max    fewer copies, leaf buffers and tie cells
+taps aside (``placed_cells``)
+standard cell area (``cell_area_um2``)   871,674 um2   850,000 max   the same cells; clock buffers are the largest
+worst setup, slow corner, each mode      +0.060 ns     +0.060 min    no margin given away (``func``, ``shift``,
+                                                                     ``bist``)
+worst hold, fast corner, each mode       +0.069 ns     +0.069 min    no margin given away (``func``, ``shift``,
+                                                                     ``bist``)
+=======================================  ============  ============  ===================================================
 
-The ECO's own targets are set as goals in ``signoff/nufenen_eco1.toml``. They
-follow from a metal-only change of four nets.
-
-============================================  ==================  ==================================================
-Target                                        Limit               Reason
-============================================  ==================  ==================================================
-nets routed again (``nets_rerouted``)         at most 4           source net, spare tie net, buffer's old input net
-                                                                  and the new net
-cells added, removed, moved or resized        0                   base layers unchanged
-spares used                                   1 inverter          one inversion of ``header_go`` is needed
-setup and hold slack                          release 1.1's       +0.060549 ns setup, +0.069288 ns hold
-frozen base layers, clock tree, ports, pins   unchanged           ``[frozen]`` against release 1.1's final database
-============================================  ==================  ==================================================
+The power figure comes from the same workload run as release 1.2's
+(``+test=workload``), so that both agree in activity. The post-route stage
+reports its setup after repair, on its estimate, and after its own route,
+on extraction. The two should lie within 50 ps of each other, since a
+larger step means that the closure rests on how the final route falls.
