@@ -197,7 +197,7 @@ foreach pin [all_registers -clock_pins] {
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
-    set master [[[[::nufenen::block] findInst $name] getMaster] getName]
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
     if {![dict exists $upsized $name] && [dict exists $upsize $master]} {
       replace_cell $cell [dict get $upsize $master]
       dict set upsized $name $master
