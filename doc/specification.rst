@@ -652,12 +652,21 @@ Most registers sit behind one of 64 clock gates, each of which drives up to
 300 registers spread over the band. Left as they are, every gated net gets a
 tree of its own below its gate, and the gated registers end up 1 to 2 ns
 later than the ungated ones. Before the tree is built each gate is therefore
-copied once for every cluster of at most 48 of its registers within 300 um
+copied once for every cluster of at most 64 of its registers within 600 um
 (width plus height), and the copy is placed at the cluster's centre. The
-copies share the gate's clock, enable and test-enable nets. The kit's clock
-gate (``sg13g2_slgcp_1``) has drive 1 only, so no copy drives a register:
-the tree builder puts one buffer at each copy's output and leaf buffers of
-at most eight registers below it, within the Liberty fanout limit of 8.
+clusters are found by splitting the registers along the longer side of
+their box, evenly where the split is made for their count. The copies share
+the gate's clock, enable and test-enable nets. The kit's clock gate
+(``sg13g2_slgcp_1``) has drive 1 only, so no copy drives a register: the
+tree builder puts one buffer at each copy's output and leaf buffers of at
+most eight registers below it, within the Liberty fanout limit of 8.
+
+The gates' clock pins and the tree above them switch in every cycle, while
+the tree below a copy switches only while its gate is enabled. Release 1.2's
+copies of at most 48 registers within 300 um came to 591, and with the tree
+above them took 10.6 of the clock network's 13.5 mW at the workload (run
+26). The tree builder clusters the copies and the macro clock pins eight at
+most within 200 um, and the ungated registers eight at most within 150 um.
 
 The tree builder knows only ``sg13g2_buf_16``. Its first tree on this
 floorplan held 2,521 of them (113,000 um2), and legalization pushed many out
@@ -666,7 +675,10 @@ global routing then overflowed. Every buffer that drives only register clock
 pins is therefore resized to ``sg13g2_buf_4`` and moved to the centre of its
 pins, and every buffer that drives only such leaves to ``sg13g2_buf_8`` at
 the centre of its leaves, before the tree is legalized and balanced. The
-builder's dummy loads are not used. The levels from the pad are as follows.
+builder filled its leaves with four registers on average, so the registers
+below the leaf buffers of each net are clustered again, eight at most within
+260 um, and the leaf buffers left over are removed. The builder's dummy
+loads are not used. The levels from the pad are as follows.
 
 =====================  ========================  ====================================================
 Level                  Cell                      Fanout
@@ -674,8 +686,8 @@ Level                  Cell                      Fanout
 pad buffer             ``sg13g2_buf_16``         1, the 1,200 um run to the root
 core tree              ``sg13g2_buf_16``         2 to 8, buffers at most 300 um apart
 gate copy              ``sg13g2_slgcp_1``        1, its root buffer
-copy root buffer       ``sg13g2_buf_8``          up to 6 leaf buffers
-leaf buffer            ``sg13g2_buf_4``          up to 8 registers within 100 um
+copy root buffer       ``sg13g2_buf_8``          up to 8 leaf buffers
+leaf buffer            ``sg13g2_buf_4``          up to 8 registers within 260 um
 balance chain          ``sg13g2_dlygate4sd*``    in front of a tree cell, or ending in a
                                                  ``sg13g2_buf_4`` where it drives clock pins
 =====================  ========================  ====================================================
@@ -687,12 +699,11 @@ difference on the ungated branches. Nearly every clock pin is driven by a
 0.1 ns at every corner, against the sign-off limit of 0.15 ns. The few
 registers that the tree builder hangs on an upper-level net beside leaf
 buffers are driven by its ``sg13g2_buf_16``, moved to the centre of its
-loads. With about
-570 copies in place of 1,719, the part of the tree that switches every cycle
-ends at the copies' clock pins, the ungated registers and the macros. After
-the tree on placement parasitics (run 14), the arrivals at the 5,904 sinks
-of the core tree span 2.809 to 3.024 ns at the slow corner, with 635 delay
-cells.
+loads. The part of the tree that switches every cycle ends at the clock
+pins of the about 230 copies, the ungated registers and the macros. After the tree on placement parasitics,
+the arrivals at the core tree's register and macro clock pins span 2.157 to
+2.358 ns at the slow corner with 536 delay cells on run 27's build, whose
+leaves were merged within 150 um.
 
 The tree is then balanced with delay cells. Every sink (each register clock
 pin, the falling-edge ``out_clk`` register behind its clock inverter counted

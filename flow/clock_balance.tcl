@@ -69,7 +69,7 @@ foreach inst [$balance_block getInsts] {
 # The tree builder fills its leaf clusters to four registers on average. The
 # registers below the leaves of each net are clustered again, eight at most
 # within leaf_span um (width plus height), and the spare leaves go.
-set leaf_span [::nufenen::dbu 150.0]
+set leaf_span [::nufenen::dbu 260.0]
 set leaves_by_net [dict create]
 foreach leaf $leaves {
   set input [[$leaf findITerm A] getNet]
