@@ -40,6 +40,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 23     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 24     post-route stage    +0.011     n/a         +0.078     n/a             0         n/a
 25     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
+26     global route        in record  n/a         in record  in record       not run   in record
+27     GDS, sign-off       +0.079     0.0         +0.052     0 / 0           0         826,466
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -87,4 +89,7 @@ the post-route stage's changed nets on a copy of the first route; its row
 gives the second attempt, read like run 20 (hold at the fast corner from one
 corner per session). Run 25 is the release run of release 1.2 from a fresh
 clone; its row gives release 1.2's sign-off run, whose figures equal
-release 1.1's in the same build.
+release 1.1's in the same build. Run 26 counted release 1.2's cells and power by kind
+and tried clock tree settings for release 1.3 up to the global route; its
+figures are in its record. Run 27 is the first build of release 1.3; its row
+gives its sign-off run.

@@ -1,0 +1,130 @@
+.. =============================================================================
+.. 27_release_1_3_build.rst : run 27, first full build of release 1.3
+.. =============================================================================
+
+Run 27: first full build of release 1.3
+=======================================
+
+Run 27 is the first build of release 1.3 from synthesis to the filled GDS,
+with its sign-off run, in a fresh clone with an empty build folder, at 8
+threads. The clock tree and tie cells are those of run 26's choice: gate
+copies of at most 64 registers within 600 um, the builder's gate clusters
+of 200 um and register clusters of 150 um, leaf buffers merged within 150
+um, shared tie cells, and hold on the global routes repaired to 0.08 ns.
+
+It did not run in one piece. The first start, at commit ``d3db6f5``, still
+had copies within 900 um and stopped at placement, where the flow's check
+found 30 mask pins of ``u_lb_sram0`` unconstrained behind a shared tie cell
+that had been a scan lockup latch's (fixed in ``5b800bf``). The second
+start, at ``5b800bf``, ran to the detailed route (21:28 to 22:16) and stopped
+in the post-route stage: the clock-pin slew step looked up a gate copy by
+the timer's name, which drops the escapes of bracketed names (``invalid
+command name "NULL"``). The driver with an over-limit clock pin was not
+logged. Ten gate copies of the window slots and the BIST capture drive one
+register each, their clusters split off by span, and such a copy, whose
+name holds brackets, is the likely one. With that fixed
+(``7d932f4``), ``make signoff`` took up the build at the post-route stage
+(22:58), which ended at 23:25, the GDS at 23:31, and the sign-off run at
+00:03. The stages before it are those of ``5b800bf``. Between the two commits
+only the post-route script changed among the flow's inputs; the others
+changed documents, reports and own checks.
+
+Sign-off
+--------
+
+The sign-off run reads ``SIGNOFF FAIL``. Every check passes except
+``electrical`` (16 of 28 items) and the top-layer item of ``routing``, the
+command's own fault on a padded chip, which stays pending. Two kinds of
+electrical miss are new:
+
+- Three root buffers of gated subtrees drive more than the fanout limit of
+  8: ``clkbuf_0_`` of ``g_unit[0]``'s and ``g_unit[1]``'s ``fetch_clk``
+  (13 and 9) and of ``u_lb_ctrl``'s ``capture_clk`` (11). The tree builder
+  gave the root of these subtrees of up to 64 registers more than eight
+  leaves, and the post-route stage's fanout check passes over clock nets.
+  Antenna diodes, which the flow's raw report counts on some signal nets,
+  are not counted by sign-off.
+- ``u_lb_sram1`` pin ``A_DIN[19]`` sees 0.620 ns of slew at the slow
+  corner, against the macro's limit of 0.595 ns.
+
+The output pads' own slew and capacitance lines in the same reports are
+those of ``[[timing.macro_pin]]``, as in every earlier run.
+
+Release 1.3's figures against its targets are below, with release 1.2's
+(run 25) beside them. Power is the sign-off run's at the workload, typical
+corner, an estimate.
+
+===============================================  ============  ============  ============  =========
+Figure                                           Release 1.2   Target        Run 27        Met
+===============================================  ============  ============  ============  =========
+power at the workload                            31.80 mW      28.5 mW max   25.32 mW      yes
+clock network                                    13.49 mW      10.5 mW max   7.10 mW       yes
+placed standard cells                            48,322        46,000 max    46,029        no, +29
+standard cell area                               871,674 um2   850,000 max   826,466 um2   yes
+setup, slow corner, ``func`` and ``bist``        +0.060 ns     +0.060 min    +0.079 ns     yes
+setup, slow corner, ``shift``                    +6.071 ns     +0.060 min    +5.903 ns     yes
+hold, fast corner, ``func`` and ``bist``         +0.069 ns     +0.069 min    +0.052 ns     no
+hold, fast corner, ``shift``                     +0.072 ns     +0.069 min    +0.070 ns     yes
+===============================================  ============  ============  ============  =========
+
+The other corners read, for ``func`` and ``bist``: setup +3.165 ns typical
+and +3.327 ns fast (release 1.2: +3.096 and +3.358), hold +0.191 ns slow and
++0.129 ns typical (+0.236 and +0.134); for ``shift``: setup +9.172 and
++10.870 ns (+9.273 and +10.934), hold +0.240 and +0.139 ns (+0.264 and
++0.157). The worst setup path is the image load from the window's
+``drain_set``, as in release 1.2. The worst hold path at the fast corner
+runs from ``u_mbist.bist_addr[4]`` into the address of ``u_dr_sram0``.
+
+The clock network's 7.10 mW splits into 3.55 mW in the 124 ``sg13g2_buf_16``
+cells of the tree above the gates (300 in release 1.2, 8.28 mW), 1.40 mW in
+the ``sg13g2_buf_4`` leaves, 0.56 mW in ``sg13g2_buf_8``, 0.88 mW in the
+delay cells and 0.57 mW in the 296 gates and copies. The flops, macros and
+pads take what they took in release 1.2 (5.48, 2.71 and 8.64 mW).
+
+Cells
+-----
+
+The final database holds these cells by kind (``runs/cell_count.tcl``),
+against run 25's.
+
+===============================================  ======  ======  ===========
+Kind                                             Run 25  Run 27       Change
+===============================================  ======  ======  ===========
+clock gates and copies                              655     296         -359
+clock tree buffers                                2,676   1,702         -974
+clock balance delay cells                           642     536         -106
+tie cells                                           397      91         -306
+repair after placement (``place*``)               7,784   7,686          -98
+fanout repair (``fanout*``)                       1,462   1,339         -123
+hold repair (``hold*``, ``holdin*``)              1,721   1,393         -328
+other repair (wire, rebuffer, SRAM pins, slew)      470     471           +1
+antenna diodes                                      383     321          -62
+flops, latches, synthesis logic, spares          32,132  32,194          +62
+placed standard cells                            48,322  46,029       -2,293
+===============================================  ======  ======  ===========
+
+Post-route stage
+----------------
+
+The stage's own figures (FLW-0970, slow corner, ``func``) are -0.338 ns on
+the first route, +0.010 ns after its repair and +0.030 ns after its new
+route, a step of +20 ps, against -78 ps in release 1.2 (+0.139 to +0.061 ns).
+Sign-off reads +0.079 ns on the same layout. Hold at the fast corner reads
++0.005, +0.073 and +0.052 ns in the stage, and +0.052 ns in sign-off.
+
+What follows
+------------
+
+Commit ``a2d1f0d`` merges leaves within 260 um, which on run 27's placement
+kept 1,111 leaf buffers against 1,259 and needed 1,068 hold buffers on the
+global routes against 1,213 (a trial to global route, 45,438 cells against
+45,730). The release run must also take the two electrical misses and the
+hold at the ``u_dr_sram0`` address: clock nets split to the fanout limit
+after the leaf merge, the ``A_DIN`` net buffered, and the macro address pins
+given more hold margin. None of these was run in run 27.
+
+Not checked
+-----------
+
+Run 27's own checks ran after its sign-off run in the same ``make
+signoff``; their results are listed below as the log gave them.

@@ -20,12 +20,28 @@ release are given in [Nufenen-L1DC releases](runs/releases.rst).
 |---|---|---|---|---|---|---|
 | 1.1 | `2465530` | [21](runs/21_release.rst) | `SIGNOFF OPEN`, 28 passed, not signed off | timing closure after release 1.0 (run 15): row occupied flags in the image (DR-61), clock balance groups and the post-route stage; every slack and electrical item met | `routing:top_layer`, the command's (`tool:`) | `git checkout 2465530`, `make signoff ECO=1`, `make handoff` |
 | 1.2 | `8a94a0b`, hand-off at `538de17` | [25](runs/25_release_1_2.rst) | `SIGNOFF OPEN`, 29 passed, not signed off | ECO 1, metal-only on release 1.1: a truncated event's header carries the pixel and strip counts of the event it stands for (one spare inverter, four nets routed again) | `routing:top_layer`, the command's (`tool:`); the post-route stage's reroute risk (DR-80) | `git checkout f6e4d56`, `make signoff`, `make handoff` |
-| 1.3 | `main` | none yet | in progress on main, not yet signed off | full-mask build with ECO 1's change in the RTL, interface specification, model and testbench | no layout or sign-off run yet | `make signoff`, `make handoff` |
+| 1.3 | `main`; run 27 built `7d932f4` | [27](runs/27_release_1_3_build.rst), first build | `SIGNOFF FAIL` on run 27: `electrical` (three gated clock subtrees' root buffers over the fanout limit of 8, one SRAM data pin at 0.620 ns of slew against 0.595 ns) and `goals` (cells, fast hold) | full-mask build with ECO 1 in the RTL; clock tree and tie cells cut for power and cells ([26](runs/26_count_and_clock_trials.rst)) | the electrical misses, placed cells 46,029 (target 46,000), fast hold +0.052 ns (target +0.069 ns), `routing:top_layer` (`tool:`); no release run yet | `make signoff`, `make handoff` |
+
+## Release 1.3 targets
+
+Release 1.3 (specification, section 13) must cut power and area without
+giving away slack. The table gives its targets against run 27, its first
+build (commit `7d932f4`, sign-off at the workload, power at the typical
+corner as an estimate), with release 1.2's figures from run 25.
+
+| Figure | Release 1.2 | Target | Run 27 |
+|---|---|---|---|
+| Power at the workload | 31.80 mW | at most 28.5 mW | 25.32 mW |
+| Clock network power | 13.49 mW | at most 10.5 mW | 7.10 mW |
+| Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 46,029, missed |
+| Standard cell area | 871,674 um2 | at most 850,000 um2 | 826,466 um2 |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.079 / +5.903 ns |
+| Worst hold, fast corner, `func` and `bist` / `shift` | +0.069 / +0.072 ns | at least +0.069 ns | +0.052, missed / +0.070 ns |
 
 ## Targets and results
 
-The table gives each target of the specification against what release 1.2
-measured. Testbench and layout figures come from run 21 and its sign-off run
+The table gives each target of the specification against what release 1.2,
+the newest release with a release run, measured. Testbench and layout figures come from run 21 and its sign-off run
 (extracted parasitics), commit `2465530`, unless stated. Run 25 rebuilt
 release 1.1 at commit `8a94a0b` and read the same figures, and release 1.2's
 are the same except where Nufenen-L1DC releases, section 2, says otherwise.
@@ -60,10 +76,13 @@ Release 1.3 has no figures yet.
 
 ## Open items
 
-Release 1.3 has no sign-off run yet. Its sign-off run and own checks must
-give every figure above again, and `make handoff` must find its pad map
-equal to `doc/pad_map.tsv`, which was generated from release 1.2's final
-database.
+Release 1.3 has had one build and sign-off run (run 27), which failed
+`electrical` on three clock root buffers over the fanout limit (13, 11 and
+9 loads) and on one SRAM data pin's slew, and missed two of its own targets: placed
+cells by 29 and fast-corner hold by 17 ps (into the address of
+`u_dr_sram0`). Its release run has not been made. `make handoff` must then
+find its pad map equal to `doc/pad_map.tsv`, which was generated from
+release 1.2's final database.
 
 `signoff/pending` lists what the sign-off run leaves open, with its figure
 and cause. It holds one row, carried from releases 1.1 and 1.2:
