@@ -41,7 +41,11 @@ closed DR-77, DR-79 and DR-81, and DR-78 was closed in this document.
 DR-82 to DR-85 come from a review of release 1.2's record, scripts,
 configuration, README and reports, and DR-86 to DR-93 from a review of
 release 1.3's clock and tie-cell change, made from the specification and
-the change alone before the release run. The table below gives each case, its
+the change alone before the release run. Run 27, the first build of
+release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
+0.324 ns at the slow corner) and sign-off's ``clocks``, ``constrained`` and
+``slack`` items (DR-86, DR-89 with leaves merged within 150 um, DR-90), and
+its post-route stage moved setup by +20 ps (DR-84). The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 

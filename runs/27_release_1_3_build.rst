@@ -58,7 +58,7 @@ corner, an estimate.
 Figure                                           Release 1.2   Target        Run 27        Met
 ===============================================  ============  ============  ============  =========
 power at the workload                            31.80 mW      28.5 mW max   25.32 mW      yes
-clock network                                    13.49 mW      10.5 mW max   7.10 mW       yes
+clock network                                    13.49 mW      10.5 mW max   7.08 mW       yes
 placed standard cells                            48,322        46,000 max    46,029        no, +29
 standard cell area                               871,674 um2   850,000 max   826,466 um2   yes
 setup, slow corner, ``func`` and ``bist``        +0.060 ns     +0.060 min    +0.079 ns     yes
@@ -75,7 +75,7 @@ and +3.327 ns fast (release 1.2: +3.096 and +3.358), hold +0.191 ns slow and
 ``drain_set``, as in release 1.2. The worst hold path at the fast corner
 runs from ``u_mbist.bist_addr[4]`` into the address of ``u_dr_sram0``.
 
-The clock network's 7.10 mW splits into 3.55 mW in the 124 ``sg13g2_buf_16``
+The clock network's 7.08 mW splits into 3.55 mW in the 124 ``sg13g2_buf_16``
 cells of the tree above the gates (300 in release 1.2, 8.28 mW), 1.40 mW in
 the ``sg13g2_buf_4`` leaves, 0.56 mW in ``sg13g2_buf_8``, 0.88 mW in the
 delay cells and 0.57 mW in the 296 gates and copies. The flops, macros and
@@ -123,8 +123,63 @@ hold at the ``u_dr_sram0`` address: clock nets split to the fanout limit
 after the leaf merge, the ``A_DIN`` net buffered, and the macro address pins
 given more hold margin. None of these was run in run 27.
 
+Power by kind
+-------------
+
+``make cell-count`` gives run 27's cells, area and power by kind, from the
+sign-off power table and OpenROAD's own analysis at the same activity.
+
+.. code-block:: text
+
+   ============================================  =======  ==========  ===================  ===============
+   Kind                                            Cells  Area (um2)  Sign-off power (mW)  Flow power (mW)
+   ============================================  =======  ==========  ===================  ===============
+   flops (sg13g2_sdfrbpq, sg13g2_dfr)              6,771     430,074                5.483            5.471
+   lockup latches (sg13g2_dllrq)                       5         145                0.007            0.007
+   clock gates, original                              64       1,974                0.127            0.127
+   clock gates, copies (_copyN)                      232       7,156                0.444            0.444
+   clock tree buffers (clkbuf, clk_trunk)          1,702      31,473                5.563            5.563
+   clock tree dummy loads (clkload)                    0           0                0.000            0.000
+   clock balance delay cells (clkdelay)              536       5,176                0.879            0.879
+   synthesis logic, anonymous (_N_)               24,730     233,599                0.315            0.315
+   synthesis logic, module path                        2          40                0.013            0.013
+   synthesis buffers, anonymous (_N_)                  0           0                0.000            0.000
+   tie cells                                          91         660                0.000            0.000
+   antenna diodes                                    321       1,747                0.000            0.000
+   spare cells (spare_)                              686      10,846                0.000            0.000
+   repair place*                                   7,686      63,682                0.581            0.581
+   repair fanout*                                  1,339      10,021                0.010            0.010
+   repair hold*                                    1,327      21,669                0.355            0.355
+   repair wire*                                      224       4,115                0.098            0.100
+   repair rebuffer*                                  151       1,217                0.006            0.006
+   repair holdin*                                     66         965                0.034            0.034
+   repair sram_buf*                                   64       1,355                0.007            0.005
+   repair load_slew*                                  32         550                0.008            0.008
+   decap                                          50,738     597,792                0.037            0.037
+   fill                                           27,895      74,608                0.000            0.000
+   tap                                                 0           0                0.000            0.000
+   I/O cells and corners                              75   1,152,000                8.643            8.644
+   I/O fill                                          171      72,000                0.000            0.000
+   bond pads                                          71     347,900                0.000            0.000
+   macros                                              6     478,319                2.712            2.710
+   repair cells, all prefixes                     10,889     103,575                1.099            1.099
+   standard cells without decap, fill, tap, I/O   46,029     826,466               13.931           13.919
+   all instances                                 124,985   3,549,086               25.322           25.310
+
+Own checks
+----------
+
+Every own check passed (``PASS  own checks``), each with its damaged run:
+the floorplan and scan check, the layout check, the clock check at three
+corners (insertion 2.372 ns slow and 1.206 ns fast, skew 0.324 ns slow and
+0.306 ns fast, against 3.5 and 0.6 ns), scan shift through the four chains
+on the final netlist, the reset simulation, the output-pad antenna check
+and the cell count. ``make signoff`` ended with exit code 2 from the sign-off
+run's verdict.
+
 Not checked
 -----------
 
-Run 27's own checks ran after its sign-off run in the same ``make
-signoff``; their results are listed below as the log gave them.
+``make handoff`` was not run on run 27, whose sign-off failed. Hold into
+the ``u_dr_sram0`` address was not repaired by script on the routed
+database.

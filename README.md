@@ -32,7 +32,7 @@ corner as an estimate), with release 1.2's figures from run 25.
 | Figure | Release 1.2 | Target | Run 27 |
 |---|---|---|---|
 | Power at the workload | 31.80 mW | at most 28.5 mW | 25.32 mW |
-| Clock network power | 13.49 mW | at most 10.5 mW | 7.10 mW |
+| Clock network power | 13.49 mW | at most 10.5 mW | 7.08 mW |
 | Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 46,029, missed |
 | Standard cell area | 871,674 um2 | at most 850,000 um2 | 826,466 um2 |
 | Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.079 / +5.903 ns |
