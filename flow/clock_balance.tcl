@@ -111,6 +111,41 @@ dict for {parent group} $leaves_by_net {
 set leaves $kept_leaves
 utl::info FLW 948 "clock leaves merged: [llength $leaves] kept, $removed_leaves removed"
 
+# ------------------------------------------------------------------------------
+# Fanout of the tree's buffers
+# ------------------------------------------------------------------------------
+
+# The builder gave the root buffer of some gated subtrees of up to 64
+# registers more than eight leaves (13 on run 27's fetch_clk of g_unit[0]),
+# over the Liberty fanout limit. Such a buffer's loads go to new
+# sg13g2_buf_8 cells below it, eight at most each, by location.
+set split_buffers 0
+estimate_parasitics -placement
+foreach inst [$balance_block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set loads [::nufenen::clock_loads $inst]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set sinks [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set span [::nufenen::dbu 100000.0]
+  foreach group [::nufenen::clusters $sinks 8 $span] {
+    set pins [lmap sink $group {
+      set iterm [lindex $sink 0]
+      sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    incr split_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -buffer_name clkbuf_split_$split_buffers -net_name clkbuf_split_net_$split_buffers
+  }
+}
+utl::info FLW 949 "clock buffers added below buffers over eight loads: $split_buffers"
+
 # A buffer that drives leaf buffers and register clock pins together keeps
 # its size but moves to the centre of its loads too. Run 14 left one at the
 # tree builder's branch point, 700 um from its loads, and the register on

@@ -297,6 +297,7 @@ proc ::nufenen::buffer_macro_pin {iterm master_name} {
   return 1
 }
 set far [::nufenen::dbu 150.0]
+set far_input [::nufenen::dbu 550.0]
 foreach macro [::nufenen::instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -305,8 +306,23 @@ foreach macro [::nufenen::instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
     }
     set pin [get_pins -quiet "[$macro getName]/[[$iterm getMTerm] getName]"]
     if {[$iterm isInputSignal]} {
-      # Tie cells and nets driven from a port are left as they are.
-      if {[llength $pin] == 0 || [get_property $pin slew_max] <= 0.50} {
+      # Tie cells and nets driven from a port are left as they are. An input
+      # driven from more than 550 um away is buffered whatever its slew
+      # here: run 27's lb_sram1 A_DIN[19], 620 um from its sg13g2_buf_2,
+      # passed at 0.50 ns in this view and read 0.620 ns in sign-off. On
+      # run 27's route 21 of 534 macro inputs lie that far from their
+      # drivers, and 140 beyond 300 um.
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      set distance 0
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found dx dy
+        lassign [$iterm getAvgXY] found px py
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      }
+      if {[get_property $pin slew_max] <= 0.50 && $distance <= $far_input} {
         continue
       }
       ::nufenen::buffer_macro_pin $iterm sg13g2_buf_4
