@@ -677,7 +677,9 @@ pins, and every buffer that drives only such leaves to ``sg13g2_buf_8`` at
 the centre of its leaves, before the tree is legalized and balanced. The
 builder filled its leaves with four registers on average, so the registers
 below the leaf buffers of each net are clustered again, eight at most within
-260 um, and the leaf buffers left over are removed. The builder's dummy
+260 um, and the leaf buffers left over are removed. A tree buffer that still
+drives more than eight loads gets ``sg13g2_buf_8`` cells below it, eight
+loads each. The builder's dummy
 loads are not used. The levels from the pad are as follows.
 
 =====================  ========================  ====================================================

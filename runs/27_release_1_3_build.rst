@@ -115,13 +115,24 @@ Sign-off reads +0.079 ns on the same layout. Hold at the fast corner reads
 What follows
 ------------
 
-Commit ``a2d1f0d`` merges leaves within 260 um, which on run 27's placement
-kept 1,111 leaf buffers against 1,259 and needed 1,068 hold buffers on the
-global routes against 1,213 (a trial to global route, 45,438 cells against
-45,730). The release run must also take the two electrical misses and the
-hold at the ``u_dr_sram0`` address: clock nets split to the fanout limit
-after the leaf merge, the ``A_DIN`` net buffered, and the macro address pins
-given more hold margin. None of these was run in run 27.
+Three changes since run 27 are for the release run, and none of them has
+been through a route:
+
+- Commit ``a2d1f0d`` merges leaves within 260 um, which on run 27's
+  placement kept 1,111 leaf buffers against 1,259 and needed 1,068 hold
+  buffers on the global routes against 1,213 (a trial to global route,
+  45,438 cells against 45,730).
+- Commit ``1b06c6b`` gives a clock buffer with more than eight loads after
+  the leaf merge ``sg13g2_buf_8`` cells below it, eight loads each. On run
+  27's placement it added 4 buffers and left no clock buffer over 8 loads,
+  with the same worst clock-pin slew on placement parasitics.
+- The same commit buffers an SRAM input in the post-route stage when its
+  driver lies more than 550 um away, whatever its slew in the stage's own
+  view. Run on run 27's route up to its repair, the stage buffered 78 SRAM
+  pins against 64, ``lb_sram1`` ``A_DIN[19]`` among them.
+
+Hold into the ``u_dr_sram0`` address at the fast corner (+0.052 ns against
+the target of +0.069 ns) has no fix yet.
 
 Power by kind
 -------------
