@@ -130,7 +130,8 @@ The commands are listed below. CI runs the first, the test command.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, keep-out, pad-side, scan-flop and scan-chain targets, and the same check on a damaged database, which must fail |
 | `make signoff` | the whole flow to GDS, then `signoff run --record` (`make signoff-run`) and every own check (`make own-checks`), the checks even when the run fails; fails if either did |
-| `make own-checks` | floorplan, layout, clock, scan shift, reset and output-pad antenna checks, each with its damaged run |
+| `make own-checks` | floorplan, layout, clock, scan shift, reset and output-pad antenna checks and the cell count, each with its damaged run |
+| `make cell-count` | cells, area and power at the workload by kind, from the sign-off run's power table and OpenROAD's own analysis at the same activity, in `build/cell_count.rst` |
 | `make picture` | the routed chip for `runs/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the database that the last sign-off run checked: GDS, LVS and simulation netlists, abstract LEF, Liberty models per corner, SPEF, SDC, timing, port margin and IR reports, pad map; the pad map is compared with `doc/pad_map.tsv`, and the port margin report and the pad-map comparison are each seen to fail on a damaged input |
 | `make pad-map` | the pad map `doc/pad_map.rst`, `doc/pad_ring.png` and `doc/pad_map.tsv` from the same database |
