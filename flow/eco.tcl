@@ -353,8 +353,19 @@ utl::info FLW 983 "SRAM pins buffered: $macro_pins_buffered"
 repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
 # Hold repair keeps the setup margin: on run 21's route setup repair reached
-# +0.139 ns and the hold buffers after it took that to +0.032 ns.
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.15 -max_passes 6
+# +0.139 ns and the hold buffers after it took that to +0.032 ns. Its
+# margin of 0.09 ns is 21 ps over the fast corner's goal, since register
+# inputs lost up to 10 ps in run 27's route after this stage; SRAM inputs
+# get the guard of setup.tcl on top.
+foreach mode $modes {
+  ::nufenen::command_mode $mode
+  ::nufenen::sram_hold_guard 1
+}
+repair_timing -hold -hold_margin 0.09 -setup_margin 0.15 -max_passes 6
+foreach mode $modes {
+  ::nufenen::command_mode $mode
+  ::nufenen::sram_hold_guard 0
+}
 ::nufenen::eco_report "repaired"
 
 # ------------------------------------------------------------------------------

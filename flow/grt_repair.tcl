@@ -59,7 +59,9 @@ set_dont_touch [get_cells -quiet holdin_*]
 # Hold is repaired here to 0.08 ns, the post-route stage's own margin. A
 # margin of 0.1 ns added 1,543 delay cells on the global routes of run 26's
 # trials, and 0.05 ns 894, but left -0.045 ns for the routed design.
+::nufenen::sram_hold_guard 1
 ::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.08 -max_passes 8}
+::nufenen::sram_hold_guard 0
 # Hold repair puts its delay cells at the driver and leaves the long wire
 # behind them: on run 18's route a sg13g2_dlygate4sd3_1 drove 91 fF of wire
 # into lb_sram3 A_ADDR[1] at 0.838 ns of slew against the pin's 0.595 ns.

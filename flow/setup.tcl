@@ -85,3 +85,27 @@ proc ::nufenen::clusters {sinks size span} {
   return [concat [clusters [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
                  [clusters [lrange $sorted $first end] $size $span]]
 }
+
+# Hold at the SRAM inputs is repaired with 40 ps more than the constraints'
+# 50 ps of hold uncertainty, on the macros' clock pins alone. The macro's
+# fast Liberty asks 0.31 ns of hold at its address pins, and its long input
+# wires move most when the chip is routed again: on run 27 an SRAM input
+# came out of the post-route stage's route 28 ps below the repair margin
+# (u_dr_sram0 A_BIST_ADDR[4] at +0.052 ns), where register inputs lost at
+# most 10 ps. The guard is taken off again before slack is reported.
+proc ::nufenen::sram_hold_guard {on} {
+  set pins {}
+  foreach macro [instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+    foreach clock_pin {A_CLK A_BIST_CLK} {
+      lappend pins {*}[get_pins "[$macro getName]/$clock_pin"]
+    }
+  }
+  if {[llength $pins] != 12} {
+    error "SRAM clock pins found: [llength $pins], not 12"
+  }
+  if {$on} {
+    set_clock_uncertainty -hold 0.09 $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
