@@ -1011,6 +1011,18 @@ flow step that covers it.
        tool's default enable activity, used only to rank the trials. The
        targets are judged on sign-off power at the workload.
      - Release 1.3 sign-off, ``power``
+   * - DR-94
+     - Run 27 met its hold repair margin after the post-route stage's
+       repair, but the stage's new route of the whole chip left
+       ``u_dr_sram0`` ``A_BIST_ADDR[4]`` at +0.052 ns at the fast corner,
+       against the goal of +0.069 ns. SRAM inputs fell up to 28 ps below
+       the margin of 0.08 ns and register inputs up to 10 ps.
+     - medium
+     - Hold at the macro inputs is repaired with 40 ps more hold
+       uncertainty on the macros' clock pins, on the global routes and
+       after routing, and the post-route stage repairs hold to 0.09 ns.
+       Sign-off times the constraints as written.
+     - Release 1.3 release run, sign-off ``goals``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -309,7 +309,11 @@ period. ``A_DOUT`` therefore feeds a capture register placed at the macro pins
 with no logic in between, and decoding happens in the next stage. Address,
 data and enables come from registers one cycle ahead of the macros (the grant
 stage). The address inputs have hold times up to 0.85 ns at the slow corner,
-so hold repair is expected at the macro inputs.
+so hold repair is expected at the macro inputs. The flow repairs them with
+40 ps more hold uncertainty than the constraints' 50 ps, set on the macros'
+clock pins for its repair steps alone, because their long input wires move
+most when the chip is routed again (run 27: 28 ps below the repair margin at
+``u_dr_sram0`` ``A_BIST_ADDR[4]``, against at most 10 ps at register inputs).
 
 6 Pipeline, throughput and latency
 ==================================
