@@ -94,6 +94,18 @@ timed with clock nets that match extraction. Either would be judged by the
 hold cells left and the fast-corner hold after the post-route stage's
 route.
 
+The first was tried once on run 27's route, and failed. After the stage's
+repair (hold +0.075 ns at the fast corner, with the SRAM guard), each
+``hold*`` cell whose input pin kept +0.09 ns of hold slack was taken out
+with ``remove_buffers``, one at a time in name order. 1,218 of 1,434 went,
+and the stage's timer then read -0.246 ns of hold at the fast corner, -0.487
+ns at the slow one and -8.3 ns of setup, which shows that the merged nets
+had lost their extracted parasitics and that the pin slack was no longer a
+valid guide. Inside the stage's incremental global route the first removal
+stopped on GRT-0703 (no segment at the pin). The trial was stopped before
+its route. A working version needs the merged nets' parasitics, so it
+belongs after a route and an extraction, as an ECO of its own.
+
 Not checked
 -----------
 
