@@ -463,10 +463,12 @@ utl::info FLW 973 "wires removed for routing again: $destroyed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# As in the flow's route (MAX_REPAIR_ANTENNAS_ITER_DRT): up to three rounds
-# of diodes, each followed by a route. Run 19 stopped after two rounds with
-# one net over the ratio.
-foreach round {1 2 3} {
+# Up to five rounds of diodes, each followed by a route. Run 19 stopped
+# after two rounds with one net over the ratio, and run 28 after three with
+# one (_01300_ at place22709/A, 202.87 against 200 on Metal2), which sign-off
+# failed. Rounds after the first touch only a few nets: run 28 went from 23
+# nets to 3, 2 and 1.
+foreach round {1 2 3 4 5} {
   if {![check_antennas]} {
     break
   }
