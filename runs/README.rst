@@ -42,6 +42,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 25     GDS, sign-off       +0.060     0.0         +0.069     0 / 0           0         871,674
 26     global route        in record  n/a         in record  in record       not run   in record
 27     GDS, sign-off       +0.079     0.0         +0.052     0 / 0           0         826,466
+28     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,272
+29     placement           in record  n/a         in record  not run         not run   in record
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -92,4 +94,6 @@ clone; its row gives release 1.2's sign-off run, whose figures equal
 release 1.1's in the same build. Run 26 counted release 1.2's cells and power by kind
 and tried clock tree settings for release 1.3 up to the global route; its
 figures are in its record. Run 27 is the first build of release 1.3; its row
-gives its sign-off run.
+gives its sign-off run. Run 28 is release 1.3's first release run from a fresh clone,
+read like run 15. Run 29 compared fanout trees at placement and traced the
+hold cells of run 27; its figures are in its record.

@@ -329,3 +329,116 @@ the two GDS files, and compares the pad map of both databases. The pad map
 document was generated from release 1.1's final database and its table for
 comparison (``doc/pad_map.tsv``) from release 1.2's, whose pad rows are
 equal. The integration notes hold release 1.2's figures for integration.
+
+8 Targets and results of release 1.2
+====================================
+
+The table gives each target of the specification against what release 1.2
+measured. Testbench and layout figures come from run 21 and its sign-off run
+(extracted parasitics), commit ``2465530``, unless stated. Run 25 rebuilt
+release 1.1 at commit ``8a94a0b`` and read the same figures, and release 1.2's
+are the same except where section 2 says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Engine cycles per event
+     - at most 11
+     - 10
+     - testbench, ``+test=workload``
+   * - Trigger capture to header write
+     - at most 24 cycles
+     - 20
+     - testbench, ``+test=workload``
+   * - Starting core utilization
+     - 52%
+     - 52.1% (core 1,481.76 um, die 2,160 um)
+     - ``make check-layout``
+   * - Final core utilization
+     - reported
+     - 61.4% of the core in cells and macros, fill and decap left out
+     - ``make check-layout``
+   * - Placed instances
+     - about 49,000 (corrected from 31,000, specification section 4)
+     - 48,322 standard cells besides fill and decap, 6 macros (31,505 logic cells after synthesis, buffers and ties aside)
+     - sign-off ``size``
+   * - Core clock setup, slow corner
+     - 8.51 ns period
+     - met, +0.060 ns (``func``, ``bist``)
+     - sign-off ``slack``
+   * - Hold, every corner
+     - met
+     - met: +0.069 ns fast, +0.134 ns typical, +0.236 ns slow; ``shift`` +0.072 ns fast
+     - sign-off ``slack``
+   * - Slew, load and fanout limits, SRAM pins included
+     - met
+     - met at every corner and mode
+     - sign-off ``electrical``
+   * - Reset recovery in ``shift``
+     - met
+     - met (tester timing from the ``clk`` pin)
+     - sign-off ``slack``
+   * - Clock insertion from the ``clk`` pad
+     - at most 3.5 ns
+     - 2.447 ns slow, 1.615 ns typical, 1.212 ns fast
+     - ``make check-clock``
+   * - Clock skew
+     - at most 0.6 ns
+     - 0.355 ns slow, 0.256 ns typical, 0.278 ns fast
+     - ``make check-clock``
+   * - Clock-pin slew, typical corner
+     - at most 150 ps
+     - 99.8 ps
+     - sign-off ``clocks``
+   * - Port skew in ``shift``
+     - 3% of 50 ns
+     - 0.836 ns (``spi_miso`` register)
+     - sign-off ``clocks``
+   * - Global-route overflow
+     - none
+     - 0
+     - run 21
+   * - Router violations
+     - none
+     - 0
+     - run 21, sign-off ``routing``
+   * - Antennas
+     - none
+     - 0 nets over the ratio
+     - sign-off ``antenna``
+   * - Decap share of the empty sites
+     - at least half
+     - 67.6%
+     - ``make check-layout``
+   * - Spare groups within 250 um of every cell
+     - yes
+     - 49 groups, worst 156.7 um, all inputs tied
+     - ``make check-layout``
+   * - Power at the workload
+     - (reported)
+     - 31.8 mW, 13.5 mW of it in the clock network (typical corner, an estimate)
+     - sign-off ``power``
+   * - Static IR drop
+     - at most 1.6% at the workload's power
+     - 0.214% VDD, 0.207% VSS, fed at the ten core pads' straps
+     - sign-off ``ir``
+   * - DRC
+     - clean
+     - clean, density rules included
+     - sign-off ``drc``
+   * - LVS
+     - clean
+     - clean (macros, pads and bond pads as the kit's black boxes)
+     - sign-off ``lvs``
+   * - Scan chains
+     - four, in placement order
+     - 1,693, 1,693, 1,692, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with ``spi_cs_n`` toggling and no SRAM enabled while ``scan_en`` is high
+     - ``make scan-shift``
+   * - Reset: no unknown control output
+     - yes
+     - control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist
+     - ``make reset-sim``

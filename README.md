@@ -7,7 +7,7 @@ protected SRAM, and on each L1 trigger clusters the triggered crossing and
 its two neighbours into an event that leaves on four output lanes. The core
 runs at 117.5 MHz, configured over SPI, with memory BIST and full scan.
 
-![Routed chip, run 21 (release 1.2 differs in four nets)](runs/nufenen_routed.png)
+![Routed chip, release 1.3, run 28](runs/nufenen_routed.png)
 
 ## Releases
 
@@ -20,55 +20,52 @@ release are given in [Nufenen-L1DC releases](runs/releases.rst).
 |---|---|---|---|---|---|---|
 | 1.1 | `2465530` | [21](runs/21_release.rst) | `SIGNOFF OPEN`, 28 passed, not signed off | timing closure after release 1.0 (run 15): row occupied flags in the image (DR-61), clock balance groups and the post-route stage; every slack and electrical item met | `routing:top_layer`, the command's (`tool:`) | `git checkout 2465530`, `make signoff ECO=1`, `make handoff` |
 | 1.2 | `8a94a0b`, hand-off at `538de17` | [25](runs/25_release_1_2.rst) | `SIGNOFF OPEN`, 29 passed, not signed off | ECO 1, metal-only on release 1.1: a truncated event's header carries the pixel and strip counts of the event it stands for (one spare inverter, four nets routed again) | `routing:top_layer`, the command's (`tool:`); the post-route stage's reroute risk (DR-80) | `git checkout f6e4d56`, `make signoff`, `make handoff` |
-| 1.3 | `main`; run 27 built `7d932f4` | [27](runs/27_release_1_3_build.rst), first build | `SIGNOFF FAIL` on run 27: `electrical` (three gated clock subtrees' root buffers over the fanout limit of 8, one SRAM data pin at 0.620 ns of slew against 0.595 ns) and `goals` (cells, fast hold) | full-mask build with ECO 1 in the RTL; clock tree and tie cells cut for power and cells ([26](runs/26_count_and_clock_trials.rst)) | the electrical misses, placed cells 46,029 (target 46,000), fast hold +0.052 ns (target +0.069 ns), `routing:top_layer` (`tool:`); no release run yet | `make signoff`, `make handoff` |
+| 1.3 | `204cbf0`; run 28 built `6c29b68` | [28](runs/28_release_1_3_first_release_run.rst), first release run | `SIGNOFF FAIL` on run 28: `antenna` (one net at 202.87 against 200) and pending rows of run 27 left with nothing under them; every target of section 13 met | full-mask build with ECO 1 in the RTL; clock tree, tie cells and hold margins reworked for power and cells ([26](runs/26_count_and_clock_trials.rst), [27](runs/27_release_1_3_build.rst), [29](runs/29_repair_tree_and_hold_causes.rst)) | the antenna net (fixed at `204cbf0`, release run 30 not landed), `routing:top_layer` (`tool:`) | `make signoff`, `make handoff` |
 
 ## Release 1.3 targets
 
 Release 1.3 (specification, section 13) must cut power and area without
-giving away slack. The table gives its targets against run 27, its first
-build (commit `7d932f4`, sign-off at the workload, power at the typical
-corner as an estimate), with release 1.2's figures from run 25.
+giving away slack. The table gives its targets against run 28, its first
+release run (commit `6c29b68`, sign-off at the workload, power at the
+typical corner as an estimate), with release 1.2's figures from run 25.
 
-| Figure | Release 1.2 | Target | Run 27 |
+| Figure | Release 1.2 | Target | Run 28 |
 |---|---|---|---|
-| Power at the workload | 31.80 mW | at most 28.5 mW | 25.32 mW |
-| Clock network power | 13.49 mW | at most 10.5 mW | 7.08 mW |
-| Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 46,029, missed |
-| Standard cell area | 871,674 um2 | at most 850,000 um2 | 826,466 um2 |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.079 / +5.903 ns |
-| Worst hold, fast corner, `func` and `bist` / `shift` | +0.069 / +0.072 ns | at least +0.069 ns | +0.052, missed / +0.070 ns |
+| Power at the workload | 31.80 mW | at most 28.5 mW | 25.42 mW |
+| Clock network power | 13.49 mW | at most 10.5 mW | 7.22 mW |
+| Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 45,759 |
+| Standard cell area | 871,674 um2 | at most 850,000 um2 | 822,272 um2 |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.101 / +6.011 ns |
+| Worst hold, fast corner, `func` and `bist` / `shift` | +0.069 / +0.072 ns | at least +0.069 ns | +0.087 / +0.087 ns |
 
 ## Targets and results
 
-The table gives each target of the specification against what release 1.2,
-the newest release with a release run, measured. Testbench and layout figures come from run 21 and its sign-off run
-(extracted parasitics), commit `2465530`, unless stated. Run 25 rebuilt
-release 1.1 at commit `8a94a0b` and read the same figures, and release 1.2's
-are the same except where Nufenen-L1DC releases, section 2, says otherwise.
-Release 1.3 has no figures yet.
+The table gives each target of the specification against release 1.3's
+first release run, run 28 (commit `6c29b68`, extracted parasitics). Release
+1.2's figures are in Nufenen-L1DC releases, section 8.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 | testbench, `+test=workload` |
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
-| Starting core utilization | 52% | 52.1% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 61.4% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 48,322 standard cells besides fill and decap, 6 macros (31,505 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
-| Core clock setup, slow corner | 8.51 ns period | met, +0.060 ns (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | met: +0.069 ns fast, +0.134 ns typical, +0.236 ns slow; `shift` +0.072 ns fast | sign-off `slack` |
+| Starting core utilization | 52% | 52.16% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
+| Final core utilization | reported | 59.16% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,759 standard cells besides fill and decap, 6 macros (31,567 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.51 ns period | met, +0.101 ns (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | met: +0.087 ns fast, +0.135 ns typical, +0.202 ns slow; `shift` +0.087 ns fast | sign-off `slack` |
 | Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.447 ns slow, 1.615 ns typical, 1.212 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.355 ns slow, 0.256 ns typical, 0.278 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 99.8 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.836 ns (`spi_miso` register) | sign-off `clocks` |
-| Global-route overflow | none | 0 | run 21 |
-| Router violations | none | 0 | run 21, sign-off `routing` |
-| Antennas | none | 0 nets over the ratio | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 67.6% | `make check-layout` |
-| Spare groups within 250 um of every cell | yes | 49 groups, worst 156.7 um, all inputs tied | `make check-layout` |
-| Power at the workload | (reported) | 31.8 mW, 13.5 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
-| Static IR drop | at most 1.6% at the workload's power | 0.214% VDD, 0.207% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.507 ns slow, 1.619 ns typical, 1.221 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.415 ns slow, 0.266 ns typical, 0.292 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 123.1 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.877 ns (`spi_miso` register) | sign-off `clocks` |
+| Global-route overflow | none | 0 | run 28 |
+| Router violations | none | 0 | run 28, sign-off `routing` |
+| Antennas | none | missed: 1 net at 202.87 against 200 on Metal2 | sign-off `antenna` |
+| Decap share of the empty sites | at least half | 69.5% | `make check-layout` |
+| Spare groups within 250 um of every cell | yes | 49 groups, worst 155.9 um, all inputs tied | `make check-layout` |
+| Power at the workload | (reported) | 25.4 mW, 7.2 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
+| Static IR drop | at most 1.6% at the workload's power | 0.151% VDD, 0.126% VSS, fed at the ten core pads' straps | sign-off `ir` |
 | DRC | clean | clean, density rules included | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,693, 1,693, 1,692, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
@@ -76,13 +73,12 @@ Release 1.3 has no figures yet.
 
 ## Open items
 
-Release 1.3 has had one build and sign-off run (run 27), which failed
-`electrical` on three clock root buffers over the fanout limit (13, 11 and
-9 loads) and on one SRAM data pin's slew, and missed two of its own targets: placed
-cells by 29 and fast-corner hold by 17 ps (into the address of
-`u_dr_sram0`). Its release run has not been made. `make handoff` must then
-find its pad map equal to `doc/pad_map.tsv`, which was generated from
-release 1.2's final database.
+Release 1.3's first release run (run 28) met every target of its
+specification section 13 and every electrical limit. Its sign-off failed
+on one antenna net (ratio 202.87 against 200 on Metal2), which the
+post-route stage's three rounds of diodes left, and on pending rows of run
+27 that had nothing left under them. Commit `204cbf0` allows five rounds
+and keeps only the top-layer row. Its release run (run 30) has not landed.
 
 `signoff/pending` lists what the sign-off run leaves open, with its figure
 and cause. It holds one row, carried from releases 1.1 and 1.2:
@@ -91,20 +87,17 @@ and cause. It holds one row, carried from releases 1.1 and 1.2:
   their bond pads on TopMetal2. That is the command not serving a padded
   chip. Its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 47,690 routed nets of release 1.1 and 47,691 of release 1.2
-  in run 25, and 3 shapes found on a damaged copy). The item was tried
-  again in run 25 and still counts the port nets.
+  (0 shapes on 45,193 routed nets in run 28, and 3 shapes found on a
+  damaged copy). The item was tried again in run 28 and still counts the
+  port nets.
 
-Margins that are small, though met in releases 1.1 and 1.2: setup at the
-slow corner is +0.060 ns on the image load path from the window's
-`drain_set` (the path that missed by 0.188 ns before the post-route stage,
-and by 0.055 ns after the same stage on run 18's route), and hold at the
-fast corner is +0.069 ns into an SRAM data pin. The post-route stage routes
-the whole chip again, and its setup figure moved by -0.08 to -0.18 ns from
-repair to the new route in runs 20 to 22, so a rebuild that changes the
-route, as release 1.3's will, can miss again. Routing only the changed nets
-does not help (run 24): it lost 128 ps on a net that the held wires pushed
-from Metal5 to Metal3 (DR-80).
+About 1,200 of release 1.3's 1,277 hold cells were inserted on the global
+routes, whose clock estimate reads more skew than extraction, and most of
+them are not needed in sign-off's view (run 29). Taking them out after the
+route is not yet done. The post-route stage routes the whole chip again,
+and its setup moved by +37 ps from repair to the new route in run 28 (runs
+20 to 22: -0.08 to -0.18 ns). A rebuild that changes the route can move it
+again (DR-80).
 
 ## Tools
 
