@@ -13,16 +13,13 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.2, built and signed off in run 25.
-Release 1.2 is release 1.1's layout with ECO 1, a metal-only change by which
-the header of a truncated event carries the pixel and strip counts of the
-event that it stands for. The interface specification of release 1.2 goes
-with the views (section 11), and section 6 gives what the change means for
-a receiver. Every figure below was measured in run 25, on release 1.2's
-sign-off run and the hand-off reports built from it. Release 1.1's sign-off
-run in the same build gave the same figures except where a section says
-otherwise. The chip is not signed off, and section 12 lists what is still
-open.
+The hand-off views are those of release 1.3, built in run 28 from commit
+``6c29b68``. Release 1.3 is a full new layout, from synthesis to the filled
+GDS, whose RTL includes ECO 1, by which the header of a truncated event
+carries the pixel and strip counts of the event that it stands for (interface
+specification, section 4). Every figure below was measured in run 28, on
+release 1.3's sign-off run and the hand-off reports built from it. The chip
+is not signed off, and section 12 lists what is still open.
 
 1 Supplies and power
 ====================
@@ -47,13 +44,13 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of release 1.2 computed 31.80 mW for the testbench's
-sustained workload (``+test=workload``, triggers at the minimum spacing with
-full frames) in ``func`` mode at the typical corner, with extracted
-parasitics. Of this, 8.65 mW is dissipated in the pads, almost all of it by
-the five output pads driving 5 pF each, and is drawn from IOVDD. The
-remaining 23.15 mW is the core's, 13.49 mW of it in the clock network, and
-is drawn from VDD. This is the split that the sign-off IR analysis uses.
+The sign-off run of release 1.3 in run 28 computed 25.42 mW for the
+testbench's sustained workload (``+test=workload``, triggers at the minimum
+spacing with full frames) in ``func`` mode at the typical corner, with
+extracted parasitics. Of this, 8.64 mW is dissipated in the pads, almost all
+of it by the five output pads driving 5 pF each, and is drawn from IOVDD. The
+remaining 16.78 mW is the core's, 7.22 mW of it in the clock network, and is
+drawn from VDD. This is the split that the sign-off IR analysis uses.
 
 The power figures are estimates. They were computed at the typical corner
 only, with activity from a simulation without cell delays, so glitch power
@@ -66,21 +63,21 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     19.3 mA           24.1 mA           3.9 mA         4.8 mA
-VSS      5     19.3 mA           24.1 mA           3.9 mA         4.8 mA
+VDD      5     14.0 mA           17.5 mA           2.8 mA         3.5 mA
+VSS      5     14.0 mA           17.5 mA           2.8 mA         3.5 mA
 IOVDD    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 25 the static drop at the workload was 2.57 mV
-(0.214%) on VDD and 2.48 mV (0.207%) on VSS against 1.6%, so about 3.2 mV
-(0.27%) and 3.1 mV (0.26%) at 1.25 times the power against the 2% limit.
-The worst points are at ``clkdelay_32225804`` (1,319.11, 1,213.66 um) on
-VDD and at ``clkdelay_35725839`` (1,243.38, 1,217.46 um) on VSS, both delay
-cells of the core clock tree. The analysis feeds each rail at the strap of
-each of its five pads. The drop rests on the estimated core power above and
-is an estimate too.
+(section 10) is set. In run 28 the static drop at the workload was 1.81 mV
+(0.151%) on VDD and 1.52 mV (0.126%) on VSS against 1.6%, so about 2.3 mV
+(0.19%) and 1.9 mV (0.16%) at 1.25 times the power against the 2% limit.
+The worst points are at ``clkbuf_leaf_16_clk_core`` (1,290.48, 1,598.43 um)
+on VDD and at ``clkbuf_4_8__f_clk_core`` (1,277.04, 1,345.29 um) on VSS,
+both buffers of the core clock tree. The analysis feeds each rail at the
+strap of each of its five pads. The drop rests on the estimated core power
+above and is an estimate too.
 
 2 Power-up and reset
 ====================
@@ -131,22 +128,22 @@ The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
 margin column gives the worst slack at the pins in ``func`` mode over the
-three corners, from the hand-off report ``port_margins.tsv`` of run 25, which
+three corners, from the hand-off report ``port_margins.tsv`` of run 28, which
 times the sign-off run's parasitics and constraints (``bist`` gives the same
 figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 25
+Ports                       Reference             Requirement                               Margin in run 28
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.08 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.33 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 3.19 ns (slow), hold 3.06 ns
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.22 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.27 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.88 ns (slow), hold 3.19 ns
                                                   after it                                  (slow)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.64 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 5.03 ns (slow) and
-                                                                                            removal 0.38 ns (fast, both
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.27 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 5.57 ns (slow) and
+                                                                                            removal 0.33 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.43 ns (slow), hold 52.9 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.53 ns (slow), hold 52.8 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -162,12 +159,12 @@ period.
 The ``fe_data`` margin is that of the lanes other than the four scan
 inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
 lists apart because they also reach the first flops of chains 0 to 3
-(section 9). In run 25 the paths from the scan inputs met setup by 2.23 ns at
-the slow corner and hold by 0.82 ns at the fast corner in ``func`` mode.
+(section 9). In run 28 the paths from the scan inputs met setup by 1.79 ns at
+the slow corner and hold by 0.78 ns at the fast corner in ``func`` mode.
 
-``spi_miso`` met its 40 ns output budget by 1.43 ns at the slow corner in
-run 25, so a master that samples exactly 40 ns after the falling edge has
-about 1.4 ns of margin there. The SPI frame timing is listed below.
+``spi_miso`` met its 40 ns output budget by 1.53 ns at the slow corner in
+run 28, so a master that samples exactly 40 ns after the falling edge has
+about 1.5 ns of margin there. The SPI frame timing is listed below.
 
 =============================================  ========  ========
 Parameter                                      Min       Max
@@ -227,9 +224,9 @@ idle words even if it starts late. The procedure is as follows.
    whole event and takes one word. Otherwise the event takes
    ceil((32 + 14P + 10S) / 64) words, with P and S the pixel and strip
    counts of the header. Do not search for the idle word inside an event.
-   Release 1.1 wrote counts of 0 into a truncated header, so a receiver that
-   took the word count from P and S alone worked there. On release 1.2 it
-   loses the word boundary at the first truncated event.
+   Releases 1.2 and later put the counts of the event into a truncated
+   header (release 1.1 wrote 0), so a receiver that takes the word count
+   from P and S alone loses the word boundary at the first truncated event.
 5. Realign after every ``rst_n``, ``core_reset`` and BIST, because the lanes
    may stop within a word.
 
@@ -299,7 +296,7 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 25. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 28. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
 of the spare groups are not in any chain, and each of their pins is tied.
 
@@ -315,12 +312,12 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. In run 25 the
-scan clock reached the registers 0.98 ns (fast corner) to 2.21 ns (slow
-corner) after the pin on average, and 3.05 ns at most (slow, the
+are valid 10 ns before the next edge and held 0 ns after it. In run 28 the
+scan clock reached the registers 0.97 ns (fast corner) to 2.21 ns (slow
+corner) after the pin on average, and 3.09 ns at most (slow, the
 ``spi_miso`` register). Inputs that change 3 ns after the edge therefore
-hold every first flop of a chain without delay cells, by 3.57 ns at the fast
-corner, and the scan outputs hold by 2.23 ns.
+hold every first flop of a chain without delay cells, by 3.49 ns at the fast
+corner, and the scan outputs hold by 2.20 ns (fast).
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -350,46 +347,48 @@ the outputs after the chain length.
 10 Sign-off coverage
 ====================
 
-The chip is signed off as one flat level in the ``func``, ``shift`` and
+Sign-off checks the chip as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). Release 1.2's sign-off run in run 25
-ended with SIGNOFF OPEN, as did release 1.1's in the same build. Release
-1.2's checks are summarized below.
+25 C and fast 1.32 V -40 C (min RC). Release 1.3's sign-off run in run 28
+ended with SIGNOFF FAIL, with 25 checks passed. Its checks are summarized
+below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 25
+Checks                                          Result in run 28
 ==============================================  ====================================================
-design, bench, coverage, mutants, gatesim,      passed (29 checks)
-size, equiv, rtl, structure, crossings,
-placement, macros, grid, antenna, power, ir,
+lock, design, bench, coverage, mutants,         passed (25 checks)
+gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, ir,
 lvs, drc, corners, parasitics, constrained,
-exceptions, sdc, clocks, electrical, slack,
-lock, goals, frozen
-frozen                                          passed: ports, pins and their order, outline,
-                                                clock tree, base layers (every cell in its place,
-                                                fill included) and TopMetal1 and 2 with their
-                                                vias unchanged from release 1.1; 4 nets routed
-                                                again
-equiv                                           passed: the layout equals the netlist of the
-                                                patched RTL
-slack                                           passed: worst setup +0.060 ns at the slow corner
-                                                (``func``, ``bist``), worst hold +0.069 ns at the
-                                                fast corner, ``shift`` hold +0.072 ns
-electrical                                      passed: no pin over its slew, load or fanout
-                                                limit, the SRAM pins included
-clocks                                          passed: clock-pin slew 99.8 ps at typical, port
-                                                skew in ``shift`` 0.836 ns
+exceptions, sdc, clocks, slack
+equiv                                           passed: the final netlist equals the synthesized
+                                                one (6,771 registers and 936 macro inputs),
+                                                compared with ``scan_en`` and ``test_mode`` at 0
+slack                                           passed: worst setup +0.101 ns at the slow corner
+                                                (``func``, ``bist``), worst hold +0.087 ns at the
+                                                fast corner in every mode
+clocks                                          passed: clock-pin slew 123.1 ps at typical, port
+                                                skew in ``shift`` 0.877 ns
+antenna                                         failed: net ``_01300_`` at a ratio of 202.87
+                                                against 200 on Metal2 at ``place22709/A``
+electrical                                      failed only on 12 fanout and slew rows of
+                                                ``signoff/pending`` left from run 27, with nothing
+                                                under them. No pin is over its slew, load or
+                                                fanout limit, the SRAM pins included.
+goals                                           failed only on 3 pending rows left from run 27
+                                                (placed cells, fast hold in ``func`` and ``bist``),
+                                                with nothing under them. All 13 goals were met.
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
                                                 shorts and rule violations)
-rebuilt, levels, faults, record                 not applicable
+frozen, rebuilt, levels, faults, record         not applicable
 ==============================================  ====================================================
 
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 47,691 routed nets of release 1.2.
+wire or via above Metal5 on 45,193 routed nets in run 28.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -404,9 +403,10 @@ The following was not covered by sign-off, or only as an estimate.
   strap, with ideal supplies. The pad ring's rail, the pads' own current and
   the IOVDD and IOVSS nets were not analysed, and the solver's
   electromigration figures were not judged.
-- The output pads' Liberty limit is 2.1 pF, below the 5 pF board load. Their
-  delay tables reach 5 pF and were used, but the load itself is beyond the
-  characterized limit.
+- The output pads' Liberty limit is 2.1 pF at the slow corner and 4.2 pF at
+  the typical one, below the 5 pF board load. Sign-off holds their load to
+  the range of their delay tables (up to 15 pF) instead, so the delays at
+  5 pF were used, but the load itself is beyond the characterized limit.
 - The SRAM macros, I/O cells and bond pads are the kit's and are black boxes
   in LVS. Only their pins are compared.
 - The hand-off Liberty is an abstract model of the ports extracted in
@@ -420,12 +420,14 @@ The hand-off views are built from the files that the last sign-off run
 checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
-or if a view cannot be written. The views are build outputs in
-``build/handoff`` and are not kept in the repository. Release 1.2's views
-are built by ``make handoff`` at commit ``f6e4d56``, and ``make handoff
-RELEASE=1.1`` there gives those of release 1.1. Later commits build the
-views of their own layout without the ECO 1 files, and fail when its pad
-table differs from release 1.2's. Release 1.2's views are listed below.
+or if a view cannot be written. It also fails when the pad table differs from
+the one in ``doc``, which run 28 found equal. The views are build outputs in
+``build/handoff`` and are not kept in the repository. Release 1.3's views are
+built by ``make handoff`` at main, and those given here were built in run 28
+at ``6c29b68``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
+fresh clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then
+``make handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1``
+and then ``make handoff``. Release 1.3's views are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -448,9 +450,6 @@ timing reports      ``reports/timing``                        summary of every m
                                                               slack at each port group (``port_margins.tsv``)
 IR reports          ``reports/ir``                            worst static drop per rail and where, map of the drop
 pad map             ``pad_map``                               table of the 71 pads and a picture of the ring
-ECO 1               ``eco1/mask_layers.rst``,                 GDS layers that differ from release 1.1, from a per-layer
-                    ``eco1/interface.rst``                    XOR of the two files, and the interface specification with
-                                                              ECO 1's change
 ==================  ========================================  ============================================================
 
 The Liberty models are written in one OpenROAD session per corner, because
@@ -463,21 +462,30 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.2 (run 25) is the latest layout. Its sign-off run met every
-slack, electrical, DRC, LVS and frozen item, and the chip is not signed off
-only because of the top-layer item of ``routing``, as for release 1.1:
+Release 1.3 (run 28) is the latest layout. Its sign-off run met every
+timing, electrical, DRC, LVS, IR and power item and every target of the
+specification (section 13), but ended with SIGNOFF FAIL. The items that
+failed or stayed open are listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 25
+Item                            Figure in run 28
 ==============================  ==================================================================
+Antenna check                   net ``_01300_`` at a ratio of 202.87 against 200 on Metal2 at
+                                ``place22709/A``, left after the post-route stage's third round
+                                of antenna diodes. Commit ``204cbf0`` allows five rounds, and its
+                                release run (run 30) has not finished.
+Pending rows of run 27          12 rows of ``electrical`` and 3 of ``goals`` with nothing left
+                                under them, which sign-off fails. Commit ``204cbf0`` removes them.
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
-                                ``signoff/pending``); no signal or clock wire or via lies above
-                                Metal5
+                                ``signoff/pending``). No signal or clock wire or via lies above
+                                Metal5.
 ==============================  ==================================================================
 
-The smallest margins are setup at the slow corner, +0.060 ns on the image
-load path, and hold at the fast corner, +0.069 ns into an SRAM data pin.
+The smallest margins are setup at the slow corner, +0.101 ns on the
+clock-gating check of an image row's gate copy
+(``g_row[7].u_gate.u_cell_copy4``) from ``u_build.pixel_count[0]``, and hold
+at the fast corner, +0.087 ns into the scan data pin of an image register.
 Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the
-SRAM pin limits and the slow corner's clock skew; runs 17 to 21 closed them
-(``runs/``).
+SRAM pin limits and the slow corner's clock skew, which runs 17 to 21 closed
+(Nufenen-L1DC releases, section 4).
