@@ -13,12 +13,14 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.3, built in run 28 from commit
-``6c29b68``. Release 1.3 is a full new layout, from synthesis to the filled
+The hand-off views are those of release 1.3's release run, run 30, built
+from commit ``204cbf0``. Release 1.3 is a full new layout, from synthesis to the filled
 GDS, whose RTL includes ECO 1, by which the header of a truncated event
 carries the pixel and strip counts of the event that it stands for (interface
-specification, section 4). Every figure below was measured in run 28, on
-release 1.3's sign-off run and the hand-off reports built from it. The chip
+specification, section 4). Every figure below was measured in run 28, the first
+release run at ``6c29b68``, on its sign-off run and the hand-off reports
+built from it. Run 30 repeated the same layout with two more antenna
+diodes and read the same figures. The chip
 is not signed off, and section 12 lists what is still open.
 
 1 Supplies and power
@@ -462,20 +464,17 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.3 (run 28) is the latest layout. Its sign-off run met every
-timing, electrical, DRC, LVS, IR and power item and every target of the
-specification (section 13), but ended with SIGNOFF FAIL. The items that
-failed or stayed open are listed below.
+Release 1.3's release run (run 30) is the latest layout. Its sign-off run
+met every timing, electrical, DRC, LVS, IR and power item and every target
+of the specification (section 13), but ended with SIGNOFF FAIL on one
+antenna net. The items that failed or stayed open are listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 28
+Item                            Figure in run 30
 ==============================  ==================================================================
 Antenna check                   net ``_01300_`` at a ratio of 202.87 against 200 on Metal2 at
-                                ``place22709/A``, left after the post-route stage's third round
-                                of antenna diodes. Commit ``204cbf0`` allows five rounds, and its
-                                release run (run 30) has not finished.
-Pending rows of run 27          12 rows of ``electrical`` and 3 of ``goals`` with nothing left
-                                under them, which sign-off fails. Commit ``204cbf0`` removes them.
+                                ``place22709/A``, left after the post-route stage's five rounds
+                                of antenna diodes, whose diodes land 57 to 180 um from the gate
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
                                 ``signoff/pending``). No signal or clock wire or via lies above

@@ -38,7 +38,8 @@ signal and clock nets.
 
 The fixes are in commit ``204cbf0``: the post-route stage allows up to five
 rounds of diodes, and the pending list holds the top-layer row alone.
-Run 30 is the release run at that commit.
+Run 30 is the release run at that commit; its two more rounds did not
+mend the net.
 
 Figures
 -------
@@ -149,5 +150,5 @@ found the pad map equal to ``doc/pad_map.tsv``.
 Not checked
 -----------
 
-The one antenna net was not repaired on run 28's database. Run 30 repeats
-the build with the fix.
+The one antenna net was not repaired on run 28's database. Run 30 repeated
+the build with five rounds, and the net stayed over the ratio.

@@ -44,6 +44,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 27     GDS, sign-off       +0.079     0.0         +0.052     0 / 0           0         826,466
 28     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,272
 29     placement           in record  n/a         in record  not run         not run   in record
+30     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,282
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -84,7 +85,7 @@ figures are the stage's own timing on a fresh extraction of its route at
 sign-off's corner capacitance, and their DRC column the router's count.
 Run 21 is release 1.1, built from a fresh clone with the post-route stage,
 and read like run 15. The picture ``nufenen_placed.png`` shows run 12
-after detailed placement, ``nufenen_routed.png`` run 21 routed. Run 23 rebuilt
+after detailed placement, ``nufenen_routed.png`` run 21 routed, until run 30. Run 23 rebuilt
 release 1.1 with ``make`` and took it through ECO 1 (release 1.2); its row
 gives the ECO's sign-off run, whose figures equal release 1.1's. Run 24 routed only
 the post-route stage's changed nets on a copy of the first route; its row
@@ -96,4 +97,6 @@ and tried clock tree settings for release 1.3 up to the global route; its
 figures are in its record. Run 27 is the first build of release 1.3; its row
 gives its sign-off run. Run 28 is release 1.3's first release run from a fresh clone,
 read like run 15. Run 29 compared fanout trees at placement and traced the
-hold cells of run 27; its figures are in its record.
+hold cells of run 27; its figures are in its record. Run 30 is release
+1.3's release run from a fresh clone, read like run 15; the picture
+``nufenen_routed.png`` now shows it.
