@@ -463,18 +463,65 @@ utl::info FLW 973 "wires removed for routing again: $destroyed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# Up to five rounds of diodes, each followed by a route. Run 19 stopped
-# after two rounds with one net over the ratio, and run 28 after three with
-# one (_01300_ at place22709/A, 202.87 against 200 on Metal2), which sign-off
-# failed. Rounds after the first touch only a few nets: run 28 went from 23
-# nets to 3, 2 and 1.
-foreach round {1 2 3 4 5} {
-  if {![check_antennas]} {
+# Antenna rounds
+#
+# Decap fills every gap, so repair_antennas legalized run 30's diodes for
+# place22709/A 57 to 180 um from the gate, and five rounds left it at 202.87
+# against 200 on Metal2. Before each round the decap within 8 um of each
+# gate pin over the ratio is taken out, so that its diode lands beside it.
+# Fill cells close those sites after routing.
+proc ::nufenen::antenna_pins {report} {
+  set nets [check_antennas -report_file $report]
+  set source [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $source
+  if {$nets > 0 && [llength $pins] == 0} {
+    error "$report: $nets nets over the antenna ratio, but no pin read from the report"
+  }
+  return $pins
+}
+
+set antenna_report $::env(REPORTS_DIR)/5_4_eco_antenna_round.log
+set antenna_freed 0
+foreach round {1 2 3 4 5 6 7 8} {
+  set pins [::nufenen::antenna_pins $antenna_report]
+  utl::info FLW 990 "antenna round $round: [llength $pins] gate pins over the ratio ([join $pins])"
+  if {[llength $pins] == 0} {
     break
+  }
+  set margin [::nufenen::dbu 8.0]
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [[::nufenen::block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    set box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach decap [[::nufenen::block] getInsts] {
+      if {![string match DECAP_* [$decap getName]]} {
+        continue
+      }
+      set decap_box [$decap getBBox]
+      if {[$decap_box xMax] > $x0 && [$decap_box xMin] < $x1 && [$decap_box yMax] > $y0 && [$decap_box yMin] < $y1} {
+        odb::dbInst_destroy $decap
+        incr antenna_freed
+      }
+    }
   }
   repair_antennas
   detailed_route {*}$route_args
 }
+utl::info FLW 991 "decap cells taken out beside gates over the antenna ratio: $antenna_freed"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # ------------------------------------------------------------------------------
