@@ -754,11 +754,12 @@ estimated). The spare cells are placed into their sites once the clock
 tree and its repair are done, and decap fills at least half of the empty
 sites before detailed routing, so that the router sees it. The post-route
 stage takes every decap cell out before it legalizes the cells it added or
-resized, and fills the empty sites with decap again before it routes the
-chip anew. Antenna diodes follow that route in rounds. Before each round
-the decap within 8 um of every gate pin over the ratio is taken out, since
-with decap in every gap the diodes were legalized up to 180 um from their
-gates. Filler goes in after routing. The seal ring and density fill are
+resized. Antennas are then repaired on the global routes with a 20%
+margin on the ratio, and the empty sites are filled with decap again before
+the chip is routed anew. Antenna diodes follow that route in rounds. Before
+each round the decap within 8 um of every cell with a gate over the ratio
+is taken out, since with decap in every gap the diodes were legalized up to
+180 um from their gates. Filler goes in after routing. The seal ring and density fill are
 added to the GDS.
 
 10 Power grid and IR budget

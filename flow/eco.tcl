@@ -434,8 +434,6 @@ foreach inst $changed {
 utl::info FLW 979 [format "largest legalization move of a changed cell: %.1f um (%s)" $moved_max $moved_name]
 check_placement -verbose
 utl::info FLW 972 "cells added or resized [llength $changed], decap cells taken out $freed"
-source [file join [file dirname [info script]] decap.tcl]
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -461,6 +459,16 @@ foreach net [[::nufenen::block] getNets] {
 }
 utl::info FLW 973 "wires removed for routing again: $destroyed"
 
+# Antennas are repaired on the global routes first, with a 20% margin on
+# the ratio, while the decap is out, so that these diodes land beside their
+# gates. On run 30's database this put 45 diodes on 12 nets; the route after
+# it still left 22 gates over the ratio (23 without it), which the rounds
+# below mend.
+repair_antennas -iterations 3 -ratio_margin 20
+check_placement -verbose
+source [file join [file dirname [info script]] decap.tcl]
+check_placement -verbose
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # Antenna rounds
@@ -468,52 +476,50 @@ detailed_route {*}$route_args
 # Decap fills every gap, so repair_antennas legalized run 30's diodes for
 # place22709/A 57 to 180 um from the gate, and five rounds left it at 202.87
 # against 200 on Metal2. Before each round the decap within 8 um of each
-# gate pin over the ratio is taken out, so that its diode lands beside it.
-# Fill cells close those sites after routing.
-proc ::nufenen::antenna_pins {report} {
+# cell with a gate over the ratio (of the whole outline for an SRAM pin) is
+# taken out, so that the diode lands beside it. Fill cells close those sites
+# after routing.
+proc ::nufenen::antenna_gates {report} {
   set nets [check_antennas -report_file $report]
   set source [open $report]
-  set pins {}
+  set gates {}
   set pin ""
   while {[gets $source line] >= 0} {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      continue
-    }
-    if {[string match *VIOLATED* $line] && $pin ni $pins} {
-      lappend pins $pin
+    if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> inst]} {
+      set pin $inst
+    } elseif {[string match *VIOLATED* $line] && $pin ni $gates} {
+      lappend gates $pin
     }
   }
   close $source
-  if {$nets > 0 && [llength $pins] == 0} {
-    error "$report: $nets nets over the antenna ratio, but no pin read from the report"
+  if {$nets > 0 && [llength $gates] == 0} {
+    error "$report: $nets nets over the antenna ratio, but no gate read from the report"
   }
-  return $pins
+  return $gates
 }
 
 set antenna_report $::env(REPORTS_DIR)/5_4_eco_antenna_round.log
 set antenna_freed 0
 foreach round {1 2 3 4 5 6 7 8} {
-  set pins [::nufenen::antenna_pins $antenna_report]
-  utl::info FLW 990 "antenna round $round: [llength $pins] gate pins over the ratio ([join $pins])"
-  if {[llength $pins] == 0} {
+  set gates [::nufenen::antenna_gates $antenna_report]
+  utl::info FLW 990 "antenna round $round: gates over the ratio [llength $gates] ($gates)"
+  if {[llength $gates] == 0} {
     break
   }
   set margin [::nufenen::dbu 8.0]
-  foreach pin $pins {
-    set split [string last / $pin]
-    set inst [[::nufenen::block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    set box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
+  foreach name $gates {
+    set box [[[::nufenen::block] findInst $name] getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set x1 [expr {[$box xMax] + $margin}]
     set y0 [expr {[$box yMin] - $margin}]
     set y1 [expr {[$box yMax] + $margin}]
-    foreach decap [[::nufenen::block] getInsts] {
-      if {![string match DECAP_* [$decap getName]]} {
+    foreach inst [[::nufenen::block] getInsts] {
+      if {![string match DECAP_* [$inst getName]]} {
         continue
       }
-      set decap_box [$decap getBBox]
-      if {[$decap_box xMax] > $x0 && [$decap_box xMin] < $x1 && [$decap_box yMax] > $y0 && [$decap_box yMin] < $y1} {
-        odb::dbInst_destroy $decap
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] > $x0 && [$ibox xMin] < $x1 && [$ibox yMax] > $y0 && [$ibox yMin] < $y1} {
+        odb::dbInst_destroy $inst
         incr antenna_freed
       }
     }
