@@ -45,7 +45,8 @@ the change alone before the release run. Run 27, the first build of
 release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
 0.324 ns at the slow corner) and sign-off's ``clocks``, ``constrained`` and
 ``slack`` items (DR-86, DR-89 with leaves merged within 150 um, DR-90), and
-its post-route stage moved setup by +20 ps (DR-84). The table below gives each case, its
+its post-route stage moved setup by +20 ps (DR-84). Run 32, release 1.3's
+release run, closed DR-94 and DR-95. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -1023,6 +1024,27 @@ flow step that covers it.
        after routing, and the post-route stage repairs hold to 0.09 ns.
        Sign-off times the constraints as written.
      - Release 1.3 release run, sign-off ``goals``
+   * - DR-95
+     - Run 30's sign-off failed on one antenna net (202.87 against 200 on
+       Metal2). With decap in every gap, the post-route stage's diodes were
+       legalized 57 to 180 um from the gate, and five rounds did not mend
+       it.
+     - high
+     - Before each antenna round the post-route stage takes out the decap
+       within 8 um of each gate over the ratio, so that its diode lands
+       beside it. Decap still holds 69% of the empty sites.
+     - Release 1.3 release run (run 32), sign-off ``antenna``
+   * - DR-96
+     - For one and the same repair, fast hold after the post-route stage's
+       new route ranged from -0.006 to +0.088 ns across the variants of
+       run 31, since the route moves clock leaf nets (one from 0.116 to
+       0.182 pF, 53 ps later at a strip-unit capture register). Release
+       1.3's +0.088 ns rests on how its route fell.
+     - medium
+     - Open, as part of DR-80. A hold repair on the final route with a
+       route of the changed nets alone took a +0.034 ns variant to
+       +0.088 ns in a trial (run 31); it is not yet in the flow.
+     - Run 31
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -13,15 +13,13 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.3's release run, run 30, built
-from commit ``204cbf0``. Release 1.3 is a full new layout, from synthesis to the filled
+The hand-off views are those of release 1.3's release run, run 32, built
+from commit ``ecae3ce``. Release 1.3 is a full new layout, from synthesis to the filled
 GDS, whose RTL includes ECO 1, by which the header of a truncated event
 carries the pixel and strip counts of the event that it stands for (interface
-specification, section 4). Every figure below was measured in run 28, the first
-release run at ``6c29b68``, on its sign-off run and the hand-off reports
-built from it. Run 30 repeated the same layout with two more antenna
-diodes and read the same figures. The chip
-is not signed off, and section 12 lists what is still open.
+specification, section 4). Every figure below was measured in run 32, on its
+sign-off run and the hand-off reports built from it. The chip is not signed
+off, and section 12 lists what is still open.
 
 1 Supplies and power
 ====================
@@ -46,12 +44,12 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of release 1.3 in run 28 computed 25.42 mW for the
+The sign-off run of release 1.3 in run 32 computed 25.42 mW for the
 testbench's sustained workload (``+test=workload``, triggers at the minimum
 spacing with full frames) in ``func`` mode at the typical corner, with
 extracted parasitics. Of this, 8.64 mW is dissipated in the pads, almost all
 of it by the five output pads driving 5 pF each, and is drawn from IOVDD. The
-remaining 16.78 mW is the core's, 7.22 mW of it in the clock network, and is
+remaining 16.78 mW is the core's, 7.21 mW of it in the clock network, and is
 drawn from VDD. This is the split that the sign-off IR analysis uses.
 
 The power figures are estimates. They were computed at the typical corner
@@ -72,12 +70,12 @@ IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 28 the static drop at the workload was 1.81 mV
-(0.151%) on VDD and 1.52 mV (0.126%) on VSS against 1.6%, so about 2.3 mV
+(section 10) is set. In run 32 the static drop at the workload was 1.81 mV
+(0.151%) on VDD and 1.51 mV (0.126%) on VSS against 1.6%, so about 2.3 mV
 (0.19%) and 1.9 mV (0.16%) at 1.25 times the power against the 2% limit.
-The worst points are at ``clkbuf_leaf_16_clk_core`` (1,290.48, 1,598.43 um)
+The worst points are at ``hold26807`` (1,332.68, 1,598.62 um)
 on VDD and at ``clkbuf_4_8__f_clk_core`` (1,277.04, 1,345.29 um) on VSS,
-both buffers of the core clock tree. The analysis feeds each rail at the
+a hold buffer and a buffer of the core clock tree. The analysis feeds each rail at the
 strap of each of its five pads. The drop rests on the estimated core power
 above and is an estimate too.
 
@@ -130,22 +128,22 @@ The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
 margin column gives the worst slack at the pins in ``func`` mode over the
-three corners, from the hand-off report ``port_margins.tsv`` of run 28, which
+three corners, from the hand-off report ``port_margins.tsv`` of run 32, which
 times the sign-off run's parasitics and constraints (``bist`` gives the same
 figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 28
+Ports                       Reference             Requirement                               Margin in run 32
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.22 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.27 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.88 ns (slow), hold 3.19 ns
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.21 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.28 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.95 ns (slow), hold 3.19 ns
                                                   after it                                  (slow)
 ``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.27 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 5.57 ns (slow) and
-                                                                                            removal 0.33 ns (fast, both
+                                                  sampled at the next rising edge           slow), recovery 5.62 ns (slow) and
+                                                                                            removal 0.32 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.53 ns (slow), hold 52.8 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.57 ns (slow), hold 52.8 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -161,11 +159,11 @@ period.
 The ``fe_data`` margin is that of the lanes other than the four scan
 inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
 lists apart because they also reach the first flops of chains 0 to 3
-(section 9). In run 28 the paths from the scan inputs met setup by 1.79 ns at
-the slow corner and hold by 0.78 ns at the fast corner in ``func`` mode.
+(section 9). In run 32 the paths from the scan inputs met setup by 1.67 ns at
+the slow corner and hold by 0.83 ns at the fast corner in ``func`` mode.
 
-``spi_miso`` met its 40 ns output budget by 1.53 ns at the slow corner in
-run 28, so a master that samples exactly 40 ns after the falling edge has
+``spi_miso`` met its 40 ns output budget by 1.57 ns at the slow corner in
+run 32, so a master that samples exactly 40 ns after the falling edge has
 about 1.5 ns of margin there. The SPI frame timing is listed below.
 
 =============================================  ========  ========
@@ -298,7 +296,7 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 28. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 32. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
 of the spare groups are not in any chain, and each of their pins is tied.
 
@@ -314,12 +312,12 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. In run 28 the
-scan clock reached the registers 0.97 ns (fast corner) to 2.21 ns (slow
-corner) after the pin on average, and 3.09 ns at most (slow, the
+are valid 10 ns before the next edge and held 0 ns after it. In run 32 the
+scan clock reached the registers 0.98 ns (fast corner) to 2.22 ns (slow
+corner) after the pin on average, and 3.10 ns at most (slow, the
 ``spi_miso`` register). Inputs that change 3 ns after the edge therefore
-hold every first flop of a chain without delay cells, by 3.49 ns at the fast
-corner, and the scan outputs hold by 2.20 ns (fast).
+hold every first flop of a chain without delay cells, by 3.52 ns at the fast
+corner, and the scan outputs hold by 2.21 ns (fast).
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -351,35 +349,31 @@ the outputs after the chain length.
 
 Sign-off checks the chip as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). Release 1.3's sign-off run in run 28
-ended with SIGNOFF FAIL, with 25 checks passed. Its checks are summarized
+25 C and fast 1.32 V -40 C (min RC). Release 1.3's sign-off run in run 32
+ended with SIGNOFF OPEN, with 28 checks passed. Its checks are summarized
 below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 28
+Checks                                          Result in run 32
 ==============================================  ====================================================
-lock, design, bench, coverage, mutants,         passed (25 checks)
+lock, design, bench, coverage, mutants,         passed (28 checks)
 gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, power, ir,
 lvs, drc, corners, parasitics, constrained,
-exceptions, sdc, clocks, slack
+exceptions, sdc, clocks, slack, electrical,
+antenna, goals
 equiv                                           passed: the final netlist equals the synthesized
                                                 one (6,771 registers and 936 macro inputs),
                                                 compared with ``scan_en`` and ``test_mode`` at 0
-slack                                           passed: worst setup +0.101 ns at the slow corner
-                                                (``func``, ``bist``), worst hold +0.087 ns at the
+slack                                           passed: worst setup +0.072 ns at the slow corner
+                                                (``func``, ``bist``), worst hold +0.088 ns at the
                                                 fast corner in every mode
-clocks                                          passed: clock-pin slew 123.1 ps at typical, port
+clocks                                          passed: clock-pin slew 122.5 ps at typical, port
                                                 skew in ``shift`` 0.877 ns
-antenna                                         failed: net ``_01300_`` at a ratio of 202.87
-                                                against 200 on Metal2 at ``place22709/A``
-electrical                                      failed only on 12 fanout and slew rows of
-                                                ``signoff/pending`` left from run 27, with nothing
-                                                under them. No pin is over its slew, load or
-                                                fanout limit, the SRAM pins included.
-goals                                           failed only on 3 pending rows left from run 27
-                                                (placed cells, fast hold in ``func`` and ``bist``),
-                                                with nothing under them. All 13 goals were met.
+antenna                                         passed: no net breaks an antenna rule
+electrical                                      passed: no pin is over its slew, load or fanout
+                                                limit, the SRAM pins included
+goals                                           passed: all 13 goals met
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
@@ -390,7 +384,7 @@ frozen, rebuilt, levels, faults, record         not applicable
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 45,193 routed nets in run 28.
+wire or via above Metal5 on 45,193 routed nets in run 32.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -423,10 +417,10 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. It also fails when the pad table differs from
-the one in ``doc``, which run 28 found equal. The views are build outputs in
+the one in ``doc``, which run 32 found equal. The views are build outputs in
 ``build/handoff`` and are not kept in the repository. Release 1.3's views are
-built by ``make handoff`` at main, and those given here were built in run 28
-at ``6c29b68``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
+built by ``make handoff`` at main, and those given here were built in run 32
+at ``ecae3ce``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
 fresh clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then
 ``make handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1``
 and then ``make handoff``. Release 1.3's views are listed below.
@@ -464,27 +458,26 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.3's release run (run 30) is the latest layout. Its sign-off run
-met every timing, electrical, DRC, LVS, IR and power item and every target
-of the specification (section 13), but ended with SIGNOFF FAIL on one
-antenna net. The items that failed or stayed open are listed below.
+Release 1.3's release run (run 32) is the latest layout. Its sign-off run
+met every timing, electrical, antenna, DRC, LVS, IR and power item and every
+target of the specification (section 13), and ended with SIGNOFF OPEN on one
+item that the command cannot serve. The item left open is listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 30
+Item                            Figure in run 32
 ==============================  ==================================================================
-Antenna check                   net ``_01300_`` at a ratio of 202.87 against 200 on Metal2 at
-                                ``place22709/A``, left after the post-route stage's five rounds
-                                of antenna diodes, whose diodes land 57 to 180 um from the gate
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
                                 ``signoff/pending``). No signal or clock wire or via lies above
                                 Metal5.
 ==============================  ==================================================================
 
-The smallest margins are setup at the slow corner, +0.101 ns on the
-clock-gating check of an image row's gate copy
-(``g_row[7].u_gate.u_cell_copy4``) from ``u_build.pixel_count[0]``, and hold
-at the fast corner, +0.087 ns into the scan data pin of an image register.
+The smallest margins are setup at the slow corner, +0.072 ns into an image
+register (``g_row[2].bits[3]``) from the window's ``drain_set``, and hold at
+the fast corner, +0.088 ns on a front-end lane into the crossing FIFO. The
+hold figure rests on how the final route fell for the clock nets, since the
+same post-route repair gave between -0.006 and +0.088 ns on other routes
+(design review, DR-96).
 Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the
 SRAM pin limits and the slow corner's clock skew, which runs 17 to 21 closed
 (Nufenen-L1DC releases, section 4).

@@ -45,6 +45,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 28     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,272
 29     placement           in record  n/a         in record  not run         not run   in record
 30     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,282
+31     post-route stage    +0.072     n/a         +0.088     n/a             0         n/a
+32     GDS, sign-off       +0.072     0.0         +0.088     0 / 0           0         822,468
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -98,5 +100,8 @@ figures are in its record. Run 27 is the first build of release 1.3; its row
 gives its sign-off run. Run 28 is release 1.3's first release run from a fresh clone,
 read like run 15. Run 29 compared fanout trees at placement and traced the
 hold cells of run 27; its figures are in its record. Run 30 is release
-1.3's release run from a fresh clone, read like run 15; the picture
+1.3's release run that failed sign-off on one antenna net, read like run
+15. Run 31 took run 30's first route through variants of the post-route
+stage; its row gives variant B, read like run 20. Run 32 is release 1.3's
+release run from a fresh clone, read like run 15; the picture
 ``nufenen_routed.png`` now shows it.

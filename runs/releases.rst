@@ -12,7 +12,7 @@ Each release is built from its own commit, in a fresh clone with an empty
 build folder, by one ``make signoff`` and then ``make handoff``, and its
 release run has a record in this folder. Only ``SIGNOFF PASS`` is signed
 off, and no release has reached it. Release 1.3, the next full layout, is
-built on main, and its release run is run 30. Its sources hold the
+built on main, and its release run is run 32. Its sources hold the
 change that release 1.2 made as ECO 1.
 
 1 Rebuilding a release
@@ -45,9 +45,9 @@ the two layouts or of their sign-off runs.
      - ``make signoff``, then ``make handoff``
      - release 1.2's
    * - 1.3
-     - main
+     - ``ecae3ce`` or main
      - ``make signoff``, then ``make handoff``
-     - release 1.3's (run 30 built them at ``204cbf0``)
+     - release 1.3's (run 32 built them at ``ecae3ce``)
 
 At ``f6e4d56``, ``make signoff`` runs the whole flow to GDS, ``signoff run
 --record`` and every own check (``make own-checks``), then ECO 1 and its

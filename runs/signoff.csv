@@ -4,17 +4,17 @@ nufenen,bench_port_trigger_to_lane_ns,484
 nufenen,bench_trigger_latency_cycles,20
 nufenen,bench_workload_end_ns,40100
 nufenen,bench_workload_start_ns,30175
-nufenen,cell_area_um2,822282
+nufenen,cell_area_um2,822468
 nufenen,core_area_um2,2.19561e+06
 nufenen,die_area_um2,4.6656e+06
 nufenen,excepted_endpoints,3260
 nufenen,exceptions,17
-nufenen,hold_slack_ns,0.086636
+nufenen,hold_slack_ns,0.08819
 nufenen,max_delays_ns,8.51
 nufenen,multicycles,3
 nufenen,period_ns,8.51
-nufenen,power_mw,25.4222
-nufenen,setup_slack_ns,0.101436
+nufenen,power_mw,25.4178
+nufenen,setup_slack_ns,0.071657
 nufenen,synth_cells,39710
 nufenen,timed_endpoints,62914
-nufenen,wire_length_um,3.3664e+06
+nufenen,wire_length_um,3.36556e+06

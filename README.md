@@ -7,7 +7,7 @@ protected SRAM, and on each L1 trigger clusters the triggered crossing and
 its two neighbours into an event that leaves on four output lanes. The core
 runs at 117.5 MHz, configured over SPI, with memory BIST and full scan.
 
-![Routed chip, release 1.3, run 30](runs/nufenen_routed.png)
+![Routed chip, release 1.3, run 32](runs/nufenen_routed.png)
 
 ## Releases
 
@@ -20,30 +20,29 @@ release are given in [Nufenen-L1DC releases](runs/releases.rst).
 |---|---|---|---|---|---|---|
 | 1.1 | `2465530` | [21](runs/21_release.rst) | `SIGNOFF OPEN`, 28 passed, not signed off | timing closure after release 1.0 (run 15): row occupied flags in the image (DR-61), clock balance groups and the post-route stage; every slack and electrical item met | `routing:top_layer`, the command's (`tool:`) | `git checkout 2465530`, `make signoff ECO=1`, `make handoff` |
 | 1.2 | `8a94a0b`, hand-off at `538de17` | [25](runs/25_release_1_2.rst) | `SIGNOFF OPEN`, 29 passed, not signed off | ECO 1, metal-only on release 1.1: a truncated event's header carries the pixel and strip counts of the event it stands for (one spare inverter, four nets routed again) | `routing:top_layer`, the command's (`tool:`); the post-route stage's reroute risk (DR-80) | `git checkout f6e4d56`, `make signoff`, `make handoff` |
-| 1.3 | `204cbf0` | [30](runs/30_release_1_3_release_run.rst), release run ([28](runs/28_release_1_3_first_release_run.rst) at `6c29b68` gave the same figures) | `SIGNOFF FAIL`, 27 passed, not signed off: `antenna` (one net at 202.87 against 200); every target of section 13 and every timing, electrical, DRC, LVS and IR item met | full-mask build with ECO 1 in the RTL; clock tree, tie cells and hold margins reworked for power and cells ([26](runs/26_count_and_clock_trials.rst), [27](runs/27_release_1_3_build.rst), [29](runs/29_repair_tree_and_hold_causes.rst)) | the antenna net, `routing:top_layer` (`tool:`) | `make signoff`, `make handoff` |
+| 1.3 | `ecae3ce` | [32](runs/32_release_1_3_release_run.rst), release run (runs [28](runs/28_release_1_3_first_release_run.rst) and [30](runs/30_release_1_3_release_run.rst) failed on one antenna net) | `SIGNOFF OPEN`, 28 passed, not signed off; every target of section 13 and every timing, electrical, antenna, DRC, LVS and IR item met | full-mask build with ECO 1 in the RTL; clock tree, tie cells and hold margins reworked for power and cells ([26](runs/26_count_and_clock_trials.rst), [27](runs/27_release_1_3_build.rst), [29](runs/29_repair_tree_and_hold_causes.rst)); antenna rounds of the post-route stage ([31](runs/31_antenna_rounds_and_hold.rst)) | `routing:top_layer` (`tool:`); the post-route stage's hold rests on its route (DR-80) | `make signoff`, `make handoff` |
 
 ## Release 1.3 targets
 
 Release 1.3 (specification, section 13) must cut power and area without
-giving away slack. The table gives its targets against run 30, its release
-run (commit `204cbf0`, sign-off at the workload, power at the typical corner
+giving away slack. The table gives its targets against run 32, its release
+run (commit `ecae3ce`, sign-off at the workload, power at the typical corner
 as an estimate), with release 1.2's figures from run 25. Every target is
 met.
 
-| Figure | Release 1.2 | Target | Run 30 |
+| Figure | Release 1.2 | Target | Run 32 |
 |---|---|---|---|
 | Power at the workload | 31.80 mW | at most 28.5 mW | 25.42 mW |
-| Clock network power | 13.49 mW | at most 10.5 mW | 7.22 mW |
-| Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 45,761 |
-| Standard cell area | 871,674 um2 | at most 850,000 um2 | 822,282 um2 |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.101 / +6.011 ns |
-| Worst hold, fast corner, `func` and `bist` / `shift` | +0.069 / +0.072 ns | at least +0.069 ns | +0.087 / +0.087 ns |
+| Clock network power | 13.49 mW | at most 10.5 mW | 7.21 mW |
+| Placed standard cells, fill, decap and taps aside | 48,322 | at most 46,000 | 45,795 |
+| Standard cell area | 871,674 um2 | at most 850,000 um2 | 822,468 um2 |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.060 / +6.071 ns | at least +0.060 ns | +0.072 / +6.043 ns |
+| Worst hold, fast corner, `func` and `bist` / `shift` | +0.069 / +0.072 ns | at least +0.069 ns | +0.088 / +0.088 ns |
 
 ## Targets and results
 
 The table gives each target of the specification against release 1.3's
-release run, run 30 (commit `204cbf0`, extracted parasitics). Run 28 at
-`6c29b68` read the same figures, with two antenna diodes fewer. Release
+release run, run 32 (commit `ecae3ce`, extracted parasitics). Release
 1.2's figures are in Nufenen-L1DC releases, section 8.
 
 | Target | Limit | Measured | Source |
@@ -52,19 +51,19 @@ release run, run 30 (commit `204cbf0`, extracted parasitics). Run 28 at
 | Trigger capture to header write | at most 24 cycles | 20 | testbench, `+test=workload` |
 | Starting core utilization | 52% | 52.16% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
 | Final core utilization | reported | 59.16% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,761 standard cells besides fill and decap, 6 macros (31,567 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
-| Core clock setup, slow corner | 8.51 ns period | met, +0.101 ns (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | met: +0.087 ns fast, +0.135 ns typical, +0.202 ns slow; `shift` +0.087 ns fast | sign-off `slack` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,795 standard cells besides fill and decap, 6 macros (31,567 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.51 ns period | met, +0.072 ns (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | met: +0.088 ns fast, +0.138 ns typical, +0.206 ns slow; `shift` +0.088 ns fast | sign-off `slack` |
 | Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.507 ns slow, 1.619 ns typical, 1.221 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.415 ns slow, 0.266 ns typical, 0.292 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 123.1 ps | sign-off `clocks` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.518 ns slow, 1.630 ns typical, 1.231 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.415 ns slow, 0.272 ns typical, 0.295 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 122.5 ps | sign-off `clocks` |
 | Port skew in `shift` | 3% of 50 ns | 0.877 ns (`spi_miso` register) | sign-off `clocks` |
-| Global-route overflow | none | 0 | run 30 |
-| Router violations | none | 0 | run 30, sign-off `routing` |
-| Antennas | none | missed: 1 net (`_01300_` at `place22709/A`) at 202.87 against 200 on Metal2 | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 69.5% | `make check-layout` |
+| Global-route overflow | none | 0 | run 32 |
+| Router violations | none | 0 | run 32, sign-off `routing` |
+| Antennas | none | none | sign-off `antenna` |
+| Decap share of the empty sites | at least half | 69.0% | `make check-layout` |
 | Spare groups within 250 um of every cell | yes | 49 groups, worst 155.9 um, all inputs tied | `make check-layout` |
 | Power at the workload | (reported) | 25.4 mW, 7.2 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
 | Static IR drop | at most 1.6% at the workload's power | 0.151% VDD, 0.126% VSS, fed at the ten core pads' straps | sign-off `ir` |
@@ -75,35 +74,39 @@ release run, run 30 (commit `204cbf0`, extracted parasitics). Run 28 at
 
 ## Open items
 
-Release 1.3's release run (run 30) met every target of specification
-section 13 and every timing, electrical, DRC, LVS and IR item. Its
-sign-off fails on one antenna net, `_01300_` at `place22709/A`, at a
-ratio of 202.87 against 200 on Metal2. The post-route stage's rounds of
-diodes leave it because decap fills every gap, so each diode lands 57 to
-180 um from the gate. Freeing the decap next to such gates mended it in a
-trial on run 28's database, but found new gates on a wide clock leaf net
-and did not converge in three rounds (run 30's record). No fix is in the
-flow yet, and the chip is not signed off.
+Release 1.3's release run (run 32) reads `SIGNOFF OPEN`: every check of the
+sign-off command passes except one item that the command cannot serve, and
+every target of specification section 13 is met. It is not signed off,
+since only `SIGNOFF PASS` is. The antenna net that failed runs 28 and 30 is
+mended by the post-route stage's antenna rounds, which now take out the
+decap beside each gate over the ratio (run 31).
 
 `signoff/pending` lists what the sign-off run leaves open, with its figure
-and cause. It holds the antenna net above and one row carried from releases
-1.1 and 1.2:
+and cause. It holds one row, carried from releases 1.1 and 1.2:
 
 - The top-layer item of `routing` counts the 55 port nets, whose pins are
   their bond pads on TopMetal2. That is the command not serving a padded
   chip. Its pending row starts with `tool:`, and the layout check's
   `top_layer` item stands in: no signal or clock wire or via above Metal5
-  (0 shapes on 45,193 routed nets in run 30, and 3 shapes found on a
-  damaged copy). The item was tried again in runs 28 and 30 and still
+  (0 shapes on 45,193 routed nets in run 32, and 3 shapes found on a
+  damaged copy). The item was tried again in runs 28, 30 and 32 and still
   counts the port nets.
+
+The post-route stage repairs hold on the first route and then routes the
+whole chip again, which moves 37 to 47 clock nets by more than 5 fF. For
+the same repair its fast hold after the route ranged from -0.006 to
++0.088 ns across the variants of run 31, so release 1.3's +0.088 ns rests
+on how its route fell (DR-80). A hold repair on the final route with a
+route of the changed nets alone took a +0.034 ns variant to +0.088 ns in
+a trial, and is not yet in the flow. The stage's setup moved by +100 ps
+from repair to route in run 32, at an output lane that the stage times with
+both corners in one session (run 32's record). Setup at the slow corner has
+12 ps over its goal.
 
 About 1,200 of release 1.3's 1,277 hold cells were inserted on the global
 routes, whose clock estimate reads more skew than extraction, and most of
 them are not needed in sign-off's view (run 29). Taking them out after the
-route is not yet done. The post-route stage routes the whole chip again,
-and its setup moved by +37 ps from repair to the new route in runs 28 and
-30 (runs 20 to 22: -0.08 to -0.18 ns). A rebuild that changes the route can
-move it again (DR-80).
+route is not yet done.
 
 ## Tools
 
