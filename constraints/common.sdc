@@ -6,7 +6,7 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 8.51  [get_ports clk]
+create_clock -name clk_core -period 8.0   [get_ports clk]
 create_clock -name clk_fe   -period 12.5  [get_ports fe_clk]
 create_clock -name clk_spi  -period 100.0 [get_ports spi_sclk]
 
@@ -43,7 +43,7 @@ set_output_delay -clock clk_out -max 8.5 [get_ports {out_data[*]}]
 set_output_delay -clock clk_out -min 0.0 [get_ports {out_data[*]}]
 
 # The lane registers load only in the enabled, alternate core cycles, and
-# out_clk rises 12.77 ns after each lane change. Setup is therefore taken from
+# out_clk rises 12.0 ns after each lane change. Setup is therefore taken from
 # the launch one core cycle earlier, and hold against the next lane change.
 # The testbench asserts this phase at the pins in every run.
 set_multicycle_path -setup 2 -start -to [get_ports {out_data[*]}]
@@ -65,7 +65,7 @@ set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso]
 
 # rst_n is asynchronous. It releases the spi domain directly and the core and
 # fe domains through their reset synchronizers, so only a bound is kept.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
@@ -74,20 +74,20 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Crossing FIFO words and Gray pointers, taken into the core by a
 # synchronized pointer and sync_2ff.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 
 # Core-in-reset level and the FIFO read pointer, through sync_2ff in the fe
 # domain.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
 # Held configuration and command toggles, captured in the core on a
 # synchronized toggle.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 
 # Status snapshot words held by the core, read after the synchronized
 # acknowledge.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # hold path starts at an input port are touched. Their setup is left to the
 # mode constraints. In the flow's constraints, where the fe registers also
 # take clk through the test multiplexers, the crossing bound from clk_fe to
-# clk_core (8.51 ns) covers these input paths and leaves them about 1 ns.
+# clk_core (8.0 ns) covers these input paths and leaves them about 1 ns.
 # In func and bist the same bound holds on the scan inputs of chains that
 # start on a core flop, and the delay overruns it there (DR-32).
 

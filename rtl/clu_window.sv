@@ -37,18 +37,21 @@ module clu_window
   logic [1:0] full;
   logic       fill_set;
   logic       drain_set;
+  logic [2:0] drain_slot;
   logic       filling;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full      <= 2'b00;
-      fill_set  <= 1'b0;
-      drain_set <= 1'b0;
-      filling   <= 1'b0;
+      full       <= 2'b00;
+      fill_set   <= 1'b0;
+      drain_set  <= 1'b0;
+      drain_slot <= '0;
+      filling    <= 1'b0;
     end else begin
       if (load) begin
         full[drain_set] <= 1'b0;
         drain_set       <= ~drain_set;
+        drain_slot      <= ~drain_slot;
       end
 
       if (rec_valid) begin
@@ -151,9 +154,12 @@ module clu_window
   // ---------------------------------------------------------------------------
   // Oldest set to the image
   // ---------------------------------------------------------------------------
+  // Each slot's 80-bit select has a copy of drain_set of its own, which
+  // toggles with it. The buffer tree behind the single register took about
+  // 1 ns of run 32's worst path, drain_set into the image.
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      set_frame[slot*FRAME_BITS +: FRAME_BITS] = frame_q[drain_set][slot];
+      set_frame[slot*FRAME_BITS +: FRAME_BITS] = frame_q[drain_slot[slot]][slot];
       set_stale[slot]                          = stale_q[drain_set][slot];
       set_uncorrectable[slot]                  = uncorr_q[drain_set][slot];
     end

@@ -58,14 +58,34 @@ module status
   assign increment[6] = cnt_ecc_corrected;
   assign increment[7] = {2'd0, cnt_ecc_uncorrected};
 
+  // The increment is added to the low three bits, and its carry moves up
+  // through byte segments whose carries come from AND trees, not from the
+  // segment below, so no carry chain is longer than a byte. A plain 32-bit
+  // add mapped to one ripple chain and missed setup at 8.0 ns.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [3:0]  low_sum;
+    logic [3:0]  carry;
+    logic [31:0] next;
+
+    assign low_sum  = {1'b0, count[index][2:0]} + {1'b0, increment[index]};
+    assign carry[0] = low_sum[3];
+    assign carry[1] = low_sum[3] && (&count[index][7:3]);
+    assign carry[2] = low_sum[3] && (&count[index][15:3]);
+    assign carry[3] = low_sum[3] && (&count[index][23:3]);
+
+    assign next[2:0]   = low_sum[2:0];
+    assign next[7:3]   = count[index][7:3] + 5'(carry[0]);
+    assign next[15:8]  = count[index][15:8] + 8'(carry[1]);
+    assign next[23:16] = count[index][23:16] + 8'(carry[2]);
+    assign next[31:24] = count[index][31:24] + 8'(carry[3]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count[index] <= '0;
       end else if (counter_clear) begin
         count[index] <= '0;
       end else if (increment[index] != 3'd0) begin
-        count[index] <= count[index] + 32'(increment[index]);
+        count[index] <= next;
       end
     end
   end

@@ -4,7 +4,7 @@
 
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS     = 1
 
 # Input pads would otherwise be taken as buffers. Flops are kept to the one

@@ -6,7 +6,7 @@
 
 module reset_tb;
 
-  localparam real CORE_PERIOD = 8.51;
+  localparam real CORE_PERIOD = 8.0;
   localparam real FE_PERIOD   = 12.5;
 
   localparam logic [63:0] IDLE_WORD = 64'hB2E1_BC3F_0F1E_2D4B;
