@@ -32,7 +32,7 @@ GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_i
                    flow/global_route.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl \
-                   $(if $(filter 1,$(ECO)),flow/eco.tcl flow/decap.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
+                   $(if $(filter 1,$(ECO)),flow/eco.tcl flow/extract.tcl flow/decap.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
 FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/finish.tcl flow/final_names.tcl flow/pad_straps.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish FORCE
@@ -352,13 +352,66 @@ cell-count-damaged: $(RESULTS)/6_final.odb
 	fi
 
 # ------------------------------------------------------------------------------
+# Post-route stage against sign-off
+# ------------------------------------------------------------------------------
+
+STAGE_LOG    = $(FLOW_LOGS)/5_4_eco.log
+STAGE_REPORT = build/signoff/nufenen/report.json
+
+.PHONY: check-stage check-stage-damaged
+
+# The stage's worst setup at slow and hold at fast in each mode, after its
+# last route, within 20 ps of the sign-off run's
+check-stage:
+	python3 tests/check_stage.py $(STAGE_LOG) $(STAGE_REPORT)
+
+check-stage-damaged:
+	@mkdir -p build
+	tests/cases/stage_log_shift.sh $(STAGE_LOG) build/stage_log_damaged.log
+	@if python3 tests/check_stage.py build/stage_log_damaged.log $(STAGE_REPORT) \
+	    > build/check_stage_damaged.log 2>&1; then \
+	  echo "FAIL  stage check passed a stage log with func hold 50 ps higher"; exit 1; \
+	elif ! grep -q "^FAIL  hold/func/fast " build/check_stage_damaged.log; then \
+	  cat build/check_stage_damaged.log; echo "FAIL  damaged stage log did not fail hold/func/fast"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/check_stage_damaged.log; \
+	  echo "PASS  stage check fails on a stage log 50 ps away from sign-off"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Slower speed grade
+# ------------------------------------------------------------------------------
+
+BENCH_GRADE = BENCH_GRADE_WORK=$(CURDIR)/build/bench_grade tests/bench_grade/run.sh
+
+.PHONY: bench-grade bench-grade-damaged
+
+# The workload run of the testbench at 8.51 ns, 117.5 MHz, held to the
+# engine's 11 cycles per event and 24 cycles from trigger capture to header
+bench-grade:
+	$(BENCH_GRADE) 8.51 11 24
+
+# With a limit of 9 engine cycles the same run must fail.
+bench-grade-damaged:
+	@mkdir -p build
+	@if $(BENCH_GRADE) 8.51 9 24 > build/bench_grade_damaged.log 2>&1; then \
+	  echo "FAIL  speed grade check passed a limit of 9 engine cycles"; exit 1; \
+	elif ! grep -q "^FAIL  event_cycles " build/bench_grade_damaged.log; then \
+	  cat build/bench_grade_damaged.log; echo "FAIL  speed grade check failed for another reason"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/bench_grade_damaged.log; \
+	  echo "PASS  speed grade check fails on a limit below the measured cycles"; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
              scan-shift scan-shift-damaged reset-sim reset-sim-damaged \
              check-pad-antenna check-pad-antenna-damaged \
-             cell-count cell-count-damaged
+             cell-count cell-count-damaged check-stage check-stage-damaged \
+             bench-grade bench-grade-damaged
 
 .PHONY: signoff signoff-run signoff-steps own-checks
 

@@ -24,7 +24,7 @@ set_false_path -from $other_inputs -to [get_clocks clk_core]
 set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports $scan_inputs]
 
 # Their clk_fe budget would otherwise be timed into the fe flops' clk_core
-# branch against the 8.51 ns crossing bound, through the hold delay chains
+# branch against the 8.0 ns crossing bound, through the hold delay chains
 # at the slow corner. No mode has that path, and in shift the tester has
 # inputs settled 12 ns into a 50 ns cycle. Repair chased it and left the real
 # core paths.
@@ -36,12 +36,15 @@ set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
 # ------------------------------------------------------------------------------
 
 # The flow loads the slow and fast corners in one session, where clk_out takes
-# its latency through the out_clk register from the slow corner at the fast
-# one too. Lane hold then reads 1.4 ns short where one corner alone gives
-# 2.85 ns to spare, and repair would load the lanes with hold buffers that eat
-# their setup. Lane hold is judged by the mode constraints, one corner at a
-# time.
-set_false_path -hold -to [get_ports {out_data[*]}]
+# its latency through the out_clk register from one corner at the other too.
+# Lane hold then reads 1.4 ns short where one corner alone gives 2.85 ns to
+# spare. Lane setup read -1.19 ns on the global routes of run 33 at 8.0 ns,
+# and out_data[1] +3.05 ns with one corner alone on run 32's final database
+# against +0.08 ns with both. Repair would load the lanes with buffers for
+# neither. The lanes are judged by the mode constraints, one
+# corner at a time, in the post-route stage and in sign-off.
+set_false_path -hold  -to [get_ports {out_data[*]}]
+set_false_path -setup -to [get_ports {out_data[*]}]
 
 # ------------------------------------------------------------------------------
 # Design rules in the flow

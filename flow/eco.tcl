@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing repair, SRAM pin buffers and a new route on the routed database
+# eco.tcl : timing repair on the routed database and a route of what it changed
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,11 +20,18 @@ foreach corner $corners {
 }
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 
+# Each mode is read once for each corner, so that every scene has clocks of
+# its own. Where two scenes share one mode, clk_out takes its latency
+# through the out_clk register from one corner in both: on run 32's final
+# database out_data[1] read +0.08 ns of setup at the slow corner with the
+# fast corner loaded too, and +3.05 ns alone, as sign-off reads it.
 # The mode constraints source each other by paths from the project folder.
 set here [pwd]
 cd $project
 foreach mode $modes {
-  read_sdc -mode $mode constraints/$mode.sdc
+  foreach corner $corners {
+    read_sdc -mode ${mode}_$corner constraints/$mode.sdc
+  }
 }
 cd $here
 set_dont_use $::env(DONT_USE_CELLS)
@@ -33,17 +40,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Extraction with the kit's pattern rules and its cut resistances, as the
-# sign-off run extracts, so that repair sees the same wires.
+# Extraction as the sign-off run extracts, on a copy of the database in a
+# session of its own (extract.tcl)
 proc ::nufenen::extract {name} {
-  set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-  dict for {layer ohms} $cuts {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set odb  [file join $::env(RESULTS_DIR) $name.odb]
   set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
+  write_db $odb
+  set ::env(EXTRACT_ODB)  $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::project flow extract.tcl] >& [file join $::env(LOG_DIR) $name.log]
+  file delete $odb
   return $spef
 }
 
@@ -76,23 +83,56 @@ proc ::nufenen::read_corners {spef} {
 ::nufenen::read_corners [::nufenen::extract 5_4_eco_before]
 foreach mode $modes {
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef $corner
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $::env([string toupper $corner]_LIB_FILES) \
+      -spef $corner
   }
 }
 
 # Constraint commands apply to the mode of the command scene. set_mode leaves
-# that scene where the last read_sdc put it (bist), so until run 20 func and
-# shift were timed here with ideal clocks: on run 18's route func read
-# +0.048 ns of setup where sign-off found -0.188 ns (DR-71).
-proc ::nufenen::command_mode {mode} {
-  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
-  if {[sta::cmd_mode_name] ne $mode} {
-    error "command mode is [sta::cmd_mode_name], not $mode"
+# that scene where the last read_sdc put it, so until run 20 func and shift
+# were timed here with ideal clocks: on run 18's route func read +0.048 ns
+# of setup where sign-off found -0.188 ns (DR-71).
+proc ::nufenen::command_scene {scene} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  if {[sta::cmd_mode_name] ne $scene} {
+    error "command mode is [sta::cmd_mode_name], not $scene"
   }
 }
+set scenes {}
 foreach mode $modes {
-  ::nufenen::command_mode $mode
-  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    lappend scenes ${mode}_$corner
+  }
+}
+
+# The board's loads and input slews of a mode's constraints reach its scene
+# only when they are set again with the scene in command. Read with the
+# mode alone, the output pads drove no load: spi_miso read +7.12 ns of
+# shift setup on run 32's final database, where sign-off reads +6.04 ns.
+proc ::nufenen::board_constraints {file} {
+  set source [open $::project/$file]
+  set lines [split [read $source] \n]
+  close $source
+  set count 0
+  foreach line $lines {
+    if {[regexp {^source\s+(\S+)} $line -> inner]} {
+      incr count [board_constraints $inner]
+    } elseif {[regexp {^(set_load|set_input_transition)\s} $line]} {
+      uplevel #0 $line
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach mode $modes {
+  foreach corner $corners {
+    ::nufenen::command_scene ${mode}_$corner
+    set_propagated_clock [all_clocks]
+    if {[::nufenen::board_constraints constraints/$mode.sdc] == 0} {
+      error "no board load or input slew in the constraints of $mode"
+    }
+  }
 }
 
 # Wire resistance and capacitance for the nets that repair changes, set once
@@ -100,59 +140,34 @@ foreach mode $modes {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc ::nufenen::eco_report {label} {
-  foreach scene [lsort [sta::scenes]] {
-    if {$scene eq "default"} {
-      continue
-    }
+  foreach scene [lsort $::scenes] {
     set setup [sta::worst_slack -max -scene $scene]
     set hold  [sta::worst_slack -min -scene $scene]
-    utl::info FLW 970 [format "%-12s %-10s setup %8.3f ns  hold %8.3f ns" $label $scene $setup $hold]
+    utl::info FLW 970 [format "%-14s %-10s setup %8.3f ns  hold %8.3f ns" $label $scene $setup $hold]
   }
-  utl::info FLW 971 [format "%-12s slew misses %d, capacitance misses %d" $label \
+  utl::info FLW 971 [format "%-14s slew misses %d, capacitance misses %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 ::nufenen::eco_report "routed"
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# Every cell as it stands, to find what repair adds, resizes or moves
-proc ::nufenen::cell_states {} {
-  set states [dict create]
-  foreach inst [[::nufenen::block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Worst setup at the slow corner and hold at the fast corner over the modes
+proc ::nufenen::worst {check} {
+  set worst 1e9
+  foreach mode $::modes {
+    if {$check eq "setup"} {
+      set slack [sta::worst_slack -max -scene ${mode}_slow]
+    } else {
+      set slack [sta::worst_slack -min -scene ${mode}_fast]
+    }
+    set worst [expr {min($worst, $slack)}]
   }
-  return $states
+  return $worst
 }
 
-# Routing layers and headroom as for the stage's global route. Without them
-# the incremental route and the router take every layer, Metal1 included,
-# and the router met 815,455 violations in its first round.
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+# ------------------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------------------
 
-global_route -start_incremental
-set before [::nufenen::cell_states]
-
-# The input hold chains of hold_inputs.tcl are delay cells, which repair
-# would otherwise take for slow buffers.
-set_dont_touch [get_cells -quiet holdin_*]
-# Design repair does not run here. The extraction covers the routed nets
-# only: a net that repair makes or splits has no parasitics, and the timer
-# falls back to wire-load models without wire (EST-0027). Design repair
-# therefore sized its buffers for pin loads alone: on run 18's route (run
-# 20) it put sg13g2_buf_1 cells in front of up to 242 fF of wire into the
-# derandomizer macros' A_BIST_ADDR pins (2.15 ns of slew against 0.595 ns)
-# and of 110 fF into A_DIN pins, 22 SRAM pins over slew where the route had
-# 6. Estimating every net from placement instead replaces the extraction of
-# all of them (worst setup +0.309 ns against -0.188 ns extracted on that
-# route). Slew and load are repaired on the global routes
-# (flow/grt_repair.tcl); this stage resizes cells and adds hold buffers.
-#
 # Fanout is reported, not repaired. The flow repaired it at placement and on
 # the global routes, before any antenna diode existed, and sign-off counts
 # no diode as a load; the timer does, and on run 17's route 15 signal nets
@@ -183,6 +198,52 @@ foreach net [[::nufenen::block] getNets] {
   }
 }
 utl::info FLW 978 "signal nets over 8 loads: $fanout_misses without their diodes, $diode_nets only with them"
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+
+# Every cell as it stands, and the pins of every net, to find what repair
+# adds, resizes, moves or connects anew
+proc ::nufenen::cell_states {} {
+  set states [dict create]
+  foreach inst [[::nufenen::block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+proc ::nufenen::net_pins {} {
+  set pins [dict create]
+  foreach net [[::nufenen::block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Routing layers and headroom as for the flow's global route. Without them
+# the incremental route and the router take every layer, Metal1 included,
+# and the router met 815,455 violations in its first round.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+
+global_route -start_incremental
+set cells_before [::nufenen::cell_states]
+set pins_before  [::nufenen::net_pins]
+
+# ------------------------------------------------------------------------------
+# Clock pins
+# ------------------------------------------------------------------------------
 
 # Clock pins are held to 150 ps of slew at the typical corner, which is
 # about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
@@ -346,131 +407,157 @@ foreach macro [::nufenen::instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
 }
 utl::info FLW 983 "SRAM pins buffered: $macro_pins_buffered"
 
-# Every wire is routed again below. After that route run 16 missed setup on
-# 554 endpoints where its input had missed on 316, hence the margins.
-# Setup repair resizes and swaps pins only, since a buffer or a clone would
-# make a net without parasitics, as above.
-repair_timing -setup -setup_margin 0.15 -max_passes 6 -repair_tns 100 -skip_buffer_removal \
-  -skip_buffering -skip_gate_cloning
-# Hold repair keeps the setup margin: on run 21's route setup repair reached
-# +0.139 ns and the hold buffers after it took that to +0.032 ns. Its
-# margin of 0.09 ns is 21 ps over the fast corner's goal, since register
-# inputs lost up to 10 ps in run 27's route after this stage; SRAM inputs
-# get the guard of setup.tcl on top.
-foreach mode $modes {
-  ::nufenen::command_mode $mode
-  ::nufenen::sram_hold_guard 1
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The input hold chains of hold_inputs.tcl are delay cells, which repair
+# would otherwise take for slow buffers.
+set_dont_touch [get_cells -quiet holdin_*]
+
+# Design repair does not run here. A net that repair makes or splits has no
+# parasitics until it is routed and extracted, and the timer falls back to
+# wire-load models without wire (EST-0027): on run 18's route design repair
+# put sg13g2_buf_1 cells in front of up to 242 fF of wire into the
+# derandomizer's A_BIST_ADDR pins (DR-74). Slew and load are repaired on
+# the global routes (flow/grt_repair.tcl); this stage resizes cells and
+# adds hold buffers, for the same reason.
+#
+# Only what repair changes is routed again, so the rest of the route keeps
+# the wires that repair has timed. Run 31 routed the whole chip again after
+# the same repair and read fast hold from -0.006 to +0.088 ns across its
+# variants, as the route moved clock leaf nets (DR-80). The margins cover
+# the changed nets alone: 30 ps of setup over the goal and 16 ps of hold,
+# with the SRAM guard of setup.tcl on top.
+set setup_margin 0.06
+set hold_margin  0.085
+set setup_goal   0.030
+set hold_goal    0.069
+
+proc ::nufenen::repair {} {
+  repair_timing -setup -setup_margin $::setup_margin -max_passes 6 -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
+  foreach scene $::scenes {
+    ::nufenen::command_scene $scene
+    ::nufenen::sram_hold_guard 1
+  }
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_passes 6
+  foreach scene $::scenes {
+    ::nufenen::command_scene $scene
+    ::nufenen::sram_hold_guard 0
+  }
 }
-repair_timing -hold -hold_margin 0.09 -setup_margin 0.15 -max_passes 6
-foreach mode $modes {
-  ::nufenen::command_mode $mode
-  ::nufenen::sram_hold_guard 0
-}
-::nufenen::eco_report "repaired"
 
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 
-# New and resized cells are legalized with every other cell locked, so that
-# only they move.
-set changed {}
-foreach inst [[::nufenen::block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+# Decap and fill fill every gap, so a changed cell finds room where they are
+# taken out around it. The changed cells are legalized with every other cell
+# locked, so that only they move. A hold buffer that repair puts at an SRAM
+# pin sits inside the macro's 10 um halo and needs more room (DPL-0036 on
+# run 18's route with 6 um taken out), hence the wider tries.
+proc ::nufenen::free_sites {changed margin_um} {
+  set margin [::nufenen::dbu $margin_um]
+  set row_height [::nufenen::dbu 3.78]
+
+  # Decap and fill cells by row, so that each changed cell looks at its own
+  # rows only
+  set rows [dict create]
+  foreach inst [[::nufenen::block] getInsts] {
+    if {![string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [expr {[$box yMin] / $row_height}] [list $inst [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
-}
-set placed [dict create]
-foreach inst $changed {
-  dict set placed [$inst getName] [$inst getLocation]
-}
-#
-# Decap fills every gap wider than three sites, so a changed cell finds room
-# only where decap is taken out. Taking out the decap around each changed
-# cell was not enough: decap_8 is 7 sites wide and a hold delay cell 9, and
-# hold buffers that repair put at an SRAM pin sit inside the macro's 10 um
-# halo; on run 18's route legalization failed on one (DPL-0036) with 6 um
-# and with up to 48 um of decap taken out around each cell. Every decap
-# cell is taken out, the changed cells are legalized with all other cells
-# locked, and decap.tcl fills the empty sites again.
-set freed 0
-foreach inst [[::nufenen::block] getInsts] {
-  if {[string match DECAP_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr freed
+
+  set freed 0
+  set gone [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set row [expr {$y0 / $row_height - 1}]} {$row <= $y1 / $row_height + 1} {incr row} {
+      if {![dict exists $rows $row]} {
+        continue
+      }
+      foreach entry [dict get $rows $row] {
+        lassign $entry other ox0 ox1 oy0 oy1
+        if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1 && ![dict exists $gone $other]} {
+          dict set gone $other 1
+          odb::dbInst_destroy $other
+          incr freed
+        }
+      }
+    }
   }
+  return $freed
 }
 
-set locked {}
-foreach inst [[::nufenen::block] getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc ::nufenen::legalize {changed} {
+  set moving [dict create]
+  foreach inst $changed {
+    dict set moving $inst 1
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# How far legalization moved each new or resized cell from where repair put
-# it; on run 19 one cell moved 123.6 um.
-set moved_max 0.0
-set moved_name ""
-foreach inst $changed {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    continue
+  set freed 0
+  foreach margin_um {10.0 30.0 80.0} {
+    incr freed [::nufenen::free_sites $changed $margin_um]
+    set locked {}
+    foreach inst [[::nufenen::block] getInsts] {
+      if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed && ![catch {check_placement -verbose} message]} {
+      utl::info FLW 972 "changed cells [llength $changed] legalized with $margin_um um freed around them, decap and fill cells taken out $freed"
+      return
+    }
+    utl::warn FLW 984 "legalization with $margin_um um freed failed: $message"
   }
-  lassign [dict get $placed $name] x y
-  lassign [$inst getLocation] nx ny
-  set moved [expr {([::tcl::mathfunc::abs [expr {$nx - $x}]] + [::tcl::mathfunc::abs [expr {$ny - $y}]]) / double([[::nufenen::block] getDbUnitsPerMicron])}]
-  if {$moved > $moved_max} {
-    set moved_max $moved
-    set moved_name $name
-  }
+  error "changed cells could not be legalized"
 }
-utl::info FLW 979 [format "largest legalization move of a changed cell: %.1f um (%s)" $moved_max $moved_name]
-check_placement -verbose
-utl::info FLW 972 "cells added or resized [llength $changed], decap cells taken out $freed"
 
 # ------------------------------------------------------------------------------
-# Routing
+# Route of the changed nets
 # ------------------------------------------------------------------------------
 
-# Every wire goes, and the router routes the whole chip again from the
-# global routes, which the incremental route has brought up to date for the
-# changed nets. Routing only the changed nets over the old wires failed: the
-# router took every net's guide and met 215,966 violations half way through
-# its first round (run 14), and it cannot take up a wire at an off-grid
-# macro or pad pin (DRT-1010 on run 13's routes).
-global_route -end_incremental
-set destroyed 0
-foreach net [[::nufenen::block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+# A net is routed again when its pins changed or a cell on it was added,
+# resized or moved; every other wire stays.
+proc ::nufenen::reroute_changed {changed pins_before} {
+  set pins_after [::nufenen::net_pins]
+  set nets [dict create]
+  foreach name [dict keys $pins_after] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+      dict set nets $name 1
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
   }
+  foreach name [dict keys $nets] {
+    set net [[::nufenen::block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 973 "nets routed again: [dict size $nets]"
+  global_route -end_incremental
+  detailed_route {*}$::route_args
 }
-utl::info FLW 973 "wires removed for routing again: $destroyed"
 
-# Antennas are repaired on the global routes first, with a 20% margin on
-# the ratio, while the decap is out, so that these diodes land beside their
-# gates. On run 30's database this put 45 diodes on 12 nets; the route after
-# it still left 22 gates over the ratio (23 without it), which the rounds
-# below mend.
-repair_antennas -iterations 3 -ratio_margin 20
-check_placement -verbose
-source [file join [file dirname [info script]] decap.tcl]
-check_placement -verbose
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
 # Antenna rounds
 #
 # Decap fills every gap, so repair_antennas legalized run 30's diodes for
@@ -498,36 +585,80 @@ proc ::nufenen::antenna_gates {report} {
   return $gates
 }
 
-set antenna_report $::env(REPORTS_DIR)/5_4_eco_antenna_round.log
-set antenna_freed 0
-foreach round {1 2 3 4 5 6 7 8} {
-  set gates [::nufenen::antenna_gates $antenna_report]
-  utl::info FLW 990 "antenna round $round: gates over the ratio [llength $gates] ($gates)"
-  if {[llength $gates] == 0} {
-    break
-  }
-  set margin [::nufenen::dbu 8.0]
-  foreach name $gates {
-    set box [[[::nufenen::block] findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    foreach inst [[::nufenen::block] getInsts] {
-      if {![string match DECAP_* [$inst getName]]} {
-        continue
-      }
-      set ibox [$inst getBBox]
-      if {[$ibox xMax] > $x0 && [$ibox xMin] < $x1 && [$ibox yMax] > $y0 && [$ibox yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr antenna_freed
+
+proc ::nufenen::antenna_rounds {} {
+  set report $::env(REPORTS_DIR)/5_4_eco_antenna_round.log
+  set freed 0
+  foreach round {1 2 3 4 5 6 7 8} {
+    set gates [::nufenen::antenna_gates $report]
+    utl::info FLW 990 "antenna round $round: gates over the ratio [llength $gates] ($gates)"
+    if {[llength $gates] == 0} {
+      break
+    }
+    set margin [::nufenen::dbu 8.0]
+    foreach name $gates {
+      set box [[[::nufenen::block] findInst $name] getBBox]
+      set x0 [expr {[$box xMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      foreach inst [[::nufenen::block] getInsts] {
+        if {![string match DECAP_* [$inst getName]]} {
+          continue
+        }
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] > $x0 && [$ibox xMin] < $x1 && [$ibox yMax] > $y0 && [$ibox yMin] < $y1} {
+          odb::dbInst_destroy $inst
+          incr freed
+        }
       }
     }
+    repair_antennas
+    detailed_route {*}$::route_args
   }
-  repair_antennas
-  detailed_route {*}$route_args
+  utl::info FLW 991 "decap cells taken out beside gates over the antenna ratio: $freed"
 }
-utl::info FLW 991 "decap cells taken out beside gates over the antenna ratio: $antenna_freed"
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# Each round repairs on the extraction of the route as it stands, routes
+# what it changed, mends the antennas and extracts again. A round that
+# changes nothing, or leaves both goals met, ends the stage.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+foreach round {1 2 3} {
+  if {$round > 1} {
+    global_route -start_incremental
+    set cells_before [::nufenen::cell_states]
+    set pins_before  [::nufenen::net_pins]
+  }
+  ::nufenen::repair
+  ::nufenen::eco_report "repaired $round"
+
+  set changed {}
+  foreach inst [[::nufenen::block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+          [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    utl::info FLW 992 "round $round changed no cell"
+    break
+  }
+  ::nufenen::legalize $changed
+  ::nufenen::reroute_changed $changed $pins_before
+  ::nufenen::antenna_rounds
+
+  ::nufenen::read_corners [::nufenen::extract 5_4_eco_round$round]
+  ::nufenen::eco_report "routed $round"
+  if {[::nufenen::worst setup] >= $setup_goal && [::nufenen::worst hold] >= $hold_goal} {
+    break
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # ------------------------------------------------------------------------------
@@ -544,9 +675,7 @@ if {![design_is_routed]} {
 # rebuilds every routed wire without the router's minimum-area patches.
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
-# The routed figures are read again on fresh extraction. Sign-off judges
-# them; a failure to read them here is only reported.
-set spef [::nufenen::extract 5_4_eco_after]
-if {[catch {::nufenen::read_corners $spef; ::nufenen::eco_report "after eco"} message]} {
-  utl::warn FLW 976 "no timing report after the ECO: $message"
-}
+# The stage's own figures after its last route, one scene for each mode and
+# corner as sign-off times them. make check-stage holds them to sign-off's.
+::nufenen::read_corners [::nufenen::extract 5_4_eco_after]
+::nufenen::eco_report "after eco"

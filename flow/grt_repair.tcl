@@ -56,11 +56,13 @@ set_placement_padding -masters sg13g2_a22oi_1 -left 1 -right 1
 # window's drain_set lost 0.34 ns from global route to extraction.
 set_dont_touch [get_cells -quiet holdin_*]
 ::nufenen::grt_repair "after setup" {repair_timing -setup -setup_margin 0.4 -max_passes 8 -repair_tns 100 -skip_buffer_removal}
-# Hold is repaired here to 0.08 ns, the post-route stage's own margin. A
-# margin of 0.1 ns added 1,543 delay cells on the global routes of run 26's
-# trials, and 0.05 ns 894, but left -0.045 ns for the routed design.
+# Hold is repaired here only where it misses. The clock estimate of the
+# global routes reads more skew than extraction, and most of the 577 delay
+# cells that a margin of 0.08 ns added on run 32's routes were not needed
+# in sign-off's view (run 29). The post-route stage repairs the rest to its
+# margin on the extracted route and routes only what it changes.
 ::nufenen::sram_hold_guard 1
-::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.08 -max_passes 8}
+::nufenen::grt_repair "after hold" {repair_timing -hold -hold_margin 0.0 -max_passes 8}
 ::nufenen::sram_hold_guard 0
 # Hold repair puts its delay cells at the driver and leaves the long wire
 # behind them: on run 18's route a sg13g2_dlygate4sd3_1 drove 91 fF of wire
@@ -77,6 +79,7 @@ set_dont_touch [get_cells -quiet holdin_*]
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_tns
+::nufenen::path_groups $::env(REPORTS_DIR)/5_1_grt_path_groups.txt slow 100
 
 # ------------------------------------------------------------------------------
 # Antennas and supplies

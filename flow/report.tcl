@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+source [file join [file dirname [info script]] setup.tcl]
 
 estimate_parasitics -placement
 
@@ -47,6 +48,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
   -format full_clock_expanded > $::env(REPORTS_DIR)/3_place_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 \
   > $::env(REPORTS_DIR)/3_place_hold_paths.txt
+::nufenen::path_groups $::env(REPORTS_DIR)/3_place_path_groups.txt slow 100
 
 # ------------------------------------------------------------------------------
 # Congestion

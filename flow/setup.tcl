@@ -109,3 +109,51 @@ proc ::nufenen::sram_hold_guard {on} {
     unset_clock_uncertainty -hold $pins
   }
 }
+
+# The worst setup endpoints of a scene, grouped by the units of their start
+# and end points (the first two unit levels below the core, generate blocks
+# skipped), with the count and worst slack of each group
+proc ::nufenen::unit_of {name} {
+  set parts [split [string map {/ .} $name] .]
+  if {[lindex $parts 0] ne "u_core"} {
+    return [lindex $parts 0]
+  }
+  set units {}
+  foreach part [lrange $parts 1 end-1] {
+    if {[string match u_* $part]} {
+      lappend units $part
+    } elseif {![string match g_* $part]} {
+      break
+    }
+  }
+  return [join [lrange $units 0 1] .]
+}
+
+proc ::nufenen::path_groups {report scene count} {
+  set groups [dict create]
+  set paths [find_timing_paths -path_delay max -scenes $scene -group_path_count $count \
+               -endpoint_path_count 1 -sort_by_slack]
+  foreach path [lrange $paths 0 [expr {$count - 1}]] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    set key   [list [unit_of $start] [unit_of $end]]
+    set slack [get_property $path slack]
+    if {[dict exists $groups $key]} {
+      lassign [dict get $groups $key] number worst example
+      dict set groups $key [list [incr number] [expr {min($worst, $slack)}] $example]
+    } else {
+      dict set groups $key [list 1 $slack "$start -> $end"]
+    }
+  }
+  set out [open $report w]
+  puts $out [format "%-28s %-28s %6s %9s  %s" "start unit" "end unit" paths "worst ns" "worst path"]
+  set rows {}
+  dict for {key value} $groups {
+    lappend rows [list {*}$key {*}$value]
+  }
+  foreach row [lsort -real -index 3 $rows] {
+    lassign $row start end number worst example
+    puts $out [format "%-28s %-28s %6d %9.3f  %s" $start $end $number $worst $example]
+  }
+  close $out
+}

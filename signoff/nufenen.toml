@@ -96,7 +96,7 @@ reason = "the specification's 5 pF board load exceeds the output pad's Liberty l
 
 [[timing.offset]]
 name   = ["u_core.u_out_ser.lane_clk*"]
-reason = "out_clk is launched on the falling edge of clk, half a core cycle away from the lane registers, so that it rises 12.77 ns after each lane change"
+reason = "out_clk is launched on the falling edge of clk, half a core cycle away from the lane registers, so that it rises one and a half core periods (12.0 ns) after each lane change"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -178,10 +178,10 @@ from   = ["u_core.u_status.snap_data"]
 reason = "status snapshot held in the core from the request until the next one, loaded into the MISO shifter only once the synchronized acknowledge matches the request"
 
 # ------------------------------------------------------------------------------
-# Release 1.3 goals
+# Release 1.4 goals
 # ------------------------------------------------------------------------------
 
-# power at the workload, typical corner
+# power at the workload at 8.0 ns, typical corner
 [[goal]]
 figure = "power_mw"
 max    = 28.5
@@ -189,29 +189,34 @@ max    = 28.5
 # clock network of the power report
 [[goal]]
 figure = "clock_power_mw"
-max    = 10.5
+max    = 8.5
 
-# standard cells without fill, decap and taps
+# standard cells without fill, decap and taps, no more than release 1.2
 [[goal]]
 figure = "placed_cells"
-max    = 46000
+max    = 48322
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 850000
+max    = 871674
 
-# setup of each mode at the slow corner, no worse than release 1.2
+# the 125 MHz grade
+[[goal]]
+figure = "period_ns"
+max    = 8.0
+
+# setup of each mode at the slow corner at 8.0 ns
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.060
+min    = 0.030
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min    = 0.060
+min    = 0.030
 
 [[goal]]
 figure = "setup_slack_bist_slow_1p08V_125C_ns"
-min    = 0.060
+min    = 0.030
 
 # hold of each mode at the fast corner, no worse than release 1.2
 [[goal]]
