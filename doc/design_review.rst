@@ -46,7 +46,9 @@ release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
 0.324 ns at the slow corner) and sign-off's ``clocks``, ``constrained`` and
 ``slack`` items (DR-86, DR-89 with leaves merged within 150 um, DR-90), and
 its post-route stage moved setup by +20 ps (DR-84). Run 32, release 1.3's
-release run, closed DR-94 and DR-95. The table below gives each case, its
+release run, closed DR-94 and DR-95. DR-97 to DR-104 come from a review of
+release 1.3's runs 27 to 32, its post-route stage, README and picture, and
+from the 125 MHz work of release 1.4. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -1045,6 +1047,79 @@ flow step that covers it.
        route of the changed nets alone took a +0.034 ns variant to
        +0.088 ns in a trial (run 31); it is not yet in the flow.
      - Run 31
+   * - DR-97
+     - The post-route stage repairs on its first route and then routes the
+       whole chip again, so its last repair does not see the route that
+       sign-off times (DR-80, DR-96). Release 1.3's setup moved +100 ps
+       from repair to route, and fast hold ranged from -0.006 to +0.088 ns
+       for one repair in run 31.
+     - medium
+     - The stage repairs in rounds on the route it keeps, routes only the
+       nets that the repair touched, and extracts again after each round
+       (specification, section 14.3). On run 32's first route (run 34) a
+       route of 428 nets after 221 changed cells, then of 17 nets after 9.
+     - Release 1.4 release run, ``make check-stage``
+   * - DR-98
+     - With both corners in one session and one mode for both, the stage's
+       timer took ``clk_out``'s latency from one corner at the other:
+       ``out_data[1]`` read +0.08 ns of setup at the slow corner on run
+       32's final database, where sign-off reads +2.95 ns, and repair worked
+       on that false miss.
+     - medium
+     - Each mode is read once for each corner, so each scene has its own
+       clocks. The same database then reads +3.05 ns at that port, and
+       every mode's worst setup and hold equal sign-off's.
+     - ``make check-stage``, release 1.4 release run
+   * - DR-99
+     - In the same sessions the board's 5 pF loads and 0.5 ns input slews
+       of the mode constraints did not reach the scenes: ``spi_miso`` read
+       +7.12 ns of ``shift`` setup against sign-off's +6.04 ns, with no load
+       on its pad.
+     - medium
+     - The stage sets each mode's ``set_load`` and ``set_input_transition``
+       again with each scene in command, read from the mode's constraint
+       files.
+     - ``make check-stage``, release 1.4 release run
+   * - DR-100
+     - Extraction rebuilds the routed wires of the database it reads. A
+       stage that routes again after extracting in the same session met
+       DRT-1010 (a diagonal wire at an SRAM input pin of run 32's first
+       route), and wires rebuilt that way lose the router's minimum-area
+       patches.
+     - high
+     - The stage extracts a copy of its database in a session of its own
+       (``flow/extract.tcl``).
+     - Run 34, release 1.4 release run, sign-off ``drc``
+   * - DR-101
+     - About 1,000 of release 1.3's 1,277 hold cells were added after the
+       tree and on the global routes, whose clock estimate reads more skew
+       than extraction, and most are not needed in sign-off's view (run 29).
+     - low
+     - Hold on the global routes is repaired only where it misses (margin
+       0), and the post-route stage repairs the rest on the extracted
+       route.
+     - Release 1.4 release run, ``make cell-count``
+   * - DR-102
+     - At 8.0 ns each event counter's 32-bit add mapped to one ripple chain,
+       -0.59 ns on the global routes of run 33 (``lb_wen`` into
+       ``u_status.count[255]``).
+     - high
+     - The counters add in byte segments whose carries come from AND trees.
+       The value is the same in every cycle.
+     - ``+test=workload`` and the bench's SPI status reads, run 35
+   * - DR-103
+     - ``drain_set`` selects 240 window bits for the image through one
+       register and about 1 ns of buffer tree, release 1.3's worst path
+       (+0.072 ns at 8.51 ns).
+     - medium
+     - Each window slot's select has a copy of ``drain_set`` that toggles
+       with it. No cycle changes.
+     - Every bench run, run 35
+   * - DR-104
+     - The README's release table held paragraphs in its cells.
+     - low
+     - One short line for each cell, the detail in the releases record.
+     - README
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

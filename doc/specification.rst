@@ -53,15 +53,17 @@ interface specification (``interface.rst``).
 
 The chip has three input clocks, asynchronous to each other, and one
 forwarded output clock. The SDC clock names in the table below are fixed by
-the sign-off limits.
+the sign-off limits. From release 1.4 the core is closed at 125 MHz
+(section 14), and the part also runs at the 117.5 MHz of the earlier
+releases.
 
 =============  ============  ===========  ========  ==================================================
 SDC clock      Port          Frequency    Period    Domain
 =============  ============  ===========  ========  ==================================================
-``clk_core``   ``clk``       117.5 MHz    8.51 ns   latency buffer, engine, builder, output, status, BIST
+``clk_core``   ``clk``       125 MHz      8.0 ns    latency buffer, engine, builder, output, status, BIST
 ``clk_fe``     ``fe_clk``    80 MHz       12.5 ns   lane capture, crossing number, FIFO write side
 ``clk_spi``    ``spi_sclk``  10 MHz max   100 ns    SPI shifter and configuration registers
-``clk_out``    ``out_clk``   58.75 MHz    17.02 ns  generated from ``clk_core``, output lanes
+``clk_out``    ``out_clk``   62.5 MHz     16.0 ns   generated from ``clk_core``, output lanes
 =============  ============  ===========  ========  ==================================================
 
 2.2 Output clock
@@ -71,15 +73,15 @@ The output clock has no divided clock tree. The lane registers are rising-edge
 core registers enabled in every second core cycle, and ``out_clk`` is driven
 by a falling-edge core register that copies the enable phase register. The
 lanes therefore change on core rising edges, and ``out_clk`` rises 1.5 core
-cycles (12.77 ns) after each lane change and 0.5 core cycle (4.26 ns) before
-the next one. Against the 8.5 ns output delay this leaves 4.27 ns of setup
-margin and 4.26 ns of hold margin with ideal clocks.
+cycles (12.0 ns) after each lane change and 0.5 core cycle (4.0 ns) before
+the next one. Against the 8.5 ns output delay this leaves 3.5 ns of setup
+margin and 4.0 ns of hold margin with ideal clocks.
 
 The SDC gives the lane paths to ``clk_out`` a multicycle of 2 for setup and 1
 for hold, both ``-start``, because the lane registers load only in enabled
 cycles. The falling-edge register is listed as a half-cycle timing offset.
 Note that the multicycle check is valid only for the phase above. With the
-opposite phase the real setup margin would be 4.24 ns negative while the
+opposite phase the real setup margin would be 4.5 ns negative while the
 report stayed clean, so the testbench asserts both the enable rule and the
 ``out_clk`` phase in every run.
 
@@ -304,7 +306,7 @@ sets no ``ecc`` flag and adds to neither ECC counter. An SPI error-injection
 control inverts chosen stored bits of one crossing, so the decoders can be
 tested from the pins.
 
-At the slow corner the macro clock-to-output time is 6.4 ns of the 8.51 ns
+At the slow corner the macro clock-to-output time is 6.4 ns of the 8.0 ns
 period. ``A_DOUT`` therefore feeds a capture register placed at the macro pins
 with no logic in between, and decoding happens in the next stage. Address,
 data and enables come from registers one cycle ahead of the macros (the grant
@@ -431,7 +433,7 @@ sent whenever no complete event is held.
 ========================
 
 Every crossing between domains is listed below. Each is bounded by
-``set_max_delay -ignore_clock_latency`` of 8.51 ns with
+``set_max_delay -ignore_clock_latency`` of one core period, 8.0 ns, with
 ``set_false_path -hold``.
 
 ===========  ==============================================  ============================================================
@@ -818,7 +820,7 @@ corners                                slow 1.08 V 125 C (max RC), typical 1.20 
 checks                                 setup at the slow corner, hold at slow and fast, 5% OCV
 setup uncertainty                      0.26 ns on ``clk_core``, ``clk_spi`` and ``clk_out``, 0.38 ns on ``clk_fe``
 hold uncertainty                       0.05 ns
-clock-domain crossings                 8.51 ns
+clock-domain crossings                 8.51 ns at most (8.0 ns in the constraints)
 static IR drop                         1.6% at the workload's power
 routing                                Metal5 top signal layer, TopMetal2 top supply layer
 size                                   62,000 instances at most (about 49,000 planned)
@@ -844,7 +846,11 @@ pad and skew at each corner on the sign-off run's parasitics. The scan shift
 simulation shifts every chain of the final netlist with ``spi_cs_n``
 toggling and checks that no SRAM is enabled while ``scan_en`` is high, and
 the four-state reset simulation checks that no control output is unknown
-after reset. The IR drop fed from the ten core pads alone is the sign-off
+after reset. The stage check holds the post-route stage's worst setup at the
+slow corner and worst hold at the fast corner of each mode, read after its
+last route, to the sign-off run's within 20 ps. The speed grade check runs
+the testbench's workload at 8.51 ns and holds its engine and latency cycles
+to the same limits as at 8.0 ns. The IR drop fed from the ten core pads alone is the sign-off
 run's own, with ``[power] sources`` at the pads' straps.
 
 12 ECO 1 (release 1.2)
@@ -914,3 +920,90 @@ The power figure comes from the same workload run as release 1.2's
 reports its setup after repair, on its estimate, and after its own route,
 on extraction. The two should lie within 50 ps of each other, since a
 larger step means that the closure rests on how the final route falls.
+
+14 Release 1.4
+==============
+
+14.1 Change
+-----------
+
+Release 1.4 is a 125 MHz speed grade of the same chip: the pads, outline,
+macros, power grid and workload stay, and the core clock period is 8.0 ns
+(``clk_out`` 16.0 ns). It is a new implementation from synthesis to the
+filled GDS. The crossing bounds of section 7 follow the period. The part
+also runs at 117.5 MHz, where the engine and latency cycles are the same.
+At 8.0 ns the 4-crossing minimum trigger spacing is 12.5 core cycles, so
+the engine's 11 cycles per event still fit.
+
+Two RTL changes serve the shorter period, each from a path report.
+
+==================================  =====================================================  ==============================================
+Change                              Path that called for it                                Report
+==================================  =====================================================  ==============================================
+event counters add in byte          ``u_lb_ctrl.lb_wen`` into ``u_status.count[255]``,     global routes of the first build at 8.0 ns
+segments, carries from AND trees    a 32-bit ripple add, -0.59 ns
+one ``drain_set`` copy for each     ``u_window.drain_set`` into ``u_image``, about 1 ns    sign-off of release 1.3, +0.072 ns at 8.51 ns
+window slot                         in the select's buffer tree
+==================================  =====================================================  ==============================================
+
+Neither changes a cycle. The counter copies its value exactly, and each
+copy of ``drain_set`` toggles on every load, as ``drain_set`` does.
+
+The post-route stage repairs on the route that it keeps, and routes only
+the nets that its repair touches (section 14.3). Hold on the global routes
+is repaired only where it misses, since their clock estimate reads more
+skew than extraction.
+
+14.2 Targets
+------------
+
+The targets below are set as goals in ``signoff/nufenen.toml``, except the
+last two rows, which the project's own checks measure (section 11). Every
+other target of this specification holds as it stands.
+
+=====================================  ===============  ==============  ====================================================
+Figure                                 Release 1.3      Release 1.4     Reason
+=====================================  ===============  ==============  ====================================================
+core clock period, ``func``, ``bist``  8.51 ns          8.0 ns          the 125 MHz grade (``clk_out`` 16.0 ns)
+worst setup, slow corner, each mode    +0.072 ns        +0.030 ns min   the stage's 20 ps agreement with sign-off and 10 ps
+                                                                        more
+worst hold, fast corner, each mode     +0.088 ns        +0.069 ns min   no worse than release 1.2
+power at the workload, 8.0 ns          25.42 mW         28.5 mW max     release 1.3's core power scaled by 8.51 / 8.0, with
+                                                                        room for the repair that the period needs
+clock network power                    7.21 mW          8.5 mW max      7.67 mW when scaled by 8.51 / 8.0, and room for
+                                                                        a tree that is 6% faster
+placed standard cells, fill, decap     45,795           48,322 max      release 1.2's count
+and taps aside
+standard cell area                     822,468 um2      871,674 max     release 1.2's area
+engine cycles per event, trigger       10, 20           11, 24 max      section 6, at 8.0 ns and at 8.51 ns
+capture to header write
+stage against sign-off, setup at slow  +100 ps step     20 ps           the stage's last figures are what sign-off will read
+and hold at fast, each mode
+=====================================  ===============  ==============  ====================================================
+
+Sign-off power comes from the testbench's workload run at 8.0 ns. The
+cycles at 8.51 ns come from the same run at that period (``make
+bench-grade``).
+
+14.3 Post-route stage
+---------------------
+
+The stage reads the routed database and extracts it as the sign-off run
+does, on a copy in a session of its own, because extraction rebuilds the
+wires that it reads and the router could then not take them up again. Each
+mode is read once for each corner, so that every scene has clocks of its
+own. Where two scenes share a mode, ``clk_out`` takes its latency from one
+corner in both, and the board loads of the constraints must be set again
+with each scene in command. Read that way, the stage's figures on release
+1.3's final database equal the sign-off run's in every mode and corner.
+
+The stage then repairs in rounds. Each round sizes cells for setup and adds
+hold buffers, with 60 ps of setup margin and 85 ps of hold margin (the SRAM
+clock pins' guard of section 5 on top), buffers SRAM pins by rule in the
+first round, and takes out the decap and fill within 10 um of each changed
+cell (30 um and 80 um where that is not enough). The changed cells are
+legalized with every other cell locked. The nets whose pins changed and the
+nets of changed cells lose their wires and are routed again, while every
+other wire stays. The antenna rounds of section 9.5 follow, and the round
+ends with a fresh extraction. A round that meets both goals, or changes no
+cell, ends the stage, and three rounds at most are run.

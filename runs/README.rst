@@ -47,6 +47,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 30     GDS, sign-off       +0.101     0.0         +0.087     0 / 0           0         822,282
 31     post-route stage    +0.072     n/a         +0.088     n/a             0         n/a
 32     GDS, sign-off       +0.072     0.0         +0.088     0 / 0           0         822,468
+33     global route        -0.59      -5.85       -0.006     0 / 0           not run   n/a
+34     post-route stage    +0.079     n/a         +0.083     n/a             0         n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -104,4 +106,8 @@ hold cells of run 27; its figures are in its record. Run 30 is release
 15. Run 31 took run 30's first route through variants of the post-route
 stage; its row gives variant B, read like run 20. Run 32 is release 1.3's
 release run from a fresh clone, read like run 15; the picture
-``nufenen_routed.png`` now shows it.
+``nufenen_routed.png`` now shows it. Run 33 built release 1.3's RTL at
+8.0 ns up to the global route; its TNS counts the output lanes that the
+flow then timed with both corners in one session. Run 34 took run 32's
+first route through the reworked post-route stage at 8.51 ns; its row gives
+the stage's own figures after its last route.
