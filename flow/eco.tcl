@@ -242,32 +242,6 @@ set cells_before [::nufenen::cell_states]
 set pins_before  [::nufenen::net_pins]
 
 # ------------------------------------------------------------------------------
-# Clock pins
-# ------------------------------------------------------------------------------
-
-# Clock pins are held to 150 ps of slew at the typical corner, which is
-# about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
-# tree buffer whose pins come out over 0.20 ns at slow is upsized once. On
-# run 17 two pins behind one sg13g2_buf_4 and 723 um of wire read 0.285 ns.
-set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set upsized [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.20} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set cell [get_cells -of_objects $driver]
-    set name [get_full_name $cell]
-    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
-    if {![dict exists $upsized $name] && [dict exists $upsize $master]} {
-      replace_cell $cell [dict get $upsize $master]
-      dict set upsized $name $master
-    }
-  }
-}
-utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized]"
-
-# ------------------------------------------------------------------------------
 # SRAM pins
 # ------------------------------------------------------------------------------
 

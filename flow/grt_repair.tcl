@@ -75,6 +75,41 @@ set_dont_touch $hold_cells
 unset_dont_touch $hold_cells
 set_dont_touch [get_cells -quiet holdin_*]
 
+# ------------------------------------------------------------------------------
+# Clock pins
+# ------------------------------------------------------------------------------
+
+# Clock pins are held to 150 ps of slew at the typical corner, which is
+# about 0.25 ns at the slow one. Design repair leaves clock nets alone, so a
+# tree buffer whose pins come out over 0.16 ns at slow is upsized once. On
+# run 17 two pins behind one sg13g2_buf_4 and 723 um of wire read 0.285 ns.
+# On run 35's global routes one driver's pins were over 0.20 ns, and four
+# after the route and extraction, hence the lower bound here. This is done
+# before the route, so that the post-route stage touches no
+# clock net, and after the other repairs, since a repair that followed it
+# in the same session stopped on EST-0104. Run 35's stage upsized four
+# drivers after the route and routed their nets again, and three clock
+# trunk nets (non-default rule) came out open in sign-off's extraction.
+::nufenen::grt_repair "after clock pins" {
+  set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set upsized [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.16} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      if {![dict exists $upsized $name] && [dict exists $upsize $master]} {
+        replace_cell $cell [dict get $upsize $master]
+        dict set upsized $name $master
+      }
+    }
+  }
+  utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized]"
+}
+
 # Worst endpoints of each clock after repair
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
