@@ -46,7 +46,7 @@ release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
 0.324 ns at the slow corner) and sign-off's ``clocks``, ``constrained`` and
 ``slack`` items (DR-86, DR-89 with leaves merged within 150 um, DR-90), and
 its post-route stage moved setup by +20 ps (DR-84). Run 32, release 1.3's
-release run, closed DR-94 and DR-95. DR-97 to DR-104 come from a review of
+release run, closed DR-94 and DR-95. DR-97 to DR-105 come from a review of
 release 1.3's runs 27 to 32, its post-route stage, README and picture, and
 from the 125 MHz work of release 1.4. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
@@ -1058,7 +1058,8 @@ flow step that covers it.
        nets that the repair touched, and extracts again after each round
        (specification, section 14.3). On run 32's first route (run 34) a
        route of 428 nets after 221 changed cells, then of 17 nets after 9.
-     - Release 1.4 release run, ``make check-stage``
+     - Release 1.4 release run (run 36): ``make check-stage`` read 0 ps
+       between the stage and sign-off in every mode; DR-105 stays open
    * - DR-98
      - With both corners in one session and one mode for both, the stage's
        timer took ``clk_out``'s latency from one corner at the other:
@@ -1115,6 +1116,21 @@ flow step that covers it.
      - Each window slot's select has a copy of ``drain_set`` that toggles
        with it. No cycle changes.
      - Every bench run, run 35
+   * - DR-105
+     - Run 35's post-route stage upsized four clock drivers for clock-pin
+       slew and routed their nets again. Three clock trunk nets with the
+       non-default rule came out in two pieces each (sign-off ``routing``,
+       ``lvs``, ``parasitics`` and five Metal3 minimum-area markers), which
+       the stage's own ``design_is_routed`` did not see.
+     - high
+     - Open. Clock drivers are upsized on the global routes (bound 0.16 ns
+       at the slow corner), so the stage changes no cell on a clock net,
+       but run 36 broke the same three nets, whose cells had not changed,
+       and lifting their rule (run 37) did not help. The stage's router
+       tears up existing wires of nets it was not asked to route. Next: a
+       route that holds every other net's wires, or a full route of the
+       trunk nets after the stage.
+     - Runs 35 to 37, sign-off ``routing`` and ``lvs``
    * - DR-104
      - The README's release table held paragraphs in its cells.
      - low

@@ -19,7 +19,9 @@ GDS, whose RTL includes ECO 1, by which the header of a truncated event
 carries the pixel and strip counts of the event that it stands for (interface
 specification, section 4). Every figure below was measured in run 32, on its
 sign-off run and the hand-off reports built from it. The chip is not signed
-off, and section 12 lists what is still open.
+off, and section 12 lists what is still open. Release 1.4, the 125 MHz
+grade, has no hand-off views yet, since its release run (run 36) left three
+clock nets open, so these notes stay those of release 1.3 at 117.5 MHz.
 
 1 Supplies and power
 ====================

@@ -19,12 +19,12 @@ ports are listed below.
 =============  ===  =====  =============================================================
 Port           Dir  Width  Function
 =============  ===  =====  =============================================================
-``clk``        in   1      core clock, 117.5 MHz (scan clock, 20 MHz, in test mode)
+``clk``        in   1      core clock, 125 MHz at most (scan clock, 20 MHz, in test mode)
 ``rst_n``      in   1      chip reset, asynchronous, active low
 ``fe_clk``     in   1      forwarded front-end clock, 80 MHz
 ``fe_data``    in   40     front-end lanes (scan inputs on bits 0, 13, 26, 39 in test mode)
 ``fe_trig``    in   1      trigger lane, L1A and BCR
-``out_clk``    out  1      forwarded output clock, 58.75 MHz (core clock / 2)
+``out_clk``    out  1      forwarded output clock, 62.5 MHz (core clock / 2)
 ``out_data``   out  4      output lanes (scan outputs 3 to 0 in test mode)
 ``spi_sclk``   in   1      SPI clock, mode 0, 10 MHz at most
 ``spi_cs_n``   in   1      SPI chip select, active low
@@ -271,7 +271,8 @@ The words of an event follow each other without a gap, and the idle word is
 sent whenever no complete event is held.
 
 The lanes change on core rising edges in every second core cycle. ``out_clk``
-rises 12.77 ns after each lane change and 4.26 ns before the next one, and the
+rises 1.5 core periods (12.0 ns) after each lane change and 0.5 core period
+(4.0 ns) before the next one, and the
 receiver samples on the rising edge of ``out_clk``. At the pins the lanes meet
 the setup and hold times of section 1.
 

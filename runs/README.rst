@@ -49,6 +49,9 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 32     GDS, sign-off       +0.072     0.0         +0.088     0 / 0           0         822,468
 33     global route        -0.59      -5.85       -0.006     0 / 0           not run   n/a
 34     post-route stage    +0.079     n/a         +0.083     n/a             0         n/a
+35     GDS, sign-off       +0.072     0.0         +0.081     0 / 0           5         825,218
+36     GDS, sign-off       +0.062     0.0         +0.084     0 / 0           6         825,537
+37     post-route stage    -0.061     n/a         +0.084     n/a             n/a       n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -110,4 +113,9 @@ release run from a fresh clone, read like run 15; the picture
 8.0 ns up to the global route; its TNS counts the output lanes that the
 flow then timed with both corners in one session. Run 34 took run 32's
 first route through the reworked post-route stage at 8.51 ns; its row gives
-the stage's own figures after its last route.
+the stage's own figures after its last route. Runs 35 and 36 are release
+1.4's release runs from a fresh clone, read like run 15; both failed on
+three clock trunk nets that the stage's routes broke, and the picture
+``nufenen_routed.png`` now shows run 36. Run 37 took run 36's first route
+through the stage with the trunk rule lifted; its row gives its last
+route, after which it stopped on unrouted nets.

@@ -11,9 +11,10 @@ as a metal-only change made on the final database of an earlier release.
 Each release is built from its own commit, in a fresh clone with an empty
 build folder, by one ``make signoff`` and then ``make handoff``, and its
 release run has a record in this folder. Only ``SIGNOFF PASS`` is signed
-off, and no release has reached it. Release 1.3, the next full layout, is
-built on main, and its release run is run 32. Its sources hold the
-change that release 1.2 made as ECO 1.
+off, and no release has reached it. Release 1.3 (section 9) is a full
+layout at 117.5 MHz with the change that release 1.2 made as ECO 1, and its
+release run is run 32. Release 1.4 (section 10), the 125 MHz grade, is
+built on main, and its release run is run 36.
 
 1 Rebuilding a release
 ======================
@@ -45,9 +46,13 @@ the two layouts or of their sign-off runs.
      - ``make signoff``, then ``make handoff``
      - release 1.2's
    * - 1.3
-     - ``ecae3ce`` or main
+     - ``ecae3ce``
      - ``make signoff``, then ``make handoff``
-     - release 1.3's (run 32 built them at ``ecae3ce``)
+     - release 1.3's (run 32)
+   * - 1.4
+     - ``7e772de`` or main
+     - ``make signoff``, then ``make handoff``
+     - release 1.4's (run 36 built them at ``7e772de``)
 
 At ``f6e4d56``, ``make signoff`` runs the whole flow to GDS, ``signoff run
 --record`` and every own check (``make own-checks``), then ECO 1 and its
@@ -442,3 +447,154 @@ are the same except where section 2 says otherwise.
      - yes
      - control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist
      - ``make reset-sim``
+
+9 Release 1.3
+=============
+
+Release 1.3 is a new implementation from synthesis to the filled GDS at
+117.5 MHz, with ECO 1 in the RTL, which recovered power and area in the
+clock tree, the tie cells and the flow's hold repair (specification,
+section 13). Its release run is run 32, at commit ``ecae3ce``: ``SIGNOFF
+OPEN`` with 28 checks passed and only the command's top-layer item open,
+every target of section 13 met. Runs 28 and 30, two earlier release runs,
+failed on one antenna net, which the post-route stage's antenna rounds
+mend since run 31. Its post-route stage repaired on the first route and
+routed the whole chip again, so its hold rested on how that route fell
+(DR-80, DR-96), which release 1.4 changes.
+
+The table below gives each target of the specification against run 32
+(extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 36 16
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Engine cycles per event
+     - at most 11
+     - 10
+     - testbench, ``+test=workload``
+   * - Trigger capture to header write
+     - at most 24 cycles
+     - 20
+     - testbench, ``+test=workload``
+   * - Starting core utilization
+     - 52%
+     - 52.16% (core 1,481.76 um, die 2,160 um)
+     - ``make check-layout``
+   * - Final core utilization
+     - reported
+     - 59.16% of the core in cells and macros, fill and decap left out
+     - ``make check-layout``
+   * - Placed instances
+     - about 49,000 (corrected from 31,000, specification section 4)
+     - 45,795 standard cells besides fill and decap, 6 macros (31,567 logic cells after synthesis, buffers and ties aside)
+     - sign-off ``size``
+   * - Core clock setup, slow corner
+     - 8.51 ns period
+     - met, +0.072 ns (``func``, ``bist``)
+     - sign-off ``slack``
+   * - Hold, every corner
+     - met
+     - met: +0.088 ns fast, +0.138 ns typical, +0.206 ns slow; ``shift`` +0.088 ns fast
+     - sign-off ``slack``
+   * - Slew, load and fanout limits, SRAM pins included
+     - met
+     - met at every corner and mode
+     - sign-off ``electrical``
+   * - Reset recovery in ``shift``
+     - met
+     - met (tester timing from the ``clk`` pin)
+     - sign-off ``slack``
+   * - Clock insertion from the ``clk`` pad
+     - at most 3.5 ns
+     - 2.518 ns slow, 1.630 ns typical, 1.231 ns fast
+     - ``make check-clock``
+   * - Clock skew
+     - at most 0.6 ns
+     - 0.415 ns slow, 0.272 ns typical, 0.295 ns fast
+     - ``make check-clock``
+   * - Clock-pin slew, typical corner
+     - at most 150 ps
+     - 122.5 ps
+     - sign-off ``clocks``
+   * - Port skew in ``shift``
+     - 3% of 50 ns
+     - 0.877 ns (``spi_miso`` register)
+     - sign-off ``clocks``
+   * - Global-route overflow
+     - none
+     - 0
+     - run 32
+   * - Router violations
+     - none
+     - 0
+     - run 32, sign-off ``routing``
+   * - Antennas
+     - none
+     - none
+     - sign-off ``antenna``
+   * - Decap share of the empty sites
+     - at least half
+     - 69.0%
+     - ``make check-layout``
+   * - Spare groups within 250 um of every cell
+     - yes
+     - 49 groups, worst 155.9 um, all inputs tied
+     - ``make check-layout``
+   * - Power at the workload
+     - (reported)
+     - 25.4 mW, 7.2 mW of it in the clock network (typical corner, an estimate)
+     - sign-off ``power``
+   * - Static IR drop
+     - at most 1.6% at the workload's power
+     - 0.151% VDD, 0.126% VSS, fed at the ten core pads' straps
+     - sign-off ``ir``
+   * - DRC
+     - clean
+     - clean, density rules included
+     - sign-off ``drc``
+   * - LVS
+     - clean
+     - clean (macros, pads and bond pads as the kit's black boxes)
+     - sign-off ``lvs``
+   * - Scan chains
+     - four, in placement order
+     - 1,693, 1,693, 1,692, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with ``spi_cs_n`` toggling and no SRAM enabled while ``scan_en`` is high
+     - ``make scan-shift``
+   * - Reset: no unknown control output
+     - yes
+     - control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist
+     - ``make reset-sim``
+
+10 Release 1.4
+==============
+
+Release 1.4 is the 125 MHz grade of the chip (specification, section 14):
+the core clock at 8.0 ns, ``clk_out`` at 16.0 ns, the same pads, outline,
+macros and workload. Two RTL changes serve the period (the event counters
+add in byte segments, and each window slot has its own copy of
+``drain_set``), and the post-route stage repairs in rounds on the route it
+keeps, routing only the nets that each round changes, with a timing view
+that equals sign-off's.
+
+Its release run is run 36, at commit ``7e772de``, from a fresh clone with
+an empty build folder, at 8 threads: ``make signoff`` took 1 h 59 min and
+read ``SIGNOFF FAIL`` with 25 checks passed. Every target of section 14 is
+met (run 36's record gives the table), and ``make check-stage`` read 0 ps
+between the stage and sign-off in every mode. Three clock trunk nets that
+the stage's router broke fail ``routing``, ``lvs``, ``drc`` and
+``parasitics``, the global Metal5 density rule fails too, and the own clock
+check reads 0.672 ns of skew at the slow corner. ``make handoff`` stopped
+in the Liberty views on the same nets, so release 1.4 has no hand-off.
+Run 35, the first release run at ``eb5dd8b``, failed on the same nets.
+
+The bench passes at 8.0 ns with 10 engine cycles and 20 latency cycles,
+and at 8.51 ns (``make bench-grade``) with the same. Coverage is 100% of
+lines and 98.9% of branches, and the mutant check catches 26 of 30 mutants
+over all modules and 18 of 20 in control logic. Two of the surviving
+mutants are in the event counters' high bits (``count`` bit 19 and
+``next[14]`` of counter 4), which the bench's short runs never reach.
