@@ -1127,9 +1127,11 @@ flow step that covers it.
        at the slow corner), so the stage changes no cell on a clock net,
        but run 36 broke the same three nets, whose cells had not changed,
        and lifting their rule (run 37) did not help. The stage's router
-       tears up existing wires of nets it was not asked to route. Next: a
-       route that holds every other net's wires, or a full route of the
-       trunk nets after the stage.
+       tears up existing wires of nets it was not asked to route. Routing
+       the five trunk nets again after the stage (run 38) left no open but
+       took setup at slow from +0.062 to -0.078 ns, since run 36's figures
+       rest on the partly annotated nets. Next: that route inside the
+       stage, followed by a repair round.
      - Runs 35 to 37, sign-off ``routing`` and ``lvs``
    * - DR-104
      - The README's release table held paragraphs in its cells.

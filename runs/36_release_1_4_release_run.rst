@@ -16,6 +16,9 @@ checks after it). It reads
 
 Every goal of specification section 14 is met, and so are slack,
 electrical, clocks, antenna, IR, power, bench, coverage and mutants. The
+timing figures, however, rest on the three open clock nets below, which the
+extraction annotates only in part: with the nets routed whole (run 38),
+setup at the slow corner reads -0.078 ns. The
 failures lie on the same three clock trunk nets as in run 35, and one more
 DRC rule. ``make handoff`` stopped in the Liberty views, on the drivers
 that those nets leave unannotated, so release 1.4 has no hand-off.

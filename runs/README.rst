@@ -52,6 +52,7 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 35     GDS, sign-off       +0.072     0.0         +0.081     0 / 0           5         825,218
 36     GDS, sign-off       +0.062     0.0         +0.084     0 / 0           6         825,537
 37     post-route stage    -0.061     n/a         +0.084     n/a             n/a       n/a
+38     detailed route      -0.078     n/a         +0.083     n/a             0         n/a
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -118,4 +119,6 @@ the stage's own figures after its last route. Runs 35 and 36 are release
 three clock trunk nets that the stage's routes broke, and the picture
 ``nufenen_routed.png`` now shows run 36. Run 37 took run 36's first route
 through the stage with the trunk rule lifted; its row gives its last
-route, after which it stopped on unrouted nets.
+route, after which it stopped on unrouted nets. Run 38 routed run 36's
+five clock trunk nets again on its final database; its row gives the
+stage's timing view on a fresh extraction.

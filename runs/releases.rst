@@ -584,8 +584,10 @@ that equals sign-off's.
 Its release run is run 36, at commit ``7e772de``, from a fresh clone with
 an empty build folder, at 8 threads: ``make signoff`` took 1 h 59 min and
 read ``SIGNOFF FAIL`` with 25 checks passed. Every target of section 14 is
-met (run 36's record gives the table), and ``make check-stage`` read 0 ps
-between the stage and sign-off in every mode. Three clock trunk nets that
+met in the sign-off run's figures (run 36's record gives the table), and
+``make check-stage`` read 0 ps between the stage and sign-off in every
+mode. Those figures rest on three partly annotated clock nets: with the
+nets routed whole (run 38), setup at the slow corner reads -0.078 ns. Three clock trunk nets that
 the stage's router broke fail ``routing``, ``lvs``, ``drc`` and
 ``parasitics``, the global Metal5 density rule fails too, and the own clock
 check reads 0.672 ns of skew at the slow corner. ``make handoff`` stopped

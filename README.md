@@ -29,13 +29,16 @@ figures and its hand-off are given in [Nufenen-L1DC releases](runs/releases.rst)
 Release 1.4 (specification, section 14) is the 125 MHz grade of the same
 chip. The table gives its targets against run 36, its release run (commit
 `7e772de`, sign-off at the workload, power at the typical corner as an
-estimate), with release 1.3's figures from run 32. Every target is met, but
-the run is not signed off: three clock nets are open (see Open items).
+estimate), with release 1.3's figures from run 32. Every target is met in
+the sign-off run's figures, but those rest on three clock nets that are
+open and only partly annotated (see Open items). With the three nets routed
+whole (run 38, a trial on run 36's database), setup at the slow corner
+reads -0.078 ns, below its goal.
 
 | Figure | Release 1.3 | Target | Run 36 |
 |---|---|---|---|
 | Core clock period, `func` and `bist` | 8.51 ns | 8.0 ns | 8.0 ns |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.072 / +6.043 ns | at least +0.030 ns | +0.062 / +5.811 ns |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.072 / +6.043 ns | at least +0.030 ns | +0.062 / +5.811 ns (-0.078 ns with the open clock nets whole, run 38) |
 | Worst hold, fast corner, every mode | +0.088 ns | at least +0.069 ns | +0.084 ns |
 | Power at the workload, 8.0 ns | 25.42 mW at 8.51 ns | at most 28.5 mW | 26.45 mW |
 | Clock network power | 7.21 mW | at most 8.5 mW | 7.59 mW |
@@ -93,8 +96,11 @@ and no cell on the three nets changed, so the stage's router tore up their
 wires while it routed around them (runs 35 and 36). Moving the clock-pin
 upsizing out of the stage (run 36) and lifting the nets' non-default rule
 (run 37) did not cure it. A route that cannot touch other nets' wires, or
-a full route of the trunk nets after the stage, is the next step. `make
-handoff` stops on the same nets, so release 1.4 has no hand-off views.
+a full route of the trunk nets after the stage, is the next step. Routing
+the trunk nets again on run 36's final database (run 38) left no open, but
+setup at the slow corner then read -0.078 ns, so the stage needs a repair
+round after that route. `make handoff` stops on the same nets, so release
+1.4 has no hand-off views.
 
 `signoff/pending` lists each miss with its figure and cause:
 
