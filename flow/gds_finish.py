@@ -434,7 +434,11 @@ for name, layer, space, gap, bar, pitches, minimum, window_minimum, cap, window_
     inputs = {key: inputs[key] for key in ("area", "macros", "metal", "pads", "nofill", "no_metal", "trans")}
 
     # The densest pitch whose bars, and the pieces they call for, stay under
-    # the caps
+    # the caps. Where none does, the pitch that overshoots them least is
+    # kept: a sparser pitch leaves more room for pieces, and in run 36 the
+    # sparsest one came to 60.6% of Metal5 (M5.k) where the one before it
+    # held 55.0%.
+    tried = []
     for number, (pitch, corners) in enumerate(zip(pitches, options)):
         placed = bars(corners, (0.0, 0.0) + bar)
         added = tile_areas(placed)
@@ -461,8 +465,10 @@ for name, layer, space, gap, bar, pitches, minimum, window_minimum, cap, window_
             log(f"{name}: {len(found)} pieces between the wires, {100 * total:.1f}% globally, "
                 f"{100 * low:.1f}% to {100 * high:.1f}% in windows")
 
+        tried.append((max(total - cap, high - window_cap), placed, added, pattern))
         if total <= cap and high <= window_cap:
             break
+    overshoot, placed, added, pattern = min(tried, key=lambda option: option[0])
     place(placed, layer)
 
     total, low, high = density(name, drawn, added, pattern)
