@@ -46,7 +46,7 @@ release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
 0.324 ns at the slow corner) and sign-off's ``clocks``, ``constrained`` and
 ``slack`` items (DR-86, DR-89 with leaves merged within 150 um, DR-90), and
 its post-route stage moved setup by +20 ps (DR-84). Run 32, release 1.3's
-release run, closed DR-94 and DR-95. DR-97 to DR-105 come from a review of
+release run, closed DR-94 and DR-95. DR-97 to DR-107 come from a review of
 release 1.3's runs 27 to 32, its post-route stage, README and picture, and
 from the 125 MHz work of release 1.4. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
@@ -1123,21 +1123,42 @@ flow step that covers it.
        ``lvs``, ``parasitics`` and five Metal3 minimum-area markers), which
        the stage's own ``design_is_routed`` did not see.
      - high
-     - Open. Clock drivers are upsized on the global routes (bound 0.16 ns
-       at the slow corner), so the stage changes no cell on a clock net,
-       but run 36 broke the same three nets, whose cells had not changed,
-       and lifting their rule (run 37) did not help. The stage's router
-       tears up existing wires of nets it was not asked to route. Routing
-       the five trunk nets again after the stage (run 38) left no open but
-       took setup at slow from +0.062 to -0.078 ns, since run 36's figures
-       rest on the partly annotated nets. Next: that route inside the
-       stage, followed by a repair round.
-     - Runs 35 to 37, sign-off ``routing`` and ``lvs``
+     - Clock drivers are upsized on the global routes (bound 0.16 ns at
+       the slow corner), so the stage changes no cell on a clock net. Run
+       36 still broke the same three nets, and lifting their rule (run 37)
+       did not help. Run 39 placed the break in the first round's detailed
+       route, which moves a few of their wires without being asked to route
+       them; marking the nets fixed or don't-touch did not stop it, and
+       routing the trunk nets in every round kept setup from settling
+       (-0.082, -0.070, -0.073 ns after each route). The stage now looks for
+       nets in pieces in every extraction, routes each again on its own,
+       and judges its goals on that route; an open net after the last round
+       stops the flow.
+     - Run 39, release 1.4 release run, sign-off ``routing`` and ``lvs``
    * - DR-104
      - The README's release table held paragraphs in its cells.
      - low
      - One short line for each cell, the detail in the releases record.
      - README
+   * - DR-106
+     - The stage's setup repair swapped one gate's inputs in every round. The
+       swapped pins kept the extracted wires of their old nets, so the
+       timer read a gain that the route took back: +0.054, +0.065 and
+       +0.065 ns after repair against -0.071, -0.099 and +0.065 ns after
+       each route (run 39).
+     - medium
+     - Setup repair in the stage swaps no pins. Sizing keeps each pin on
+       its net, so the extracted wires stay valid for it.
+     - Run 39, release 1.4 release run
+   * - DR-107
+     - The GDS fill took the sparsest Metal5 pitch when the densest one
+       came to 55.0%, just over its own 55% cap, and the wider gaps of the
+       sparse pitch took more pieces: 60.6% of Metal5 over the die, over
+       the kit's 60% maximum (M5.k, run 36).
+     - medium
+     - Where no pitch meets the caps, the fill keeps the one that exceeds
+       them least. On run 36's GDS that is 6.2 x 5.0 um at 55.01%.
+     - Release 1.4 release run, sign-off ``drc``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

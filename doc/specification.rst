@@ -1006,4 +1006,16 @@ legalized with every other cell locked. The nets whose pins changed and the
 nets of changed cells lose their wires and are routed again, while every
 other wire stays. The antenna rounds of section 9.5 follow, and the round
 ends with a fresh extraction. A round that meets both goals, or changes no
-cell, ends the stage, and three rounds at most are run.
+cell, ends the stage, and four rounds at most are run. Setup repair sizes
+cells but swaps no pins, because a swapped pin keeps the extracted wire of
+its old net and the timer then reads a gain that the route takes back.
+
+The router can break the wires of a net that it was not asked to route.
+The clock trunk nets with the non-default rule are the known case: on
+release 1.4's first route, the first round's route left three of them in
+two pieces without a router violation. After every extraction the stage
+therefore looks for nets whose pins lie on more than one piece of extracted
+wire. Such a net loses its wires and is routed again on its own, with the
+antenna rounds after it, and the round judges its goals on the mended
+route. A net still open after two such routes, or any open net after the
+last round, stops the flow.

@@ -62,9 +62,12 @@ set ::nufenen::corner_scale {slow 1.12 fast 0.88}
 
 proc ::nufenen::read_corners {spef} {
   variable corner_scale
+  variable opens
   set source [open $spef]
   set text [read $source]
   close $source
+  set opens [open_nets $text]
+  utl::info FLW 974 "[file tail $spef]: [llength $opens] nets whose pins the extracted wires do not join ($opens)"
   dict for {corner scale} $corner_scale {
     set scaled [file rootname $spef]_$corner.spef
     set count [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]
@@ -76,6 +79,73 @@ proc ::nufenen::read_corners {spef} {
     close $sink
     read_spef -name $corner $scaled
   }
+}
+
+# Nets whose pins lie on more than one piece of extracted wire. The router
+# breaks wires of nets that it was not asked to route: on run 36's stage,
+# clknet_4_10__leaf_clk_core and two more clock trunk nets with the
+# non-default rule came out of the first round in two pieces, without a
+# router violation, and sign-off found them open.
+proc ::nufenen::root {parents node} {
+  upvar $parents parent
+  while {[info exists parent($node)]} {
+    set node $parent($node)
+  }
+  return $node
+}
+
+proc ::nufenen::open_nets {text} {
+  set opens {}
+  set net ""
+  set section ""
+  foreach line [split $text \n] {
+    switch -glob -- $line {
+      "\\*NAME_MAP*" { set section names; continue }
+      "\\*PORTS*"    { set section ""; continue }
+      "\\*D_NET *" {
+        set net [lindex $line 1]
+        set section ""
+        set pins {}
+        array unset parent
+        continue
+      }
+      "\\*CONN*" { set section conn; continue }
+      "\\*CAP*"  { set section cap; continue }
+      "\\*RES*"  { set section res; continue }
+      "\\*END*" {
+        set roots [dict create]
+        foreach pin $pins {
+          dict set roots [root parent $pin] 1
+        }
+        if {[dict size $roots] > 1} {
+          lappend opens $net
+        }
+        set net ""
+        continue
+      }
+    }
+    if {$section eq "names" && [regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
+      set names($index) [string map {\\ ""} $name]
+    } elseif {$net eq ""} {
+      continue
+    } elseif {$section eq "conn" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$section eq "res" && [llength $line] == 4} {
+      set from [root parent [lindex $line 1]]
+      set to   [root parent [lindex $line 2]]
+      if {$from ne $to} {
+        set parent($from) $to
+      }
+    }
+  }
+  set found {}
+  foreach net $opens {
+    if {![info exists names($net)]} {
+      error "open net $net has no name in the SPEF's name map"
+    }
+    lappend found $names($net)
+  }
+  return $found
 }
 
 # One scene for each mode and corner, each on the extracted wires at its
@@ -403,6 +473,12 @@ set_dont_touch [get_cells -quiet holdin_*]
 # variants, as the route moved clock leaf nets (DR-80). The margins cover
 # the changed nets alone: 30 ps of setup over the goal and 16 ps of hold,
 # with the SRAM guard of setup.tcl on top.
+#
+# Pins are not swapped. A swapped pin keeps the extracted wire of its old
+# net, so the timer reads the swap as a gain that the route then takes back:
+# with swaps, a stage trial on run 36's first route read +0.054, +0.065 and
+# +0.065 ns after repair and -0.071, -0.099 and +0.065 ns after each route,
+# with one swap in every round.
 set setup_margin 0.06
 set hold_margin  0.085
 set setup_goal   0.030
@@ -410,7 +486,7 @@ set hold_goal    0.069
 
 proc ::nufenen::repair {} {
   repair_timing -setup -setup_margin $::setup_margin -max_passes 6 -repair_tns 100 -skip_buffer_removal \
-    -skip_buffering -skip_gate_cloning
+    -skip_buffering -skip_gate_cloning -skip_pin_swap
   foreach scene $::scenes {
     ::nufenen::command_scene $scene
     ::nufenen::sram_hold_guard 1
@@ -593,6 +669,34 @@ proc ::nufenen::antenna_rounds {} {
   utl::info FLW 991 "decap cells taken out beside gates over the antenna ratio: $freed"
 }
 
+# Open nets
+#
+# A net that the extraction finds in pieces has its wires taken out and is
+# routed again on its own, with the antenna rounds after it, twice at most.
+# The round then judges its goals on the mended route.
+proc ::nufenen::mend_opens {name} {
+  foreach attempt {1 2} {
+    if {[llength $::nufenen::opens] == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach net_name $::nufenen::opens {
+      set net [[::nufenen::block] findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 975 "open nets routed again: $::nufenen::opens"
+    global_route -end_incremental
+    detailed_route {*}$::route_args
+    ::nufenen::antenna_rounds
+    ::nufenen::read_corners [::nufenen::extract ${name}_mend$attempt]
+  }
+  if {[llength $::nufenen::opens] > 0} {
+    error "nets still open after two routes of their own: $::nufenen::opens"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -601,7 +705,7 @@ proc ::nufenen::antenna_rounds {} {
 # what it changed, mends the antennas and extracts again. A round that
 # changes nothing, or leaves both goals met, ends the stage.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   if {$round > 1} {
     global_route -start_incremental
     set cells_before [::nufenen::cell_states]
@@ -628,6 +732,7 @@ foreach round {1 2 3} {
   ::nufenen::antenna_rounds
 
   ::nufenen::read_corners [::nufenen::extract 5_4_eco_round$round]
+  ::nufenen::mend_opens 5_4_eco_round$round
   ::nufenen::eco_report "routed $round"
   if {[::nufenen::worst setup] >= $setup_goal && [::nufenen::worst hold] >= $hold_goal} {
     break
@@ -653,3 +758,6 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 # corner as sign-off times them. make check-stage holds them to sign-off's.
 ::nufenen::read_corners [::nufenen::extract 5_4_eco_after]
 ::nufenen::eco_report "after eco"
+if {[llength $::nufenen::opens] > 0} {
+  error "the ECO leaves open nets: $::nufenen::opens"
+}
