@@ -1058,8 +1058,8 @@ flow step that covers it.
        nets that the repair touched, and extracts again after each round
        (specification, section 14.3). On run 32's first route (run 34) a
        route of 428 nets after 221 changed cells, then of 17 nets after 9.
-     - Release 1.4 release run (run 36): ``make check-stage`` read 0 ps
-       between the stage and sign-off in every mode; DR-105 stays open
+     - Release 1.4 release runs (runs 36 and 40): ``make check-stage``
+       read 0 ps between the stage and sign-off in every mode
    * - DR-98
      - With both corners in one session and one mode for both, the stage's
        timer took ``clk_out``'s latency from one corner at the other:
@@ -1134,7 +1134,8 @@ flow step that covers it.
        nets in pieces in every extraction, routes each again on its own,
        and judges its goals on that route; an open net after the last round
        stops the flow.
-     - Run 39, release 1.4 release run, sign-off ``routing`` and ``lvs``
+     - Run 39; run 40, sign-off ``routing``, ``lvs`` and ``parasitics``
+       passed
    * - DR-104
      - The README's release table held paragraphs in its cells.
      - low
@@ -1149,7 +1150,7 @@ flow step that covers it.
      - medium
      - Setup repair in the stage swaps no pins. Sizing keeps each pin on
        its net, so the extracted wires stay valid for it.
-     - Run 39, release 1.4 release run
+     - Runs 39 and 40 (two rounds, +0.065 ns after the last route)
    * - DR-107
      - The GDS fill took the sparsest Metal5 pitch when the densest one
        came to 55.0%, just over its own 55% cap, and the wider gaps of the
@@ -1158,7 +1159,7 @@ flow step that covers it.
      - medium
      - Where no pitch meets the caps, the fill keeps the one that exceeds
        them least. On run 36's GDS that is 6.2 x 5.0 um at 55.01%.
-     - Release 1.4 release run, sign-off ``drc``
+     - Run 40, sign-off ``drc`` passed (Metal5 at 55.00%)
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -13,15 +13,16 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.3's release run, run 32, built
-from commit ``ecae3ce``. Release 1.3 is a full new layout, from synthesis to the filled
-GDS, whose RTL includes ECO 1, by which the header of a truncated event
-carries the pixel and strip counts of the event that it stands for (interface
-specification, section 4). Every figure below was measured in run 32, on its
-sign-off run and the hand-off reports built from it. The chip is not signed
-off, and section 12 lists what is still open. Release 1.4, the 125 MHz
-grade, has no hand-off views yet, since its release run (run 36) left three
-clock nets open, so these notes stay those of release 1.3 at 117.5 MHz.
+The hand-off views are those of release 1.4's release run, run 40, built
+from commit ``1baff7e``. Release 1.4 is the 125 MHz grade: a full new
+layout, from synthesis to the filled GDS, with the core clock at 8.0 ns and
+``out_clk`` at 16.0 ns. The part also runs at 117.5 MHz. Its RTL includes
+ECO 1, by which the header of a truncated event carries the pixel and strip
+counts of the event that it stands for (interface specification, section
+4). Every figure below was measured in run 40, on its sign-off run and the
+hand-off reports built from it, unless another run is named. The chip is not
+signed off, and section 12 lists what is still open. Release 1.3 (run 32,
+117.5 MHz) is described in Nufenen-L1DC releases, section 9.
 
 1 Supplies and power
 ====================
@@ -46,13 +47,13 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of release 1.3 in run 32 computed 25.42 mW for the
+The sign-off run of release 1.4 in run 40 computed 26.50 mW for the
 testbench's sustained workload (``+test=workload``, triggers at the minimum
-spacing with full frames) in ``func`` mode at the typical corner, with
-extracted parasitics. Of this, 8.64 mW is dissipated in the pads, almost all
-of it by the five output pads driving 5 pF each, and is drawn from IOVDD. The
-remaining 16.78 mW is the core's, 7.21 mW of it in the clock network, and is
-drawn from VDD. This is the split that the sign-off IR analysis uses.
+spacing with full frames) in ``func`` mode at 8.0 ns and the typical corner,
+with extracted parasitics. Of this, 9.23 mW is dissipated in the pads,
+almost all of it by the five output pads driving 5 pF each, and is drawn
+from IOVDD. The remaining 17.27 mW is the core's, 7.64 mW of it in the
+clock network, and is drawn from VDD. This is the split that the sign-off IR analysis uses.
 
 The power figures are estimates. They were computed at the typical corner
 only, with activity from a simulation without cell delays, so glitch power
@@ -65,19 +66,19 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     14.0 mA           17.5 mA           2.8 mA         3.5 mA
-VSS      5     14.0 mA           17.5 mA           2.8 mA         3.5 mA
-IOVDD    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
-IOVSS    3     2.6 mA            3.3 mA            0.87 mA        1.09 mA
+VDD      5     14.4 mA           18.0 mA           2.9 mA         3.6 mA
+VSS      5     14.4 mA           18.0 mA           2.9 mA         3.6 mA
+IOVDD    3     2.8 mA            3.5 mA            0.93 mA        1.17 mA
+IOVSS    3     2.8 mA            3.5 mA            0.93 mA        1.17 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 32 the static drop at the workload was 1.81 mV
-(0.151%) on VDD and 1.51 mV (0.126%) on VSS against 1.6%, so about 2.3 mV
-(0.19%) and 1.9 mV (0.16%) at 1.25 times the power against the 2% limit.
-The worst points are at ``hold26807`` (1,332.68, 1,598.62 um)
-on VDD and at ``clkbuf_4_8__f_clk_core`` (1,277.04, 1,345.29 um) on VSS,
-a hold buffer and a buffer of the core clock tree. The analysis feeds each rail at the
+(section 10) is set. In run 40 the static drop at the workload was 1.97 mV
+(0.164%) on VDD and 1.80 mV (0.150%) on VSS against 1.6%, so about 2.5 mV
+(0.21%) and 2.3 mV (0.19%) at 1.25 times the power against the 2% limit.
+The worst points are at ``ANTENNA_45`` (1,271.28, 1,629.18 um) on VDD and
+at ``clkdelay_5426044`` (1,297.51, 1,361.02 um) on VSS, an antenna diode
+and a delay cell of the core clock tree. The analysis feeds each rail at the
 strap of each of its five pads. The drop rests on the estimated core power
 above and is an estimate too.
 
@@ -110,18 +111,19 @@ and the edges that carry data are listed below.
 ==============  ========================  ===========  ===========  ==================================================
 Clock           Source                    Frequency    Period       Data
 ==============  ========================  ===========  ===========  ==================================================
-``clk``         module clock              117.5 MHz    8.51 ns      core registers on the rising edge, 20 MHz at most
+``clk``         module clock              125 MHz      8.0 ns       core registers on the rising edge, 20 MHz at most
                                                                     in scan shift
 ``fe_clk``      front end, with lanes     80 MHz       12.5 ns      lanes sampled on the rising edge, two bits per
                                                                     crossing
 ``spi_sclk``    SPI master                10 MHz max   100 ns min   mode 0, idles low, MOSI sampled on the rising
                                                                     edge, MISO changed on the falling edge
-``out_clk``     this chip, with lanes     58.75 MHz    17.02 ns     receiver samples ``out_data`` on the rising edge
+``out_clk``     this chip, with lanes     62.5 MHz     16.0 ns      receiver samples ``out_data`` on the rising edge
 ==============  ========================  ===========  ===========  ==================================================
 
 ``out_clk`` comes from a register on the falling edge of ``clk``. The lanes
 change on rising ``clk`` edges in every second cycle, and ``out_clk`` rises
-12.77 ns after each lane change and 4.26 ns before the next one.
+12.0 ns after each lane change and 4.0 ns before the next one. At
+117.5 MHz the figures are 8.51 ns, 58.75 MHz, 12.77 ns and 4.26 ns.
 
 4 Board timing at the pins
 ==========================
@@ -130,22 +132,22 @@ The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
 margin column gives the worst slack at the pins in ``func`` mode over the
-three corners, from the hand-off report ``port_margins.tsv`` of run 32, which
+three corners, from the hand-off report ``port_margins.tsv`` of run 40, which
 times the sign-off run's parasitics and constraints (``bist`` gives the same
 figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 32
+Ports                       Reference             Requirement                               Margin in run 40
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.21 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.28 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.95 ns (slow), hold 3.19 ns
-                                                  after it                                  (slow)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 3.27 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 5.62 ns (slow) and
-                                                                                            removal 0.32 ns (fast, both
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.58 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.29 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.07 ns (slow), hold 3.23 ns
+                                                  after it                                  (typical)
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 4.39 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 5.88 ns (slow) and
+                                                                                            removal 0.31 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.57 ns (slow), hold 52.8 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.23 ns (slow), hold 52.9 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -161,12 +163,12 @@ period.
 The ``fe_data`` margin is that of the lanes other than the four scan
 inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
 lists apart because they also reach the first flops of chains 0 to 3
-(section 9). In run 32 the paths from the scan inputs met setup by 1.67 ns at
-the slow corner and hold by 0.83 ns at the fast corner in ``func`` mode.
+(section 9). In run 40 the paths from the scan inputs met setup by 2.13 ns at
+the slow corner and hold by 0.74 ns at the fast corner in ``func`` mode.
 
-``spi_miso`` met its 40 ns output budget by 1.57 ns at the slow corner in
-run 32, so a master that samples exactly 40 ns after the falling edge has
-about 1.5 ns of margin there. The SPI frame timing is listed below.
+``spi_miso`` met its 40 ns output budget by 1.23 ns at the slow corner in
+run 40, so a master that samples exactly 40 ns after the falling edge has
+about 1.2 ns of margin there. The SPI frame timing is listed below.
 
 =============================================  ========  ========
 Parameter                                      Min       Max
@@ -258,7 +260,7 @@ time, and each read returns the value at the start of its frame.
 
 BIST runs March C- with a solid and a checkerboard background on all six
 SRAM macros in parallel. It is accepted only while ``core_reset`` is set,
-and it runs for 10,244 core cycles (87.2 us at 117.5 MHz). The procedure is
+and it runs for 10,244 core cycles (82.0 us at 125 MHz, 87.2 us at 117.5 MHz). The procedure is
 as follows.
 
 1. Write CONTROL = 0x2 (or 0x3 to hold the front end as well).
@@ -298,28 +300,27 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 32. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 40. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
 of the spare groups are not in any chain, and each of their pins is tied.
 
 =====  ===============  ================  =====  =======  ============
 Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 =====  ===============  ================  =====  =======  ============
-0      ``fe_data[0]``   ``out_data[0]``   1,693  1        1,693
+0      ``fe_data[0]``   ``out_data[0]``   1,694  1        1,694
 1      ``fe_data[13]``  ``out_data[1]``   1,693  1        1,693
-2      ``fe_data[26]``  ``out_data[2]``   1,692  1        1,691
+2      ``fe_data[26]``  ``out_data[2]``   1,694  1        1,693
 3      ``fe_data[39]``  ``out_data[3]``   1,693  2        1,692
 =====  ===============  ================  =====  =======  ============
 
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. In run 32 the
-scan clock reached the registers 0.98 ns (fast corner) to 2.22 ns (slow
-corner) after the pin on average, and 3.10 ns at most (slow, the
-``spi_miso`` register). Inputs that change 3 ns after the edge therefore
-hold every first flop of a chain without delay cells, by 3.52 ns at the fast
-corner, and the scan outputs hold by 2.21 ns (fast).
+are valid 10 ns before the next edge and held 0 ns after it. In run 40 the
+scan clock reached the registers 0.97 ns (fast corner) to 2.20 ns (slow
+corner) after the pin on average. Inputs that change 3 ns after the edge
+therefore hold every first flop of a chain without delay cells, by 3.41 ns
+at the fast corner, and the scan outputs hold by 2.29 ns (fast).
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -351,12 +352,12 @@ the outputs after the chain length.
 
 Sign-off checks the chip as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). Release 1.3's sign-off run in run 32
+25 C and fast 1.32 V -40 C (min RC). Release 1.4's sign-off run in run 40
 ended with SIGNOFF OPEN, with 28 checks passed. Its checks are summarized
 below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 32
+Checks                                          Result in run 40
 ==============================================  ====================================================
 lock, design, bench, coverage, mutants,         passed (28 checks)
 gatesim, size, equiv, rtl, structure,
@@ -365,17 +366,17 @@ lvs, drc, corners, parasitics, constrained,
 exceptions, sdc, clocks, slack, electrical,
 antenna, goals
 equiv                                           passed: the final netlist equals the synthesized
-                                                one (6,771 registers and 936 macro inputs),
+                                                one (6,774 registers and 936 macro inputs),
                                                 compared with ``scan_en`` and ``test_mode`` at 0
-slack                                           passed: worst setup +0.072 ns at the slow corner
-                                                (``func``, ``bist``), worst hold +0.088 ns at the
-                                                fast corner in every mode
-clocks                                          passed: clock-pin slew 122.5 ps at typical, port
-                                                skew in ``shift`` 0.877 ns
+slack                                           passed: worst setup +0.065 ns at the slow corner
+                                                and 8.0 ns (``func``, ``bist``), worst hold
+                                                +0.084 ns at the fast corner in every mode
+clocks                                          passed: clock-pin slew 133.2 ps at typical, port
+                                                skew in ``shift`` 0.980 ns
 antenna                                         passed: no net breaks an antenna rule
 electrical                                      passed: no pin is over its slew, load or fanout
                                                 limit, the SRAM pins included
-goals                                           passed: all 13 goals met
+goals                                           passed: all 14 goals of release 1.4 met
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
@@ -386,7 +387,7 @@ frozen, rebuilt, levels, faults, record         not applicable
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 45,193 routed nets in run 32.
+wire or via above Metal5 on 45,439 routed nets in run 40.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -419,13 +420,14 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. It also fails when the pad table differs from
-the one in ``doc``, which run 32 found equal. The views are build outputs in
-``build/handoff`` and are not kept in the repository. Release 1.3's views are
-built by ``make handoff`` at main, and those given here were built in run 32
-at ``ecae3ce``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
+the one in ``doc``, which run 40 found equal. The views are build outputs in
+``build/handoff`` and are not kept in the repository. Release 1.4's views are
+built by ``make handoff`` at main, and those given here were built in run 40
+at ``1baff7e``. Release 1.3's views are rebuilt at ``ecae3ce`` in a fresh
+clone with ``make signoff`` and then ``make handoff``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
 fresh clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then
 ``make handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1``
-and then ``make handoff``. Release 1.3's views are listed below.
+and then ``make handoff``. Release 1.4's views are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -460,13 +462,13 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.3's release run (run 32) is the latest layout. Its sign-off run
+Release 1.4's release run (run 40) is the latest layout. Its sign-off run
 met every timing, electrical, antenna, DRC, LVS, IR and power item and every
-target of the specification (section 13), and ended with SIGNOFF OPEN on one
+target of the specification (section 14), and ended with SIGNOFF OPEN on one
 item that the command cannot serve. The item left open is listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 32
+Item                            Figure in run 40
 ==============================  ==================================================================
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
@@ -474,12 +476,11 @@ Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a
                                 Metal5.
 ==============================  ==================================================================
 
-The smallest margins are setup at the slow corner, +0.072 ns into an image
-register (``g_row[2].bits[3]``) from the window's ``drain_set``, and hold at
-the fast corner, +0.088 ns on a front-end lane into the crossing FIFO. The
-hold figure rests on how the final route fell for the clock nets, since the
-same post-route repair gave between -0.006 and +0.088 ns on other routes
-(design review, DR-96).
+The smallest margins are setup at the slow corner, +0.065 ns at 8.0 ns into
+an image register (``g_row[5].bits[77]``) from the window's ``drain_slot[2]``,
+and hold at the fast corner, +0.084 ns on a front-end lane into the crossing
+FIFO. The post-route stage repaired both on the route it kept, and its
+figures equal sign-off's in every mode (``make check-stage``).
 Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the
 SRAM pin limits and the slow corner's clock skew, which runs 17 to 21 closed
 (Nufenen-L1DC releases, section 4).

@@ -53,6 +53,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 36     GDS, sign-off       +0.062     0.0         +0.084     0 / 0           6         825,537
 37     post-route stage    -0.061     n/a         +0.084     n/a             n/a       n/a
 38     detailed route      -0.078     n/a         +0.083     n/a             0         n/a
+39     post-route stage    +0.065     n/a         +0.084     n/a             0         n/a
+40     GDS, sign-off       +0.065     0.0         +0.084     0 / 0           0         824,325
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -121,4 +123,8 @@ three clock trunk nets that the stage's routes broke, and the picture
 through the stage with the trunk rule lifted; its row gives its last
 route, after which it stopped on unrouted nets. Run 38 routed run 36's
 five clock trunk nets again on its final database; its row gives the
-stage's timing view on a fresh extraction.
+stage's timing view on a fresh extraction. Run 39 took run 36's first route
+through trials of the stage; its row gives the stage of ``95fdb49``, which
+mends nets in pieces and swaps no pins, read like run 20. Run 40 is
+release 1.4's release run from a fresh clone at ``1baff7e``, read like run
+15, and the picture ``nufenen_routed.png`` now shows it.

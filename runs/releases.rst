@@ -13,8 +13,8 @@ build folder, by one ``make signoff`` and then ``make handoff``, and its
 release run has a record in this folder. Only ``SIGNOFF PASS`` is signed
 off, and no release has reached it. Release 1.3 (section 9) is a full
 layout at 117.5 MHz with the change that release 1.2 made as ECO 1, and its
-release run is run 32. Release 1.4 (section 10), the 125 MHz grade, is
-built on main, and its release run is run 36.
+release run is run 32. Release 1.4 (section 10), the 125 MHz grade, is a
+full layout at 8.0 ns, and its release run is run 40.
 
 1 Rebuilding a release
 ======================
@@ -50,9 +50,9 @@ the two layouts or of their sign-off runs.
      - ``make signoff``, then ``make handoff``
      - release 1.3's (run 32)
    * - 1.4
-     - ``7e772de`` or main
+     - ``1baff7e``
      - ``make signoff``, then ``make handoff``
-     - release 1.4's (run 36 built them at ``7e772de``)
+     - release 1.4's (run 40)
 
 At ``f6e4d56``, ``make signoff`` runs the whole flow to GDS, ``signoff run
 --record`` and every own check (``make own-checks``), then ECO 1 and its
@@ -581,18 +581,24 @@ add in byte segments, and each window slot has its own copy of
 keeps, routing only the nets that each round changes, with a timing view
 that equals sign-off's.
 
-Its release run is run 36, at commit ``7e772de``, from a fresh clone with
-an empty build folder, at 8 threads: ``make signoff`` took 1 h 59 min and
-read ``SIGNOFF FAIL`` with 25 checks passed. Every target of section 14 is
-met in the sign-off run's figures (run 36's record gives the table), and
-``make check-stage`` read 0 ps between the stage and sign-off in every
-mode. Those figures rest on three partly annotated clock nets: with the
-nets routed whole (run 38), setup at the slow corner reads -0.078 ns. Three clock trunk nets that
-the stage's router broke fail ``routing``, ``lvs``, ``drc`` and
-``parasitics``, the global Metal5 density rule fails too, and the own clock
-check reads 0.672 ns of skew at the slow corner. ``make handoff`` stopped
-in the Liberty views on the same nets, so release 1.4 has no hand-off.
-Run 35, the first release run at ``eb5dd8b``, failed on the same nets.
+Its release run is run 40, at commit ``1baff7e``, from a fresh clone with
+an empty build folder, at 8 threads: ``make signoff`` took 2 h 07 min and
+read ``SIGNOFF OPEN`` with 28 checks passed and only the command's
+top-layer item open, and ``make handoff`` then wrote every view in 2 min.
+Every target of section 14 is met (run 40's record gives the table), every
+own check passes, and ``make check-stage`` read 0 ps between the stage and
+sign-off in every mode. Setup at the slow corner is +0.065 ns at 8.0 ns and
+hold at the fast corner +0.084 ns; the workload takes 26.50 mW (typical
+corner, an estimate), 7.64 mW of it in the clock network, with 45,928
+placed cells in 824,325 um2.
+
+Runs 35 and 36, the release runs before it at ``eb5dd8b`` and
+``7e772de``, failed sign-off on three clock trunk nets that the post-route
+stage's router broke while it routed the changed nets, and run 36 also on
+the Metal5 density that the GDS fill raised to 60.6%. Run 39 traced both.
+The stage now finds nets in pieces in each extraction and routes them again
+before it judges its goals, its setup repair swaps no pins, and the fill
+keeps the pitch that exceeds its caps least.
 
 The bench passes at 8.0 ns with 10 engine cycles and 20 latency cycles,
 and at 8.51 ns (``make bench-grade``) with the same. Coverage is 100% of

@@ -8,7 +8,7 @@ its two neighbours into an event that leaves on four output lanes. The core
 runs at 125 MHz from release 1.4 (117.5 MHz before), configured over SPI,
 with memory BIST and full scan.
 
-![Routed chip, release 1.4, run 36](runs/nufenen_routed.png)
+![Routed chip, release 1.4, run 40](runs/nufenen_routed.png)
 
 ## Releases
 
@@ -22,35 +22,31 @@ figures and its hand-off are given in [Nufenen-L1DC releases](runs/releases.rst)
 | 1.1 | `2465530` | [21](runs/21_release.rst) | `SIGNOFF OPEN`, 28 passed | timing closure at 117.5 MHz | top-layer item (`tool:`) | `git checkout 2465530`, `make signoff ECO=1`, `make handoff` |
 | 1.2 | `8a94a0b` | [25](runs/25_release_1_2.rst) | `SIGNOFF OPEN`, 29 passed | ECO 1, metal only | top-layer item (`tool:`) | `git checkout f6e4d56`, `make signoff`, `make handoff` |
 | 1.3 | `ecae3ce` | [32](runs/32_release_1_3_release_run.rst) | `SIGNOFF OPEN`, 28 passed | less power and area | top-layer item (`tool:`) | `git checkout ecae3ce`, `make signoff`, `make handoff` |
-| 1.4 | `7e772de` | [36](runs/36_release_1_4_release_run.rst) | `SIGNOFF FAIL`, 25 passed, no hand-off | 125 MHz grade | 3 clock nets open after the post-route stage; top-layer item (`tool:`) | `make signoff`, `make handoff` |
+| 1.4 | `1baff7e` | [40](runs/40_release_1_4_release_run.rst) | `SIGNOFF OPEN`, 28 passed | 125 MHz grade | top-layer item (`tool:`) | `git checkout 1baff7e`, `make signoff`, `make handoff` |
 
 ## Release 1.4 targets
 
 Release 1.4 (specification, section 14) is the 125 MHz grade of the same
-chip. The table gives its targets against run 36, its release run (commit
-`7e772de`, sign-off at the workload, power at the typical corner as an
-estimate), with release 1.3's figures from run 32. Every target is met in
-the sign-off run's figures, but those rest on three clock nets that are
-open and only partly annotated (see Open items). With the three nets routed
-whole (run 38, a trial on run 36's database), setup at the slow corner
-reads -0.078 ns, below its goal.
+chip. The table gives its targets against run 40, its release run (commit
+`1baff7e`, sign-off at the workload, power at the typical corner as an
+estimate), with release 1.3's figures from run 32. Every target is met.
 
-| Figure | Release 1.3 | Target | Run 36 |
+| Figure | Release 1.3 | Target | Run 40 |
 |---|---|---|---|
 | Core clock period, `func` and `bist` | 8.51 ns | 8.0 ns | 8.0 ns |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.072 / +6.043 ns | at least +0.030 ns | +0.062 / +5.811 ns (-0.078 ns with the open clock nets whole, run 38) |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.072 / +6.043 ns | at least +0.030 ns | +0.065 / +5.811 ns |
 | Worst hold, fast corner, every mode | +0.088 ns | at least +0.069 ns | +0.084 ns |
-| Power at the workload, 8.0 ns | 25.42 mW at 8.51 ns | at most 28.5 mW | 26.45 mW |
-| Clock network power | 7.21 mW | at most 8.5 mW | 7.59 mW |
-| Placed standard cells, fill, decap and taps aside | 45,795 | at most 48,322 | 46,003 |
-| Standard cell area | 822,468 um2 | at most 871,674 um2 | 825,537 um2 |
+| Power at the workload, 8.0 ns | 25.42 mW at 8.51 ns | at most 28.5 mW | 26.50 mW |
+| Clock network power | 7.21 mW | at most 8.5 mW | 7.64 mW |
+| Placed standard cells, fill, decap and taps aside | 45,795 | at most 48,322 | 45,928 |
+| Standard cell area | 822,468 um2 | at most 871,674 um2 | 824,325 um2 |
 | Engine cycles per event / trigger capture to header, 8.0 and 8.51 ns | 10 / 20 | at most 11 / 24 | 10 / 20 at both |
 | Post-route stage against sign-off, setup at slow and hold at fast | +100 ps step | within 20 ps | 0 ps in every mode |
 
 ## Targets and results
 
 The table gives each target of the specification against release 1.4's
-release run, run 36 (commit `7e772de`, extracted parasitics). Release
+release run, run 40 (commit `1baff7e`, extracted parasitics). Release
 1.3's figures are in Nufenen-L1DC releases, section 9, and release 1.2's
 in section 8.
 
@@ -60,64 +56,43 @@ in section 8.
 | Trigger capture to header write | at most 24 cycles | 20 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Starting core utilization | 52% | 52.23% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
 | Final core utilization | reported | 59.32% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 46,003 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
-| Core clock setup, slow corner | 8.0 ns period | met, +0.062 ns (`func`, `bist`) | sign-off `slack` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,928 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.0 ns period | met, +0.065 ns (`func`, `bist`) | sign-off `slack` |
 | Hold, every corner | met | met: +0.084 ns fast, +0.140 ns typical, +0.227 ns slow; `shift` +0.084 ns fast | sign-off `slack` |
 | Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.627 ns slow, 1.639 ns typical, 1.212 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | missed at slow: 0.672 ns slow, 0.405 ns typical, 0.387 ns fast, on parasitics with three open clock nets | `make check-clock` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.628 ns slow, 1.640 ns typical, 1.211 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.546 ns slow, 0.284 ns typical, 0.282 ns fast | `make check-clock` |
 | Clock-pin slew, typical corner | at most 150 ps | 133.2 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.990 ns (`spi_miso` register) | sign-off `clocks` |
-| Global-route overflow | none | 0 | run 36 |
-| Router violations and opens | none | missed: 3 clock nets open, 5 Metal3 minimum-area markers on them | run 36, sign-off `routing` |
+| Port skew in `shift` | 3% of 50 ns | 0.980 ns | sign-off `clocks` |
+| Global-route overflow | none | 0 | run 40 |
+| Router violations and opens | none | none | run 40, sign-off `routing` |
 | Antennas | none | none | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 63.1% | `make check-layout` |
+| Decap share of the empty sites | at least half | 64.2% | `make check-layout` |
 | Spare groups within 250 um of every cell | yes | 49 groups, worst 156.4 um, all inputs tied | `make check-layout` |
 | Power at the workload | (reported) | 26.5 mW, 7.6 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
 | Static IR drop | at most 1.6% at the workload's power | 0.164% VDD, 0.150% VSS, fed at the ten core pads' straps | sign-off `ir` |
-| DRC | clean | missed: 5 Metal3 minimum-area markers on the open clock nets, global Metal5 density over 60% | sign-off `drc` |
-| LVS | clean | missed: the 3 open clock nets (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
+| DRC | clean | clean (Metal5 density 55.00% against 60%) | sign-off `drc` |
+| LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,694, 1,693, 1,694, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
 | Reset: no unknown control output | yes | control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist | `make reset-sim` |
 
 ## Open items
 
-Release 1.4's release run (run 36) reads `SIGNOFF FAIL`. Every target of
-specification section 14 is met, with every slack, electrical, clock,
-antenna, IR and power item, and the post-route stage's last figures equal
-sign-off's in every mode. It fails on three clock trunk nets
-(`clknet_4_10__leaf_clk_core`, `clknet_4_8__leaf_clk_core_regs`,
-`clknet_4_4__leaf_clk_core_regs`), each left in two pieces by the
-post-route stage's routes of the changed nets: `routing` (opens and five
-Metal3 minimum-area markers), `lvs` (opens), `drc` (the same markers) and
-`parasitics`. The first route had no open (sign-off's routing check on it),
-and no cell on the three nets changed, so the stage's router tore up their
-wires while it routed around them (runs 35 and 36). Moving the clock-pin
-upsizing out of the stage (run 36) and lifting the nets' non-default rule
-(run 37) did not cure it. A route that cannot touch other nets' wires, or
-a full route of the trunk nets after the stage, is the next step. Routing
-the trunk nets again on run 36's final database (run 38) left no open, but
-setup at the slow corner then read -0.078 ns, so the stage needs a repair
-round after that route. `make handoff` stops on the same nets, so release
-1.4 has no hand-off views.
+Release 1.4's release run (run 40) reads `SIGNOFF OPEN`: every check
+passes but the top-layer item of `routing`, every own check passes, and
+`make handoff` wrote every view. The chip is not signed off, because that
+item stays open. It is the command's fault (`tool:` in `signoff/pending`):
+it counts the 55 port nets, whose pins are bond pads on TopMetal2. The
+layout check's `top_layer` item stands in (0 shapes above Metal5 on 45,439
+routed nets in run 40, 3 found on a damaged copy).
 
-`signoff/pending` lists each miss with its figure and cause:
-
-- the four check items above, on the three open nets;
-- `drc` rule M5.k, global Metal5 density over 60%, new in run 36 and not
-  yet traced (run 35 passed it);
-- the own clock check (`check-clock`): skew 0.672 ns at the slow corner
-  against 0.6 ns, read on sign-off's parasitics, in which the open nets are
-  only partly annotated;
-- the top-layer item of `routing`, the command's fault (`tool:`): it counts
-  the 55 port nets, whose pins are bond pads on TopMetal2. The layout
-  check's `top_layer` item stands in (0 shapes above Metal5 on 45,513 routed
-  nets in run 36, 3 found on a damaged copy).
-
-Release 1.3 (run 32, `SIGNOFF OPEN` with only the top-layer item) stays the
-last release whose sign-off run has no miss of the design's own, at
-117.5 MHz.
+Release 1.4's first release runs (35 and 36) failed on three clock trunk
+nets that the post-route stage's router broke while it routed other nets,
+and on the Metal5 density that the GDS fill raised. Run 39 traced both,
+and the stage now routes such nets again before it judges its goals
+(DR-105), swaps no pins (DR-106), and the fill keeps the pitch that exceeds
+its caps least (DR-107).
 
 ## Tools
 
