@@ -1129,8 +1129,9 @@ flow step that covers it.
        did not help. Run 39 placed the break in the first round's detailed
        route, which moves a few of their wires without being asked to route
        them; marking the nets fixed or don't-touch did not stop it, and
-       routing the trunk nets in every round kept setup from settling
-       (-0.082, -0.070, -0.073 ns after each route). The stage now looks for
+       routing the trunk nets in every round gives each round a trunk that
+       its repair has not seen (tried with pin swaps only, DR-106). The
+       stage now looks for
        nets in pieces in every extraction, routes each again on its own,
        and judges its goals on that route; an open net after the last round
        stops the flow.

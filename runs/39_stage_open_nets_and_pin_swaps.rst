@@ -39,24 +39,24 @@ Trials
 ------
 
 Each trial ran the stage's first round, or the whole stage, on the same
-route. Figures are the stage's own setup at slow and hold at fast, in
-``func``.
+route. Figures are the stage's own worst setup at slow, in ``func``.
 
 ==========================================  ================  ==============================
 Trial                                       Nets in pieces    Setup after each route (ns)
 ==========================================  ================  ==============================
 trunk nets marked fixed wiring              3                 not timed
 trunk nets marked don't-touch               3                 not timed
-trunk nets routed with the changed nets,    0                 -0.082, -0.070, -0.073
-every round
-nets in pieces routed again on their own    0 after mending   -0.085, -0.071, -0.099, +0.065
-(mend), with pin swaps
-mend, no pin swaps                          0 after mending   +0.005, +0.065
+trunk nets routed in every round            0                 -0.082, -0.070, -0.073
+mend of nets in pieces, with pin swaps      0 after mending   -0.085, -0.071, -0.099, +0.065
+mend of nets in pieces, no pin swaps        0 after mending   +0.005, +0.065
 ==========================================  ================  ==============================
 
-Routing the trunk nets in every round gives each round a new trunk, whose
-skew the next repair has not seen, so setup never settled. Mending only the
-nets in pieces leaves the trunk alone once it is whole.
+The trial that routed the trunk nets in every round still swapped pins in
+setup repair (see below), as did the first mend trial, so its swing between
+repair and route cannot be put on the trunk alone. Routing the trunk nets
+in every round was not repeated without pin swaps. It was left because it
+gives each round a new trunk that the repair before it has not seen, where
+mending only the nets in pieces leaves the trunk alone once it is whole.
 
 With mend alone the stage still swung between repair and route. Setup
 repair swapped the inputs of one gate in each round. The swapped pins keep
