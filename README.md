@@ -55,7 +55,7 @@ in section 8.
 | Engine cycles per event | at most 11 | 10 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Trigger capture to header write | at most 24 cycles | 20 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Starting core utilization | 52% | 52.23% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 59.32% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Final core utilization | reported | 59.27% of the core in cells and macros, fill and decap left out | `make check-layout` |
 | Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,928 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
 | Core clock setup, slow corner | 8.0 ns period | met, +0.065 ns (`func`, `bist`) | sign-off `slack` |
 | Hold, every corner | met | met: +0.084 ns fast, +0.140 ns typical, +0.227 ns slow; `shift` +0.084 ns fast | sign-off `slack` |
@@ -89,7 +89,8 @@ routed nets in run 40, 3 found on a damaged copy).
 
 Release 1.4's first release runs (35 and 36) failed on three clock trunk
 nets that the post-route stage's router broke while it routed other nets,
-and on the Metal5 density that the GDS fill raised. Run 39 traced both,
+and run 36 also on the Metal5 density that the GDS fill raised. Run 39
+traced both,
 and the stage now routes such nets again before it judges its goals
 (DR-105), swaps no pins (DR-106), and the fill keeps the pitch that exceeds
 its caps least (DR-107).
