@@ -7,6 +7,7 @@ module lb_ctrl
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     cfg_rst_n,
   input  logic                     scan_en,
 
   // crossing FIFO
@@ -142,8 +143,10 @@ module lb_ctrl
 
   assign write_data = code ^ ({128{inject_hit}} & inject_mask);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // An accepted arm is a command: it stays pending through core_reset and
+  // BIST, so it is reset by the chip reset alone (cfg_rst_n), not rst_n.
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
       inject_pending <= 1'b0;
     end else if (inject_arm) begin
       inject_pending <= 1'b1;

@@ -158,6 +158,7 @@ module nufenen_core
   lb_ctrl u_lb_ctrl (
     .clk                   (clk),
     .rst_n                 (dp_rst_n),
+    .cfg_rst_n             (core_rst_n),
     .scan_en               (scan_en),
     .fifo_valid            (fifo_valid),
     .fifo_data             (fifo_data),

@@ -44,6 +44,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [limits]
 ir_drop_pct = 1.6
 
+# The peak workload is the workload run's burst of triggers at the minimum
+# spacing, between the two times that the testbench prints.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"

@@ -1323,6 +1323,9 @@ module nufenen_tb;
     real         held_cycles;
     int          polls;
     int          received;
+    int          target;
+    int          uncorrected;
+    int          ecc_before;
 
     power_up(20, $urandom_range(0, 1));
     frame_mode = FRAME_RANDOM;
@@ -1355,6 +1358,16 @@ module nufenen_tb;
     spi_expect(STATUS, 32'h06, 32'h3E);
     trigger_enable = 1'b0;
 
+    // the target crossing comes about 45 us after BIST ends
+    step("error injection armed while BIST runs");
+    target = (model.crossing_number +
+              int'((bist_start_time + 10244.0 * core_period + 45000.0 - $realtime) / (2.0 * FE_PERIOD))) % 4096;
+    uncorrected = model.count_uncorrected;
+    ecc_before  = board.received_ecc;
+    spi_write(ERR_INJ, {1'b1, 3'b000, 12'(target), 1'b1, 7'(32 * 2 + 6), 1'b1, 7'(32 * 2 + 25)});
+    #(1000.0);
+    spi_expect(STATUS, 32'h46, 32'h7E);
+
     step("BIST ends, then the datapath leaves reset by itself");
     expect_held     = 1'b0;
     restart_trigger = 1'b1;
@@ -1370,8 +1383,22 @@ module nufenen_tb;
     held_cycles = (restart_time - bist_start_time) / core_period;
     check(held_cycles > 10240.0 && held_cycles < 26000.0,
           $sformatf("datapath held %0.0f core cycles for BIST", held_cycles));
-    check(value[6:1] == 6'b001100, $sformatf("STATUS %h after BIST", value));
+    check(value[6:1] == 6'b101100, $sformatf("STATUS %h after BIST", value));
     spi_expect(BIST_RESULT, 32'h0, 32'hFFFF_FFFF);
+
+    step("the injection armed during BIST is used after it");
+    wait_buffer_filled();
+    trigger_at.push_back(model.written_total - 1 + (target - model.crossing_number + 4096) % 4096 +
+                         model.cfg.latency - 1);
+    while (trigger_at.size() > 0)
+      @(posedge fe_clk);
+    wait_crossings(30);
+    spi_expect(STATUS, 32'h01, 32'h41);
+    check(model.count_uncorrected == uncorrected + 1, "model injection armed during BIST");
+    wait_quiet(20000.0);
+    check(board.received_ecc == ecc_before + 1,
+          $sformatf("%0d events with the ecc flag after an injection armed during BIST, 1 expected",
+                    board.received_ecc - ecc_before));
 
     step("traffic after BIST: trigger count from zero, stale until the buffer refills");
     frame_mode = FRAME_RANDOM;
@@ -1683,6 +1710,42 @@ module nufenen_tb;
     trigger_enable = 1'b1;
     wait_crossings(40);
 
+    step("armed under core_reset, and pending across a core_reset: both used after the release");
+    for (int kind = 0; kind < 2; kind++) begin
+      trigger_enable = 1'b0;
+      wait_quiet(20000.0);
+      uncorrected = model.count_uncorrected;
+      ecc_before  = board.received_ecc;
+      if (kind == 0)
+        core_reset_begin();
+      target = (model.crossing_number + 1500) % 4096;
+      fields = {12'(target), 1'b1, 7'(32 * kind + 4), 1'b1, 7'(32 * kind + 11)};
+      spi_write(ERR_INJ, {1'b1, 3'b000, fields});
+      #(1000.0);
+      spi_expect(STATUS, 32'h40, 32'h40);
+      if (kind == 1)
+        core_reset_begin();
+      #(2000.0);
+      core_reset_end(1'b0);
+      spi_expect(STATUS, 32'h41, 32'h43);
+      spi_read(ERR_INJ, value);
+      check(value[31] && value[27:0] == fields, $sformatf("ERR_INJ reads %h after core_reset", value));
+      wait_buffer_filled();
+      trigger_at.push_back(model.written_total - 1 + (target - model.crossing_number + 4096) % 4096 +
+                           model.cfg.latency - 1);
+      while (trigger_at.size() > 0)
+        @(posedge fe_clk);
+      wait_crossings(30);
+      spi_expect(STATUS, 32'h01, 32'h41);
+      check(model.count_uncorrected == uncorrected + 1, "model injection across core_reset");
+      wait_quiet(20000.0);
+      check(board.received_ecc == ecc_before + 1,
+            $sformatf("%0d events with the ecc flag after an injection across core_reset, 1 expected",
+                      board.received_ecc - ecc_before));
+    end
+    trigger_enable = 1'b1;
+    wait_crossings(40);
+
     step("an injected crossing that no trigger reads");
     trigger_enable = 1'b0;
     wait_crossings(8);
@@ -1693,7 +1756,7 @@ module nufenen_tb;
     trigger_enable = 1'b1;
     wait_crossings(60);
     drain(150000.0);
-    check(board.received_ecc == 3, $sformatf("%0d events with the ecc flag, 3 expected", board.received_ecc));
+    check(board.received_ecc == 5, $sformatf("%0d events with the ecc flag, 5 expected", board.received_ecc));
     check_counters();
   endtask
 
@@ -2288,7 +2351,7 @@ module nufenen_tb;
       "bist_fault": limit = 400000.0;
       "caps":       limit = 450000.0;
       "conflicts":  limit = 400000.0;
-      "ecc":        limit = 350000.0;
+      "ecc":        limit = 450000.0;
       "spi":        limit = 600000.0;
       "resets":     limit = 500000.0;
       "overflow":   limit = 900000.0;
