@@ -166,14 +166,18 @@ lists apart because they also reach the first flops of chains 0 to 3
 (section 9). In run 40 the paths from the scan inputs met setup by 2.13 ns at
 the slow corner and hold by 0.74 ns at the fast corner in ``func`` mode.
 
-``spi_miso`` met its 40 ns output budget by 1.23 ns at the slow corner in
-run 40, so a master that samples exactly 40 ns after the falling edge has
-about 1.2 ns of margin there. The SPI frame timing is listed below.
+``spi_miso`` is timed against the rising edge, valid 40 ns before it at a
+50 ns low time. It met that budget by 1.23 ns at the slow corner in run 40,
+which is the margin for a master that needs 40 ns of setup before its rising
+edge. ``spi_miso`` settles about 8.8 ns after the falling edge there, so a
+master that samples 40 ns after the falling edge has about 31 ns of margin.
+The SPI frame timing is listed below.
 
 =============================================  ========  ========
 Parameter                                      Min       Max
 =============================================  ========  ========
 ``spi_sclk`` frequency                                   10 MHz
+``spi_sclk`` high time and low time            50 ns
 ``rst_n`` rising to ``spi_cs_n`` falling       200 ns
 ``spi_cs_n`` falling to first rising edge      50 ns
 ``spi_cs_n`` high between frames               200 ns

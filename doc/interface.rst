@@ -108,8 +108,10 @@ After ``rst_n`` or ``fe_reset`` the receiver is not aligned and discards
 everything. It leaves reset on the third rising ``fe_clk`` edge after ``rst_n``
 rises (the fourth when ``rst_n`` rises close to an edge), and at most 100 ns
 after the 40th rising ``spi_sclk`` edge of the write that clears
-CONTROL.fe_reset. The front end must keep ``fe_trig`` at 0 until then and
-send a BCR, without L1A, as the first 1 on ``fe_trig``.
+CONTROL.fe_reset. ``fe_trig`` is ignored while the receiver is in reset.
+From the rise of ``rst_n``, or from the 40th rising ``spi_sclk`` edge of the
+write that clears CONTROL.fe_reset, the front end must keep ``fe_trig`` at 0
+until it sends a BCR, without L1A, as the first 1.
 
 The receiver takes the first 1 it samples on ``fe_trig`` as bit 1 of a
 crossing. That crossing, made of the bit-0 samples of the edge before and the
@@ -245,7 +247,10 @@ rotations, so a receiver can find the word boundary from a run of idle words.
 
 Events are stored in a derandomizer of 512 64-bit words. The free count is
 512 minus the words held, and a word counts as free once its read toward the
-serializer is issued. At the header write the builder compares the free count
+serializer is issued. The serializer holds one word ready besides the word on
+the lanes. A word's read is issued as soon as its event is complete, the word
+before it has started on the lanes and no derandomizer write takes that
+cycle. At the header write the builder compares the free count
 with the words the event needs and acts as shown below.
 
 ==========================  ===================================================  ============================
@@ -332,6 +337,7 @@ The frame timing limits are listed below.
 Parameter                                      Min       Max
 =============================================  ========  ========
 ``spi_sclk`` frequency                                   10 MHz
+``spi_sclk`` high time and low time            50 ns
 ``rst_n`` rising to ``spi_cs_n`` falling       200 ns
 ``spi_cs_n`` falling to first rising edge      50 ns
 ``spi_cs_n`` high between frames               200 ns

@@ -364,9 +364,9 @@ presented at the derandomizer. The pipeline between the two is shown below
 for an event that finds the engine free. Cycle 0 is the capture cycle, and L
 is the cycle in which the image is loaded.
 
-==============  =====================================================================
+==============  ========================================================================================
 Cycle           Step
-==============  =====================================================================
+==============  ========================================================================================
 0               trigger queued, its crossing granted the port
 1               crossing written, read 0 granted
 2               read 0 at the macros, read 1 granted
@@ -379,8 +379,9 @@ L = 8 (or 9)    image loaded from the complete window set
 L+1             row units fetch their first non-empty rows
 L+2             first cluster of every unit ready
 L+3 to L+10     one cluster of each kind taken per cycle, image released by L+10
-L+11            header word written
-==============  =====================================================================
+L+11 at most    header word written in the cycle after the image is released (section
+                6.4), which is L+11 for eight clusters of each kind and earlier for fewer
+==============  ========================================================================================
 
 Crossing writes come two or three cycles apart, so at most one of them falls
 between the three reads. The header is therefore written in cycle 20 at the
@@ -419,7 +420,10 @@ A full event has eight pixel and eight strip clusters, 32 + 8 x 14 + 8 x 10 =
 224 bits, which fill four 64-bit words. The four lanes carry 4 bits per
 ``out_clk`` period, 235 Mb/s, and one word takes 16 periods (32 core cycles,
 272 ns). At the 750 kHz average trigger rate full events need
-750 kHz x 256 bits = 192 Mb/s, a lane load of 82%.
+750 kHz x 256 bits = 192 Mb/s, a lane load of 82%. This holds for random
+triggers, each spacing four crossings plus a geometrically distributed number
+of crossings, while a longer run at the minimum spacing fills the
+derandomizer as described below.
 
 The derandomizer holds 512 words, that is 128 full events. Triggers at the
 minimum spacing add four words every 11.75 cycles while the lanes remove
