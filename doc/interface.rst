@@ -435,8 +435,8 @@ COMMAND.counter_clear       every counter and monitor set to 0
 ``spi_cs_n`` high           SPI shifter idle
 ==========================  ===================================================  ============================================
 
-The soft resets leave the configuration, the counters, the monitors and the
-BIST result unchanged. ``core_reset`` leaves the receiver's alignment and
+The soft resets leave the configuration, the counters, the monitors, the
+BIST result and a pending error injection unchanged. ``core_reset`` leaves the receiver's alignment and
 crossing number alone, so crossing numbers stay in step with BCR across it.
 
 When ``fe_reset`` clears the crossing FIFO, the core can still read one entry

@@ -126,19 +126,20 @@ covers.
 Reset                     Covers                                                  Leaves alone
 ========================  ======================================================  ============================================
 ``rst_n`` low             the whole chip                                          nothing
-``core_reset`` or BIST    ``lb_ctrl``, window, image, row units, builder,         configuration copies, command receivers,
-                          derandomizer pointers, serializer, trigger count,       counters and monitors, ``mbist``, ``fe_rx``
-                          crossing FIFO (both sides)
+``core_reset`` or BIST    ``lb_ctrl`` apart from the pending injection, window,   configuration copies, command receivers,
+                          image, row units, builder, derandomizer pointers,       pending error injection, counters and
+                          serializer, trigger count, crossing FIFO (both sides)   monitors, ``mbist``, ``fe_rx``
 ``fe_reset``              ``fe_rx``, crossing FIFO (both sides), fill count       the core domain apart from the fill count
 ``spi_cs_n`` high         SPI shifter (returns to idle)                           all registers
 ========================  ======================================================  ============================================
 
 The core datapath reset is active while ``core_reset`` is set or BIST runs,
 including the idle cycle after ``A_BIST_EN`` falls. Configuration copies,
-command receivers, counters and ``mbist`` stay on ``rst_n`` alone, so a soft
-reset neither loses configuration nor replays a command. Each side of the
-crossing FIFO is held in reset while the other side is, and the front-end
-side drops crossings while the core datapath is in reset, so no port accepts a
+command receivers, the pending error injection, counters and ``mbist`` stay
+on ``rst_n`` alone, so a soft reset neither loses configuration or an armed
+injection nor replays a command. Each side of the crossing FIFO is held in
+reset while the other side is, and the front-end side drops crossings while
+the core datapath is in reset, so no port accepts a
 transfer while the logic behind it is in reset.
 
 **Front-end domain alone.** While ``fe_reset`` is set the receiver loses
