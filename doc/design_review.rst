@@ -48,7 +48,9 @@ release 1.3, passed the clock check (DR-88: insertion 2.372 ns and skew
 its post-route stage moved setup by +20 ps (DR-84). Run 32, release 1.3's
 release run, closed DR-94 and DR-95. DR-97 to DR-107 come from a review of
 release 1.3's runs 27 to 32, its post-route stage, README and picture, and
-from the 125 MHz work of release 1.4. The table below gives each case, its
+from the 125 MHz work of release 1.4. DR-108 comes from a failing testbench
+run and DR-109 from the power window of release 1.5's sign-off
+configuration. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -1161,6 +1163,30 @@ flow step that covers it.
      - Where no pitch meets the caps, the fill keeps the one that exceeds
        them least. On run 36's GDS that is 6.2 x 5.0 um at 55.01%.
      - Run 40, sign-off ``drc`` passed (Metal5 at 55.00%)
+   * - DR-108
+     - An ERR_INJ arm written under ``core_reset`` or BIST, or pending when
+       either starts, was lost: ``inject_pending`` in ``lb_ctrl`` was
+       cleared by the core datapath reset, while the arm pulse comes from a
+       command receiver on the chip reset. STATUS read 0x03 where 0x43 was
+       expected, and no bit was inverted.
+     - high
+     - ``inject_pending`` is reset by the core domain's chip reset
+       (``core_rst_n``) alone. No other state that stands for an accepted
+       command lies under the datapath reset.
+     - ``+test=ecc`` and ``+test=bist`` on the RTL and, in runs 41 and 42,
+       on the synthesized and final netlists
+   * - DR-109
+     - Sign-off power and IR drop were averaged over the whole
+       ``+test=workload`` run (176 us at 8.0 ns), of which the burst of
+       triggers at the minimum spacing, the peak workload of the
+       requirement, is about 6%.
+     - medium
+     - The locked limits take the power window from the run's
+       ``workload_start_ns`` to ``workload_end_ns``, and the power goals,
+       IR drop and supply currents are read in that window.
+     - Runs 41 and 42, sign-off ``power`` and ``ir``; the two power goals,
+       set on the whole run, are missed in the window and listed in
+       ``signoff/pending``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

@@ -801,8 +801,11 @@ feeds                                  5 VDD and 5 VSS pads
 =====================================  =========================
 
 The chip is one flat level, so the whole budget belongs to it. The power comes
-from the activity of the testbench's sustained workload run
-(``+test=workload``).
+from the activity of the testbench's workload run (``+test=workload``) in the
+window of its peak workload, the burst of triggers at the minimum spacing
+between the times that the run prints as ``workload_start_ns`` and
+``workload_end_ns`` (30,175 ns to 40,100 ns at 8.0 ns). The rest of the run,
+the buffer fill, the isolated triggers and the drain, is left out.
 
 The sign-off run feeds each supply net at one point for each of its pads
 (``[power]`` in ``signoff/nufenen.toml``): the strap nearest to the pad,
@@ -986,8 +989,8 @@ stage against sign-off, setup at slow  +100 ps step     20 ps           the stag
 and hold at fast, each mode
 =====================================  ===============  ==============  ====================================================
 
-Sign-off power comes from the testbench's workload run at 8.0 ns. The
-cycles at 8.51 ns come from the same run at that period (``make
+Sign-off power comes from the testbench's workload run at 8.0 ns, in the
+window of section 10. The cycles at 8.51 ns come from the same run at that period (``make
 bench-grade``).
 
 14.3 Post-route stage
@@ -1024,3 +1027,16 @@ wire. Such a net loses its wires and is routed again on its own, with the
 antenna rounds after it, and the round judges its goals on the mended
 route. A net still open after two such routes, or any open net after the
 last round, stops the flow.
+
+15 Release 1.5
+==============
+
+Release 1.5 is the 125 MHz grade of section 14 with one RTL change, laid
+out anew from synthesis to the filled GDS with the same flow, pads,
+outline, macros and targets (section 14.2). The pending flag of an armed
+error injection is reset by the core domain's chip reset instead of the
+core datapath reset, so an arm written under ``core_reset`` or BIST, or
+pending when either starts, is used by the first matching crossing write
+after the release (section 2.4). From this release on, sign-off power, the
+IR drop and the power goals of section 14.2 are read in the burst window of
+section 10.
