@@ -1167,8 +1167,9 @@ flow step that covers it.
      - An ERR_INJ arm written under ``core_reset`` or BIST, or pending when
        either starts, was lost: ``inject_pending`` in ``lb_ctrl`` was
        cleared by the core datapath reset, while the arm pulse comes from a
-       command receiver on the chip reset. STATUS read 0x03 where 0x43 was
-       expected, and no bit was inverted.
+       command receiver on the chip reset. STATUS read 0x03 in
+       ``+test=ecc`` and 0x07 in ``+test=bist``, with ``err_inj_pending``
+       (bit 6) clear.
      - high
      - ``inject_pending`` is reset by the core domain's chip reset
        (``core_rst_n``) alone. No other state that stands for an accepted
