@@ -13,16 +13,17 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.4's release run, run 40, built
-from commit ``1baff7e``. Release 1.4 is the 125 MHz grade: a full new
-layout, from synthesis to the filled GDS, with the core clock at 8.0 ns and
+The hand-off views are those of release 1.5's release run, run 42, built
+from commit ``7c8779b``. Release 1.5 is the 125 MHz grade: a full layout,
+from synthesis to the filled GDS, with the core clock at 8.0 ns and
 ``out_clk`` at 16.0 ns. The part also runs at 117.5 MHz. Its RTL includes
 ECO 1, by which the header of a truncated event carries the pixel and strip
 counts of the event that it stands for (interface specification, section
-4). Every figure below was measured in run 40, on its sign-off run and the
+4), and keeps an armed error injection through ``core_reset`` and BIST.
+Every figure below was measured in run 42, on its sign-off run and the
 hand-off reports built from it, unless another run is named. The chip is not
-signed off, and section 12 lists what is still open. Release 1.3 (run 32,
-117.5 MHz) is described in Nufenen-L1DC releases, section 9.
+signed off, and section 12 lists what is still open. Release 1.4 (run 40)
+is described in Nufenen-L1DC releases, section 10.
 
 1 Supplies and power
 ====================
@@ -47,18 +48,21 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of release 1.4 in run 40 computed 26.50 mW for the
-testbench's sustained workload (``+test=workload``, triggers at the minimum
-spacing with full frames) in ``func`` mode at 8.0 ns and the typical corner,
-with extracted parasitics. Of this, 9.23 mW is dissipated in the pads,
-almost all of it by the five output pads driving 5 pF each, and is drawn
-from IOVDD. The remaining 17.27 mW is the core's, 7.64 mW of it in the
-clock network, and is drawn from VDD. This is the split that the sign-off IR analysis uses.
+The sign-off run of release 1.5 in run 42 computed 40.70 mW for the peak
+workload, the burst of the testbench's workload run (``+test=workload``)
+from 30,175 ns to 40,100 ns, with triggers at the minimum spacing and full
+frames, in ``func`` mode at 8.0 ns and the typical corner, with extracted
+parasitics. Of this, 8.18 mW is dissipated in the pads, almost all of it by
+the five output pads driving 5 pF each, and is drawn from IOVDD. The
+remaining 32.52 mW is the core's, 10.00 mW of it in the clock network, and
+is drawn from VDD. This is the split that the sign-off IR analysis uses.
+Over the whole workload run, buffer fill and drain included, the same
+layout takes 26.86 mW.
 
 The power figures are estimates. They were computed at the typical corner
 only, with activity from a simulation without cell delays, so glitch power
 is left out. The currents below follow from them at the nominal supplies and
-are averages over the workload, so they are estimates as well. The split
+are averages over the burst, so they are estimates as well. The split
 between the pads of one supply assumes an even share, because the pad
 ring's rail was not analysed.
 
@@ -66,19 +70,19 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     14.4 mA           18.0 mA           2.9 mA         3.6 mA
-VSS      5     14.4 mA           18.0 mA           2.9 mA         3.6 mA
-IOVDD    3     2.8 mA            3.5 mA            0.93 mA        1.17 mA
-IOVSS    3     2.8 mA            3.5 mA            0.93 mA        1.17 mA
+VDD      5     27.1 mA           33.9 mA           5.4 mA         6.8 mA
+VSS      5     27.1 mA           33.9 mA           5.4 mA         6.8 mA
+IOVDD    3     2.5 mA            3.1 mA            0.83 mA        1.03 mA
+IOVSS    3     2.5 mA            3.1 mA            0.83 mA        1.03 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 40 the static drop at the workload was 1.97 mV
-(0.164%) on VDD and 1.80 mV (0.150%) on VSS against 1.6%, so about 2.5 mV
-(0.21%) and 2.3 mV (0.19%) at 1.25 times the power against the 2% limit.
-The worst points are at ``ANTENNA_45`` (1,271.28, 1,629.18 um) on VDD and
-at ``clkdelay_5426044`` (1,297.51, 1,361.02 um) on VSS, an antenna diode
-and a delay cell of the core clock tree. The analysis feeds each rail at the
+(section 10) is set. In run 42 the static drop at the peak workload was
+3.44 mV (0.287%) on VDD and 3.16 mV (0.263%) on VSS against 1.6%, so about
+4.3 mV (0.36%) and 4.0 mV (0.33%) at 1.25 times the power against the 2%
+limit. The worst points are at ``spare_18_tie3`` (1,340.95, 895.76 um) on
+VDD and at ``clkdelay_14726168`` (1,286.47, 892.30 um) on VSS, a tie cell
+of a spare group and a delay cell of the core clock tree. The analysis feeds each rail at the
 strap of each of its five pads. The drop rests on the estimated core power
 above and is an estimate too.
 
@@ -132,22 +136,22 @@ The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
 margin column gives the worst slack at the pins in ``func`` mode over the
-three corners, from the hand-off report ``port_margins.tsv`` of run 40, which
+three corners, from the hand-off report ``port_margins.tsv`` of run 42, which
 times the sign-off run's parasitics and constraints (``bist`` gives the same
 figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 40
+Ports                       Reference             Requirement                               Margin in run 42
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.58 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.29 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.07 ns (slow), hold 3.23 ns
-                                                  after it                                  (typical)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 4.39 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 5.88 ns (slow) and
-                                                                                            removal 0.31 ns (fast, both
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.64 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.27 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.62 ns (slow), hold 3.03 ns
+                                                  after it                                  (slow)
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 4.51 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 4.76 ns (slow) and
+                                                                                            removal 0.56 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.23 ns (slow), hold 52.9 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.37 ns (slow), hold 52.9 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -163,13 +167,13 @@ period.
 The ``fe_data`` margin is that of the lanes other than the four scan
 inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
 lists apart because they also reach the first flops of chains 0 to 3
-(section 9). In run 40 the paths from the scan inputs met setup by 2.13 ns at
-the slow corner and hold by 0.74 ns at the fast corner in ``func`` mode.
+(section 9). In run 42 the paths from the scan inputs met setup by 2.30 ns at
+the slow corner and hold by 0.67 ns at the fast corner in ``func`` mode.
 
 ``spi_miso`` is timed against the rising edge, valid 40 ns before it at a
-50 ns low time. It met that budget by 1.23 ns at the slow corner in run 40,
+50 ns low time. It met that budget by 1.37 ns at the slow corner in run 42,
 which is the margin for a master that needs 40 ns of setup before its rising
-edge. ``spi_miso`` settles about 8.8 ns after the falling edge there, so a
+edge. ``spi_miso`` settles about 8.6 ns after the falling edge there, so a
 master that samples 40 ns after the falling edge has about 31 ns of margin.
 The SPI frame timing is listed below.
 
@@ -304,7 +308,7 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 40. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 42. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
 of the spare groups are not in any chain, and each of their pins is tied.
 
@@ -320,11 +324,12 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. In run 40 the
-scan clock reached the registers 0.97 ns (fast corner) to 2.20 ns (slow
-corner) after the pin on average. Inputs that change 3 ns after the edge
-therefore hold every first flop of a chain without delay cells, by 3.41 ns
-at the fast corner, and the scan outputs hold by 2.29 ns (fast).
+are valid 10 ns before the next edge and held 0 ns after it. In run 42 the
+scan clock reached the registers 1.08 ns (fast corner) to 2.47 ns (slow
+corner) after the pin on average, and 1.64 ns and 3.34 ns at the latest.
+Inputs that change 3 ns after the edge therefore hold every first flop of a
+chain without delay cells, by 3.30 ns at the fast corner, and the scan
+outputs hold by 2.39 ns (fast).
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -356,31 +361,37 @@ the outputs after the chain length.
 
 Sign-off checks the chip as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). Release 1.4's sign-off run in run 40
-ended with SIGNOFF OPEN, with 28 checks passed. Its checks are summarized
+25 C and fast 1.32 V -40 C (min RC). Release 1.5's sign-off run in run 42
+ended with SIGNOFF OPEN, with 27 checks passed. Its checks are summarized
 below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 40
+Checks                                          Result in run 42
 ==============================================  ====================================================
-lock, design, bench, coverage, mutants,         passed (28 checks)
+lock, design, bench, coverage, mutants,         passed (27 checks)
 gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, power, ir,
 lvs, drc, corners, parasitics, constrained,
 exceptions, sdc, clocks, slack, electrical,
-antenna, goals
+antenna
 equiv                                           passed: the final netlist equals the synthesized
                                                 one (6,774 registers and 936 macro inputs),
                                                 compared with ``scan_en`` and ``test_mode`` at 0
-slack                                           passed: worst setup +0.065 ns at the slow corner
+slack                                           passed: worst setup +0.078 ns at the slow corner
                                                 and 8.0 ns (``func``, ``bist``), worst hold
-                                                +0.084 ns at the fast corner in every mode
-clocks                                          passed: clock-pin slew 133.2 ps at typical, port
-                                                skew in ``shift`` 0.980 ns
+                                                +0.085 ns at the fast corner in every mode
+clocks                                          passed: clock-pin slew 113.9 ps at typical, port
+                                                skew in ``shift`` 0.872 ns
 antenna                                         passed: no net breaks an antenna rule
 electrical                                      passed: no pin is over its slew, load or fanout
                                                 limit, the SRAM pins included
-goals                                           passed: all 14 goals of release 1.4 met
+power, ir                                       passed, in the burst window of the workload run:
+                                                40.70 mW, static drop 0.287% on VDD
+goals                                           open: 12 of 14 goals met; the power goals, set on
+                                                the whole run's average, are missed in the burst
+                                                window (40.70 mW against 28.5 mW, clock network
+                                                10.00 mW against 8.5 mW), both rows of
+                                                ``signoff/pending``
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
                                                 pending row marks it as the command's (0 opens,
@@ -391,7 +402,7 @@ frozen, rebuilt, levels, faults, record         not applicable
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 45,439 routed nets in run 40.
+wire or via above Metal5 on 45,903 routed nets in run 42.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -400,8 +411,9 @@ The following was not covered by sign-off, or only as an estimate.
 - The extraction rules are nominal only. The max and min RC corners are the
   nominal capacitance times 1.12 and 0.88.
 - Power, the supply currents and the IR drop are from the typical corner
-  alone, with activity from a simulation without cell delays, so glitch power
-  is left out. They are estimates.
+  alone, with activity over the workload run's burst (30,175 ns to
+  40,100 ns) from a simulation without cell delays, so glitch power is left
+  out. They are estimates.
 - The static IR analysis feeds the core grid at each core supply pad's own
   strap, with ideal supplies. The pad ring's rail, the pads' own current and
   the IOVDD and IOVSS nets were not analysed, and the solver's
@@ -424,14 +436,15 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. It also fails when the pad table differs from
-the one in ``doc``, which run 40 found equal. The views are build outputs in
-``build/handoff`` and are not kept in the repository. Release 1.4's views are
-built by ``make handoff`` at main, and those given here were built in run 40
-at ``1baff7e``. Release 1.3's views are rebuilt at ``ecae3ce`` in a fresh
-clone with ``make signoff`` and then ``make handoff``. Releases 1.1 and 1.2 are rebuilt at their own commits in a
-fresh clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then
-``make handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1``
-and then ``make handoff``. Release 1.4's views are listed below.
+the one in ``doc``, which run 42 found equal. The views are build outputs in
+``build/handoff`` and are not kept in the repository. Release 1.5's views are
+built by ``make handoff`` at main, and those given here were built in run 42
+at ``7c8779b``. Releases 1.3 and 1.4 are rebuilt at ``ecae3ce`` and
+``1baff7e`` in a fresh clone with ``make signoff`` and then ``make
+handoff``. Releases 1.1 and 1.2 are rebuilt at their own commits in a fresh
+clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then ``make
+handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1`` and
+then ``make handoff``. Release 1.5's views are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -466,25 +479,30 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.4's release run (run 40) is the latest layout. Its sign-off run
-met every timing, electrical, antenna, DRC, LVS, IR and power item and every
-target of the specification (section 14), and ended with SIGNOFF OPEN on one
-item that the command cannot serve. The item left open is listed below.
+Release 1.5's release run (run 42) is the latest layout. Its sign-off run
+met every timing, electrical, antenna, DRC, LVS and IR item and every
+target of the specification (section 14) but the two power goals, and ended
+with SIGNOFF OPEN. The items left open are listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 40
+Item                            Figure in run 42
 ==============================  ==================================================================
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
                                 ``signoff/pending``). No signal or clock wire or via lies above
                                 Metal5.
+Power goal                      40.70 mW in the workload's burst against 28.5 mW, a goal set on
+                                the whole run's average (26.86 mW on the same layout)
+Clock network power goal        10.00 mW in the burst against 8.5 mW, set the same way (7.88 mW
+                                over the whole run)
 ==============================  ==================================================================
 
-The smallest margins are setup at the slow corner, +0.065 ns at 8.0 ns into
-an image register (``g_row[5].bits[77]``) from the window's ``drain_slot[2]``,
-and hold at the fast corner, +0.084 ns on a front-end lane into the crossing
-FIFO. The post-route stage repaired both on the route it kept, and its
-figures equal sign-off's in every mode (``make check-stage``).
+The smallest margins are setup at the slow corner, +0.078 ns at 8.0 ns into
+an image register (``g_row[14].occupied``) from the window's
+``drain_slot[0]``, and hold at the fast corner, +0.085 ns on a scan input
+of the status counters (``count[20]``). The post-route stage repaired both
+on the route it kept, and its figures equal sign-off's in every mode
+(``make check-stage``).
 Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the
 SRAM pin limits and the slow corner's clock skew, which runs 17 to 21 closed
 (Nufenen-L1DC releases, section 4).

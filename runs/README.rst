@@ -55,6 +55,8 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 38     detailed route      -0.078     n/a         +0.083     n/a             0         n/a
 39     post-route stage    +0.065     n/a         +0.084     n/a             0         n/a
 40     GDS, sign-off       +0.065     0.0         +0.084     0 / 0           0         824,325
+41     GDS, sign-off       +0.078     0.0         +0.085     0 / 0           0         832,608
+42     GDS, sign-off       +0.078     0.0         +0.085     0 / 0           0         832,608
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -127,4 +129,9 @@ stage's timing view on a fresh extraction. Run 39 took run 36's first route
 through trials of the stage; its row gives the stage of ``95fdb49``, which
 mends nets in pieces and swaps no pins, read like run 20. Run 40 is
 release 1.4's release run from a fresh clone at ``1baff7e``, read like run
-15, and the picture ``nufenen_routed.png`` now shows it.
+15, and the picture ``nufenen_routed.png`` now shows it. Run 41 is
+release 1.5's first build from a fresh clone at ``9f84f06``, read like run
+15; it failed sign-off on the power goals alone, read in the workload's
+burst from then on. Run 42 is release 1.5's release run from a fresh clone
+at ``7c8779b``, read like run 15, and the picture ``nufenen_routed.png``
+now shows it.

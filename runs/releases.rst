@@ -14,7 +14,10 @@ release run has a record in this folder. Only ``SIGNOFF PASS`` is signed
 off, and no release has reached it. Release 1.3 (section 9) is a full
 layout at 117.5 MHz with the change that release 1.2 made as ECO 1, and its
 release run is run 32. Release 1.4 (section 10), the 125 MHz grade, is a
-full layout at 8.0 ns, and its release run is run 40.
+full layout at 8.0 ns, and its release run is run 40. Release 1.5
+(section 11) keeps an armed error injection through ``core_reset`` and
+BIST and reads power in the workload run's burst, and its release run is
+run 42.
 
 1 Rebuilding a release
 ======================
@@ -53,6 +56,10 @@ the two layouts or of their sign-off runs.
      - ``1baff7e``
      - ``make signoff``, then ``make handoff``
      - release 1.4's (run 40)
+   * - 1.5
+     - ``7c8779b``
+     - ``make signoff``, then ``make handoff``
+     - release 1.5's (run 42)
 
 At ``f6e4d56``, ``make signoff`` runs the whole flow to GDS, ``signoff run
 --record`` and every own check (``make own-checks``), then ECO 1 and its
@@ -606,3 +613,37 @@ lines and 98.9% of branches, and the mutant check catches 26 of 30 mutants
 over all modules and 18 of 20 in control logic. Two of the surviving
 mutants are in the event counters' high bits (``count`` bit 19 and
 ``next[14]`` of counter 4), which the bench's short runs never reach.
+
+11 Release 1.5
+==============
+
+Release 1.5 is the 125 MHz grade of release 1.4 with one RTL change, laid
+out anew from synthesis to the filled GDS (specification, section 15). An
+ERR_INJ arm written under ``core_reset`` or BIST, or pending when either
+starts, was lost, because its pending flag sat under the core datapath
+reset. The flag is now reset by the chip reset alone, and the locked
+testbench's ``+test=ecc`` and ``+test=bist`` runs, which failed on release
+1.4's RTL, pass on the RTL and on the final netlist. From this release on,
+the locked limits read power and IR drop in the workload run's burst of
+triggers at the minimum spacing (30,175 to 40,100 ns), the peak workload
+of the requirements, instead of over the whole run.
+
+Its release run is run 42, at commit ``7c8779b``, from a fresh clone with
+an empty build folder, at 8 threads: ``make signoff`` read ``SIGNOFF
+OPEN`` with 27 checks passed, and ``make handoff`` then wrote every view.
+Setup at the slow corner is +0.078 ns at 8.0 ns and hold at the fast corner
++0.085 ns, with 46,427 placed cells in 832,608 um2, and the stage's figures
+equal sign-off's in every mode. The open items are the command's top-layer
+item and the two power goals of release 1.4. In the burst the chip takes
+40.70 mW against 28.5 mW and its clock network 10.00 mW against 8.5 mW
+(typical corner, estimates), while over the whole run the same layout
+takes 26.86 mW and 7.88 mW, within both goals as release 1.4 was. The IR
+drop at the burst's power is 0.287% on VDD and 0.263% on VSS, against
+1.6%. Run 41, the first build of the same layout at ``9f84f06``, failed
+sign-off on those two goals alone, before they were listed.
+
+The bench passes at 8.0 ns with 10 engine cycles and 20 latency cycles,
+and at 8.51 ns (``make bench-grade``) with the same. Coverage is 100% of
+lines and 98.9% of branches, and the mutant check catches 26 of 30 mutants
+over all modules and 18 of 20 in control logic, as in release 1.4, with the
+same survivors.

@@ -8,7 +8,7 @@ its two neighbours into an event that leaves on four output lanes. The core
 runs at 125 MHz from release 1.4 (117.5 MHz before), configured over SPI,
 with memory BIST and full scan.
 
-![Routed chip, release 1.4, run 40](runs/nufenen_routed.png)
+![Routed chip, release 1.5, run 42](runs/nufenen_routed.png)
 
 ## Releases
 
@@ -23,77 +23,83 @@ figures and its hand-off are given in [Nufenen-L1DC releases](runs/releases.rst)
 | 1.2 | `8a94a0b` | [25](runs/25_release_1_2.rst) | `SIGNOFF OPEN`, 29 passed | ECO 1, metal only | top-layer item (`tool:`) | `git checkout f6e4d56`, `make signoff`, `make handoff` |
 | 1.3 | `ecae3ce` | [32](runs/32_release_1_3_release_run.rst) | `SIGNOFF OPEN`, 28 passed | less power and area | top-layer item (`tool:`) | `git checkout ecae3ce`, `make signoff`, `make handoff` |
 | 1.4 | `1baff7e` | [40](runs/40_release_1_4_release_run.rst) | `SIGNOFF OPEN`, 28 passed | 125 MHz grade | top-layer item (`tool:`) | `git checkout 1baff7e`, `make signoff`, `make handoff` |
+| 1.5 | `7c8779b` | [42](runs/42_release_1_5_release_run.rst) | `SIGNOFF OPEN`, 27 passed | error injection kept through soft resets; power read in the burst | top-layer item (`tool:`), both power goals | `git checkout 7c8779b`, `make signoff`, `make handoff` |
 
-## Release 1.4 targets
+## Release 1.5 targets
 
-Release 1.4 (specification, section 14) is the 125 MHz grade of the same
-chip. The table gives its targets against run 40, its release run (commit
-`1baff7e`, sign-off at the workload, power at the typical corner as an
-estimate), with release 1.3's figures from run 32. Every target is met.
+Release 1.5 (specification, section 15) is the 125 MHz grade with the
+error-injection arm kept through `core_reset` and BIST, laid out anew. Its
+targets are release 1.4's (specification, section 14.2). The table gives
+them against run 42, its release run (commit `7c8779b`), with release 1.4's
+figures from run 40. Power is now read in the workload run's burst of
+triggers at the minimum spacing (specification, section 10), at the typical
+corner as an estimate. Both power goals, set on the whole run's average,
+are missed there. Every other target is met.
 
-| Figure | Release 1.3 | Target | Run 40 |
+| Figure | Release 1.4 (run 40) | Target | Run 42 |
 |---|---|---|---|
-| Core clock period, `func` and `bist` | 8.51 ns | 8.0 ns | 8.0 ns |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.072 / +6.043 ns | at least +0.030 ns | +0.065 / +5.811 ns |
-| Worst hold, fast corner, every mode | +0.088 ns | at least +0.069 ns | +0.084 ns |
-| Power at the workload, 8.0 ns | 25.42 mW at 8.51 ns | at most 28.5 mW | 26.50 mW |
-| Clock network power | 7.21 mW | at most 8.5 mW | 7.64 mW |
-| Placed standard cells, fill, decap and taps aside | 45,795 | at most 48,322 | 45,928 |
-| Standard cell area | 822,468 um2 | at most 871,674 um2 | 824,325 um2 |
+| Core clock period, `func` and `bist` | 8.0 ns | 8.0 ns | 8.0 ns |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.065 / +5.811 ns | at least +0.030 ns | +0.078 / +5.777 ns |
+| Worst hold, fast corner, every mode | +0.084 ns | at least +0.069 ns | +0.085 ns |
+| Power, burst of the workload run, 8.0 ns | not read (26.50 mW over the whole run) | at most 28.5 mW | 40.70 mW, missed (26.86 mW over the whole run) |
+| Clock network power, same window | not read (7.64 mW over the whole run) | at most 8.5 mW | 10.00 mW, missed (7.88 mW over the whole run) |
+| Placed standard cells, fill, decap and taps aside | 45,928 | at most 48,322 | 46,427 |
+| Standard cell area | 824,325 um2 | at most 871,674 um2 | 832,608 um2 |
 | Engine cycles per event / trigger capture to header, 8.0 and 8.51 ns | 10 / 20 | at most 11 / 24 | 10 / 20 at both |
-| Post-route stage against sign-off, setup at slow and hold at fast | +100 ps step | within 20 ps | 0 ps in every mode |
+| Post-route stage against sign-off, setup at slow and hold at fast | 0 ps | within 20 ps | 0 ps in every mode |
 
 ## Targets and results
 
-The table gives each target of the specification against release 1.4's
-release run, run 40 (commit `1baff7e`, extracted parasitics). Release
-1.3's figures are in Nufenen-L1DC releases, section 9, and release 1.2's
-in section 8.
+The table gives each target of the specification against release 1.5's
+release run, run 42 (commit `7c8779b`, extracted parasitics). Release
+1.4's figures are in Nufenen-L1DC releases, section 10, release 1.3's in
+section 9 and release 1.2's in section 8.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Trigger capture to header write | at most 24 cycles | 20 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Starting core utilization | 52% | 52.23% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 59.27% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 45,928 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
-| Core clock setup, slow corner | 8.0 ns period | met, +0.065 ns (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | met: +0.084 ns fast, +0.140 ns typical, +0.227 ns slow; `shift` +0.084 ns fast | sign-off `slack` |
+| Final core utilization | reported | 59.64% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 46,427 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.0 ns period | met, +0.078 ns (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | met: +0.085 ns fast, +0.147 ns typical, +0.244 ns slow; `shift` +0.085 ns fast | sign-off `slack` |
 | Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.628 ns slow, 1.640 ns typical, 1.211 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.546 ns slow, 0.284 ns typical, 0.282 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 133.2 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.980 ns | sign-off `clocks` |
-| Global-route overflow | none | 0 | run 40 |
-| Router violations and opens | none | none | run 40, sign-off `routing` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.760 ns slow, 1.747 ns typical, 1.284 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.421 ns slow, 0.249 ns typical, 0.272 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 113.9 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.872 ns | sign-off `clocks` |
+| Global-route overflow | none | 0 | run 42 |
+| Router violations and opens | none | none | run 42, sign-off `routing` |
 | Antennas | none | none | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 64.2% | `make check-layout` |
-| Spare groups within 250 um of every cell | yes | 49 groups, worst 156.4 um, all inputs tied | `make check-layout` |
-| Power at the workload | (reported) | 26.5 mW, 7.6 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
-| Static IR drop | at most 1.6% at the workload's power | 0.164% VDD, 0.150% VSS, fed at the ten core pads' straps | sign-off `ir` |
-| DRC | clean | clean (Metal5 density 55.00% against 60%) | sign-off `drc` |
+| Decap share of the empty sites | at least half | 59.8% | `make check-layout` |
+| Spare groups within 250 um of every cell | yes | 49 groups, worst 156.1 um, all inputs tied | `make check-layout` |
+| Power at the peak workload | (reported) | 40.7 mW in the workload run's burst, 10.0 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
+| Static IR drop | at most 1.6% at the peak workload's power | 0.287% VDD, 0.263% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| DRC | clean | clean (Metal5 density 54.97% against 60%) | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,694, 1,693, 1,694, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
 | Reset: no unknown control output | yes | control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist | `make reset-sim` |
 
 ## Open items
 
-Release 1.4's release run (run 40) reads `SIGNOFF OPEN`: every check
-passes but the top-layer item of `routing`, every own check passes, and
-`make handoff` wrote every view. The chip is not signed off, because that
-item stays open. It is the command's fault (`tool:` in `signoff/pending`):
-it counts the 55 port nets, whose pins are bond pads on TopMetal2. The
-layout check's `top_layer` item stands in (0 shapes above Metal5 on 45,439
-routed nets in run 40, 3 found on a damaged copy).
+Release 1.5's release run (run 42) reads `SIGNOFF OPEN`: every check
+passes but the top-layer item of `routing` and the two power goals, every
+own check passes, and `make handoff` wrote every view. The chip is not
+signed off, because those items stay open (`signoff/pending`).
 
-Release 1.4's first release runs (35 and 36) failed on three clock trunk
-nets that the post-route stage's router broke while it routed other nets,
-and run 36 also on the Metal5 density that the GDS fill raised. Run 39
-traced both,
-and the stage now routes such nets again before it judges its goals
-(DR-105), swaps no pins (DR-106), and the fill keeps the pitch that exceeds
-its caps least (DR-107).
+- The top-layer item is the command's fault (`tool:`): it counts the 55
+  port nets, whose pins are bond pads on TopMetal2. The layout check's
+  `top_layer` item stands in (0 shapes above Metal5 on 45,903 routed nets
+  in run 42, 3 found on a damaged copy).
+- The power goals of release 1.4 (28.5 mW, clock network 8.5 mW) were set
+  on the workload run's whole-run average. Read in its burst, as the
+  requirement's peak workload asks, the chip takes 40.70 mW and 10.00 mW.
+  Over the whole run the same layout takes 26.86 mW and 7.88 mW. The burst
+  raises the macros from 2.57 to 7.13 mW, the sequential cells from 5.72 to
+  10.11 mW and the combinational cells from 1.44 to 5.27 mW. The IR drop
+  at the burst's power is 0.287%, against 1.6%.
 
 ## Tools
 
@@ -139,7 +145,7 @@ The commands are listed below. CI runs the first, the test command.
 | `tb/`, `model/` | chip testbench and reference model |
 | `constraints/` | SDC for the flow and the `func`, `shift` and `bist` modes |
 | `flow/` | flow settings and the Tcl of each stage |
-| `eco/` | scripts for a metal-only change: route of the changed nets with every other net held, its check, post-route repair on such a route |
+| `eco/` | scripts for a metal-only change: route of the changed nets with every other net held, its check, post-route repair on such a route; they ran for ECO 1 at `f6e4d56` and are outside the build and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tests/` | the project's own checks and their test inputs |
 | `doc/` | specification, interface, design review, integration notes and pad map |
