@@ -29,10 +29,10 @@ PLACE_INPUTS     = $(STAGES)/place.mk flow/setup.tcl flow/scan_chains.tcl flow/t
 CTS_INPUTS       = $(STAGES)/cts.mk flow/setup.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_mux_tap.tcl \
                    flow/cts.tcl
 GRT_INPUTS       = $(STAGES)/route.mk flow/setup.tcl flow/repair.tcl flow/hold_inputs.tcl flow/spares_place.tcl \
-                   flow/global_route.tcl flow/grt_repair.tcl
+                   flow/global_route.tcl flow/grt_repair.tcl flow/macro_diodes.tcl
 ROUTE_INPUTS     = $(STAGES)/route.mk flow/setup.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAGES)/route.mk flow/setup.tcl \
-                   $(if $(filter 1,$(ECO)),flow/eco.tcl flow/extract.tcl flow/decap.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
+                   $(if $(filter 1,$(ECO)),flow/eco.tcl flow/macro_diodes.tcl flow/extract.tcl flow/decap.tcl $(addprefix constraints/,common.sdc func.sdc shift.sdc bist.sdc))
 FINISH_INPUTS    = $(STAGES)/route.mk flow/setup.tcl flow/finish.tcl flow/final_names.tcl flow/pad_straps.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish FORCE

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set modes   {func shift bist}
@@ -713,6 +714,10 @@ foreach round {1 2 3 4} {
   }
   ::nufenen::repair
   ::nufenen::eco_report "repaired $round"
+  # The SRAM pin buffers and hold repair put new gates on the macros' nets,
+  # and each gets its diode (macro_diodes.tcl), legalized and routed with
+  # the round's other changes.
+  ::nufenen::macro_diodes "round $round"
 
   set changed {}
   foreach inst [[::nufenen::block] getInsts] {
@@ -739,6 +744,11 @@ foreach round {1 2 3 4} {
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+# A pin or gate whose diode legalization took out of reach is reported;
+# the antenna check on the GDS (make check-antenna-gds) judges it.
+if {[::nufenen::macro_diodes "after eco" 0] > 0} {
+  utl::warn FLW 995 "SRAM pins or gates driven by SRAMs without a diode within reach"
+}
 
 # ------------------------------------------------------------------------------
 # Result

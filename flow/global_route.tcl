@@ -26,6 +26,18 @@ source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] hold_inputs.tcl]
 
 # ------------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ------------------------------------------------------------------------------
+
+# Diodes at every SRAM input and beside every gate that an SRAM drives
+# (macro_diodes.tcl), placed before the first global route so that the
+# router joins each one to its pin or gate
+source [file join [file dirname [info script]] macro_diodes.tcl]
+::nufenen::macro_diodes "before global route"
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
 # Capacity
 # ------------------------------------------------------------------------------
 

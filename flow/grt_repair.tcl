@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_unrepaired.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set_propagated_clock [all_clocks]
 
 # Run 13 read -5.15 ns of setup, 107 slew and 19 capacitance misses on the
@@ -110,6 +111,10 @@ set_dont_touch [get_cells -quiet holdin_*]
   utl::info FLW 974 "clock drivers upsized for clock-pin slew: [dict size $upsized]"
 }
 
+# Repair above can put new gates on the nets out of the SRAMs and new
+# drivers in front of their pins. Each gets its diode as before the route.
+::nufenen::grt_repair "after diodes" {::nufenen::macro_diodes "after repair"}
+
 # Worst endpoints of each clock after repair
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
@@ -123,5 +128,10 @@ report_tns
 repair_antennas -iterations 3
 check_antennas
 global_connect
+# A pin or gate whose diode legalization took out of reach is reported;
+# the antenna check on the GDS (make check-antenna-gds) judges it.
+if {[::nufenen::macro_diodes "end of global route" 0] > 0} {
+  utl::warn FLW 995 "SRAM pins or gates driven by SRAMs without a diode within reach"
+}
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
