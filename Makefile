@@ -181,7 +181,7 @@ check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	  echo "PASS  floorplan check fails on a damaged placement"; \
 	fi
 
-ci: bench place check-constraints early check-floorplan
+ci: bench place check-constraints early check-floorplan check-antenna-gds-damaged
 
 # ------------------------------------------------------------------------------
 # Layout checks
@@ -238,6 +238,40 @@ check-pad-antenna-damaged: $(PAD_ANTENNA_ODB)
 	  grep -E "^FAIL" build/check_pad_antenna_damaged.log; \
 	  echo "PASS  pad antenna check fails on a damaged output pad net"; \
 	fi
+
+# Antenna rules on the GDS, macros' own layout included, with a driver or a
+# diode counted only from the metal that joins it (tests/antenna_gds). The
+# damaged run reads two small layouts: a gate whose driver joins its Metal3
+# only through Metal4 must fail, and the same gate with a diode beside it
+# must pass.
+ANTENNA_GDS     = tests/antenna_gds/check.sh
+ANTENNA_GDS_OUT = build/antenna_gds
+
+.PHONY: check-antenna-gds check-antenna-gds-damaged
+
+check-antenna-gds: $(RESULTS)/nufenen.gds
+	THREADS=$(NUM_CORES) $(ANTENNA_GDS) $(RESULTS)/nufenen.gds nufenen $(ANTENNA_GDS_OUT) $(RESULTS)/6_final.odb
+
+check-antenna-gds-damaged:
+	@mkdir -p $(ANTENNA_GDS_OUT)/damaged
+	@for diode in 0 1; do \
+	  klayout -b -r tests/cases/antenna_gds_case.py -rd out=$(ANTENNA_GDS_OUT)/damaged/case$$diode.gds \
+	    -rd diode=$$diode > $(ANTENNA_GDS_OUT)/damaged/case$$diode.log 2>&1 || \
+	    { cat $(ANTENNA_GDS_OUT)/damaged/case$$diode.log; echo "FAIL  antenna case $$diode not written"; exit 1; }; \
+	done
+	@if THREADS=2 $(ANTENNA_GDS) $(ANTENNA_GDS_OUT)/damaged/case0.gds antenna_case $(ANTENNA_GDS_OUT)/damaged/out0 \
+	    > $(ANTENNA_GDS_OUT)/damaged/check0.log 2>&1; then \
+	  cat $(ANTENNA_GDS_OUT)/damaged/check0.log; echo "FAIL  GDS antenna check passed a gate without diode"; exit 1; \
+	elif grep -q "^FAIL  setup" $(ANTENNA_GDS_OUT)/damaged/check0.log || \
+	     ! grep -qE "^FAIL  antenna_gate .*Ant.b: 426.9 on Metal3 against 200" $(ANTENNA_GDS_OUT)/damaged/check0.log; then \
+	  cat $(ANTENNA_GDS_OUT)/damaged/check0.log; echo "FAIL  GDS antenna check failed the case for another reason"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(ANTENNA_GDS_OUT)/damaged/check0.log
+	@if ! THREADS=2 $(ANTENNA_GDS) $(ANTENNA_GDS_OUT)/damaged/case1.gds antenna_case $(ANTENNA_GDS_OUT)/damaged/out1 \
+	    > $(ANTENNA_GDS_OUT)/damaged/check1.log 2>&1; then \
+	  cat $(ANTENNA_GDS_OUT)/damaged/check1.log; echo "FAIL  GDS antenna check failed the gate with its diode"; exit 1; \
+	fi
+	@echo "PASS  GDS antenna check fails on a gate whose driver joins above Metal3, and passes it with a diode"
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -409,7 +443,7 @@ bench-grade-damaged:
 
 OWN_CHECKS = check-floorplan check-layout check-clock check-clock-damaged \
              scan-shift scan-shift-damaged reset-sim reset-sim-damaged \
-             check-pad-antenna check-pad-antenna-damaged \
+             check-pad-antenna check-pad-antenna-damaged check-antenna-gds check-antenna-gds-damaged \
              cell-count cell-count-damaged check-stage check-stage-damaged \
              bench-grade bench-grade-damaged
 
