@@ -760,14 +760,26 @@ Every standard cell must lie within 250 um of a group (about 198 um at most
 estimated). The spare cells are placed into their sites once the clock
 tree and its repair are done, and decap fills at least half of the empty
 sites before detailed routing, so that the router sees it. The post-route
-stage takes every decap cell out before it legalizes the cells it added or
-resized. Antennas are then repaired on the global routes with a 20%
-margin on the ratio, and the empty sites are filled with decap again before
-the chip is routed anew. Antenna diodes follow that route in rounds. Before
-each round the decap within 8 um of every cell with a gate over the ratio
-is taken out, since with decap in every gap the diodes were legalized up to
-180 um from their gates. Filler goes in after routing. The seal ring and density fill are
-added to the GDS.
+stage takes out the decap and fill around the cells it added or resized
+before it legalizes them. Antennas are repaired on the global routes, after
+detailed routing, and in rounds after each route of the post-route stage.
+Before each of those rounds the decap within 8 um of every cell with a gate
+over the ratio is taken out, since with decap in every gap the diodes were
+legalized up to 180 um from their gates. Filler goes in after routing. The
+seal ring and density fill are added to the GDS.
+
+The router's antenna check reads each SRAM as its abstract, which leaves
+out the metal and gates of the macro's own layout on each input pin, so a
+gate on a net into a macro can pass it and break the rule in the GDS
+(DR-110). Before the first global route every SRAM input, clock and tied
+inputs included, gets an ``sg13g2_antennanp`` diode of its own just
+outside its keep-out facing the pin, and every gate that an SRAM drives a
+diode beside it. The same rule adds what is missing after repair on the
+global routes and in each round of the post-route stage, where buffers and
+hold cells put new gates and drivers on those nets. A diode counts for a
+pin within 30 um and for a gate within 20 um, centre to centre. The GDS
+antenna check (section 11) judges the result on the filled GDS with the
+macros' own layout.
 
 10 Power grid and IR budget
 ===========================
@@ -858,8 +870,12 @@ after reset. The stage check holds the post-route stage's worst setup at the
 slow corner and worst hold at the fast corner of each mode, read after its
 last route, to the sign-off run's within 20 ps. The speed grade check runs
 the testbench's workload at 8.51 ns and holds its engine and latency cycles
-to the same limits as at 8.0 ns. The IR drop fed from the ten core pads alone is the sign-off
-run's own, with ``[power] sources`` at the pads' straps.
+to the same limits as at 8.0 ns. The GDS antenna check runs a copy of the
+kit's antenna deck on the filled GDS, macros' own layout included, in
+which a driver or diode counts only from the metal that joins it, and holds
+every gate to the limit without a diode (200 for metal, 20 for vias). The
+IR drop fed from the ten core pads alone is the sign-off run's own, with
+``[power] sources`` at the pads' straps.
 
 12 ECO 1 (release 1.2)
 ======================

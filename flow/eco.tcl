@@ -670,6 +670,70 @@ proc ::nufenen::antenna_rounds {} {
   utl::info FLW 991 "decap cells taken out beside gates over the antenna ratio: $freed"
 }
 
+# Gates near the antenna limit
+#
+# The GDS antenna check counts each cell's own pin metal in full, and on run
+# 43 it read four gates at 200.0 to 201.3 against 200 that check_antennas
+# put at 199.3 to 199.9; repair_antennas -ratio_margin changed nothing on
+# the global routes of run 45. Each round therefore gives every gate within
+# 10% of a limit a diode beside it, placed, legalized and routed with the
+# round's other changes.
+proc ::nufenen::margin_diodes {label} {
+  set report $::env(REPORTS_DIR)/5_4_eco_antenna_margin.log
+  check_antennas -verbose -report_file $report
+  set source [open $report]
+  set pins {}
+  set pin ""
+  set ratio ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+/\S+)} $line -> name]} {
+      set pin $name
+      set ratio ""
+    } elseif {[regexp {^\s*(?:Partial|Cumulative) area ratio:\s+(\S+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^\s*Required ratio:\s+(\S+) \((?:Gate|Cumulative) area\)} $line -> limit]} {
+      if {$ratio eq ""} {
+        error "$report: a required ratio of $pin without its ratio"
+      }
+      if {$limit > 0 && $ratio >= 0.9 * $limit && $pin ni $pins} {
+        lappend pins $pin
+      }
+      set ratio ""
+    }
+  }
+  close $source
+  set ::nufenen::diodes_taken [dict create]
+  set reach [::nufenen::dbu $::nufenen::gate_diode_reach_um]
+  set added {}
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [[::nufenen::block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[::nufenen::block] findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$report: no instance $inst_name"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$report: no connected pin $pin"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lassign [::nufenen::pin_diode_site $inst $iterm] x y
+    } else {
+      lassign [::nufenen::centre [$inst getBBox]] x y
+    }
+    if {![::nufenen::diode_near [$iterm getNet] $x $y $reach]} {
+      set diode [::nufenen::new_diode [$iterm getNet] $x $y]
+      dict set ::nufenen::diodes_taken [$diode getName] 1
+      lappend added $diode
+    }
+  }
+  utl::info FLW 997 "$label: gates within 10% of an antenna limit [llength $pins], diodes added [llength $added]"
+  return $added
+}
+
 # Open nets
 #
 # A net that the extraction finds in pieces has its wires taken out and is
@@ -718,6 +782,7 @@ foreach round {1 2 3 4} {
   # and each gets its diode (macro_diodes.tcl), legalized and routed with
   # the round's other changes.
   ::nufenen::macro_diodes "round $round"
+  ::nufenen::margin_diodes "round $round"
 
   set changed {}
   foreach inst [[::nufenen::block] getInsts] {
