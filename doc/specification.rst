@@ -777,9 +777,12 @@ outside its keep-out facing the pin, and every gate that an SRAM drives a
 diode beside it. The same rule adds what is missing after repair on the
 global routes and in each round of the post-route stage, where buffers and
 hold cells put new gates and drivers on those nets. A diode counts for a
-pin within 30 um and for a gate within 20 um, centre to centre. The GDS
-antenna check (section 11) judges the result on the filled GDS with the
-macros' own layout.
+pin within 30 um and for a gate within 20 um, centre to centre. Each
+round of the post-route stage also gives every gate within 10% of an
+antenna limit in the router's check a diode beside it, since the GDS
+antenna check counts each cell's own pin metal in full and read gates up to
+0.7% higher (run 43). The GDS antenna check (section 11) judges the result
+on the filled GDS with the macros' own layout.
 
 10 Power grid and IR budget
 ===========================

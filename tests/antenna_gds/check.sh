@@ -1,22 +1,16 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# check.sh : antenna rules on the GDS, with a driver or diode counted only
-#            from the metal that joins it
+# check.sh : strict antenna deck on a chip GDS
 # ==============================================================================
 
 # Usage: check.sh GDS TOPCELL OUT_DIR [ODB]
 #
-# Sign-off's antenna check reads the routed database, where a macro is its
-# abstract: the SRAM's own wire on an input pin and the layer on which it
-# joins an output's driver are not there. The kit's antenna deck reads the
-# GDS, macros included, but gives a net the diode limit (20,000) as soon as
-# any diffusion lies on the finished net, however high the metal that joins
-# it. This check runs a copy of the kit's deck, written at run time into
-# OUT_DIR, in which a layer's area counts toward a gate unless diffusion of
-# more than 0.16 um2 (a driver or a diode) is joined to the gate by that
-# layer and the ones below it, and every gate is held to the limit without
-# a diode (200 for metal, 20 for vias). The kit's files stay as they are.
-# The findings are named by cell from ODB where it is given.
+# Sign-off's antenna check reads the routed database, where each macro is
+# its abstract. The kit's deck reads the GDS but gives a net the diode limit
+# (20,000) as soon as any diffusion lies on the finished net. The copy of
+# the deck written here counts a layer's area toward a gate unless a driver
+# or diode of more than 0.16 um2 is joined to the gate by that layer and the
+# ones below, and holds every gate to the limit without a diode.
 
 set -euo pipefail
 

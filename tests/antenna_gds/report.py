@@ -80,17 +80,19 @@ if os.environ.get("ODB"):
     block = database.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or inst.getMaster().isPad():
-            continue
+        master = inst.getMaster()
         box = inst.getBBox()
-        inputs = [f"{it.getMTerm().getName()}={it.getNet().getName()}" for it in inst.getITerms()
-                  if it.isInputSignal() and it.getNet() is not None]
-        insts.append((box.xMin() / unit, box.yMin() / unit, box.xMax() / unit, box.yMax() / unit,
-                      f"{inst.getName()} ({inst.getMaster().getName()}; {' '.join(inputs)})"))
+        if master.isBlock() or master.isPad():
+            name = f"inside {inst.getName()} ({master.getName()})"
+        else:
+            inputs = [f"{it.getMTerm().getName()}={it.getNet().getName()}" for it in inst.getITerms()
+                      if it.isInputSignal() and it.getNet() is not None]
+            name = f"{inst.getName()} ({master.getName()}; {' '.join(inputs)})"
+        insts.append((box.xMin() / unit, box.yMin() / unit, box.xMax() / unit, box.yMax() / unit, name))
 
 
 def cell_at(x, y):
-    for x0, y0, x1, y1, name in insts:
+    for x0, y0, x1, y1, name in sorted(insts, key=lambda i: i[4].startswith("inside")):
         if x0 <= x <= x1 and y0 <= y <= y1:
             return name
     return None
@@ -115,15 +117,15 @@ for rule, points, values in findings:
     # The transistors of one cell on one net read the same ratios.
     # Each item carries the per-layer ratios, and the sums up to its own layer.
     signature = (where, kind, tuple(sorted((k, round(v, 3)) for k, v in values.items() if k.endswith("_ratio"))))
-    entry = gates.setdefault(signature, {"where": where, "kind": kind, "layers": [], "worst": 0.0,
+    entry = gates.setdefault(signature, {"where": where, "kind": kind, "layers": {}, "worst": 0.0,
                                          "limit": limits.get(rule)})
-    entry["layers"].append((layer, ratio))
+    entry["layers"][layer] = ratio
     if ratio is not None:
         entry["worst"] = max(entry["worst"], ratio)
 
 order = {name: i for i, name in enumerate(METALS + VIAS)}
 for entry in sorted(gates.values(), key=lambda e: -e["worst"]):
-    layers = sorted(entry["layers"], key=lambda lr: order.get(lr[0], -1))
+    layers = sorted(entry["layers"].items(), key=lambda lr: order.get(lr[0], -1))
     first_layer, first_ratio = layers[0]
     limit = entry["limit"]
     if first_ratio is None or limit is None:
