@@ -50,7 +50,8 @@ release run, closed DR-94 and DR-95. DR-97 to DR-107 come from a review of
 release 1.3's runs 27 to 32, its post-route stage, README and picture, and
 from the 125 MHz work of release 1.4. DR-108 comes from a failing testbench
 run and DR-109 from the power window of release 1.5's sign-off
-configuration. The table below gives each case, its
+configuration. DR-110 comes from an antenna check of release 1.5's GDS
+with the macros' own layout. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -1188,6 +1189,25 @@ flow step that covers it.
      - Runs 41 and 42, sign-off ``power`` and ``ir``; the two power goals,
        set on the whole run, are missed in the window and listed in
        ``signoff/pending``
+   * - DR-110
+     - On release 1.5's GDS a strict copy of the kit's antenna deck, which
+       counts a driver or diode only from the metal that joins it and reads
+       the macros' own layout, found ``place23767/A`` at 234.9 against 200
+       on Metal3, on the net into ``u_dr_sram0`` pin ``A_BIST_ADDR[2]``,
+       and a gate inside ``u_dr_sram0`` at 203.1 on Metal4, while
+       ``check_antennas`` and sign-off passed (run 43). The router's check
+       reads the SRAM as its abstract, without the macro's own metal and
+       gates on each input. Four standard-cell gates that
+       ``check_antennas`` put at 199.3 to 199.9 read 200.0 to 201.3.
+     - high
+     - Every SRAM input gets a diode just outside its keep-out and every
+       gate that an SRAM drives a diode beside it, before the first global
+       route and again after each repair (specification, section 9.5).
+       The post-route stage gives every gate within 10% of an antenna limit
+       a diode beside it. The GDS antenna check (``make
+       check-antenna-gds``) is an own check, seen to fail on run 43's GDS
+       and on a small damaged layout.
+     - Runs 43 to 46, ``make check-antenna-gds``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

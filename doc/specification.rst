@@ -1059,3 +1059,13 @@ pending when either starts, is used by the first matching crossing write
 after the release (section 2.4). From this release on, sign-off power, the
 IR drop and the power goals of section 14.2 are read in the burst window of
 section 10.
+
+16 Release 1.6
+==============
+
+Release 1.6 is release 1.5 laid out with an antenna diode at every SRAM
+input and beside every gate that an SRAM drives, and with a diode beside
+every gate that the post-route stage finds within 10% of an antenna limit
+(section 9.5, DR-110). The RTL, pads, outline, macros and targets are
+release 1.5's (section 14.2). The GDS antenna check of section 11 is a
+target of this release: no gate of the filled GDS over the limit.
