@@ -25,6 +25,53 @@ set cluster_size 64
 
 set cluster_span [::nufenen::dbu 600.0]
 
+# A cluster can still hold registers on both sides of an SRAM within 600
+# um: the derandomizer pair stands 421 um high with a 39 um channel, and
+# run 47 had two mbist capture clusters with flops below u_dr_sram0 and
+# above u_dr_sram1. Their copies were legalized off the macros' far side,
+# and each drive-1 gate then drove a 450 um wire to the buffer at its
+# registers, which made the routed skew at the slow corner 0.74 ns. Such a
+# cluster is split at the macro, one copy for each side.
+proc ::nufenen::split_at_macros {group boxes} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low  [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$bottom > $y_low && $top < $y_high && $left < $x_high && $right > $x_low} {
+      set index 2
+      set middle [expr {($bottom + $top) / 2}]
+    } elseif {$left > $x_low && $right < $x_high && $bottom < $y_high && $top > $y_low} {
+      set index 1
+      set middle [expr {($left + $right) / 2}]
+    } else {
+      continue
+    }
+    set before {}
+    set after {}
+    foreach sink $group {
+      if {[lindex $sink $index] < $middle} {
+        lappend before $sink
+      } else {
+        lappend after $sink
+      }
+    }
+    return [concat [split_at_macros $before $boxes] [split_at_macros $after $boxes]]
+  }
+  return [list $group]
+}
+
+set macro_boxes [lmap macro [::nufenen::instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+  set box [$macro getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+if {[llength $macro_boxes] != 6} {
+  utl::error FLW 939 "SRAM macros found: [llength $macro_boxes], not 6"
+}
+
 # ------------------------------------------------------------------------------
 # Gates and their sinks
 # ------------------------------------------------------------------------------
@@ -37,6 +84,7 @@ if {![llength $gates]} {
 }
 
 set copies 0
+set splits 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
@@ -52,7 +100,12 @@ foreach gate $gates {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend sinks [list $iterm $x $y]
   }
-  set groups [::nufenen::clusters $sinks $cluster_size $cluster_span]
+  set groups {}
+  foreach group [::nufenen::clusters $sinks $cluster_size $cluster_span] {
+    set parts [::nufenen::split_at_macros $group $macro_boxes]
+    incr splits [expr {[llength $parts] - 1}]
+    lappend groups {*}$parts
+  }
 
   # The first cluster stays on the gate itself, which moves to its centre.
   set number 0
@@ -83,7 +136,7 @@ foreach gate $gates {
     incr number
   }
 }
-utl::info FLW 937 "clock gates [llength $gates], copies added $copies"
+utl::info FLW 937 "clock gates [llength $gates], copies added $copies, of which $splits for clusters split at an SRAM"
 
 # Each copy adds a load to its gate's enable and test-enable nets, so those
 # are buffered before the tree is built.
