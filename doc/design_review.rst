@@ -51,7 +51,8 @@ release 1.3's runs 27 to 32, its post-route stage, README and picture, and
 from the 125 MHz work of release 1.4. DR-108 comes from a failing testbench
 run and DR-109 from the power window of release 1.5's sign-off
 configuration. DR-110 comes from an antenna check of release 1.5's GDS
-with the macros' own layout. The table below gives each case, its
+with the macros' own layout, and DR-111 from the clock check of the first
+builds with its fix. The table below gives each case, its
 severity, the fix, and the testbench run (by its ``+test`` name) or the
 flow step that covers it.
 
@@ -1207,7 +1208,22 @@ flow step that covers it.
        a diode beside it. The GDS antenna check (``make
        check-antenna-gds``) is an own check, seen to fail on run 43's GDS
        and on a small damaged layout.
-     - Runs 43 to 46, ``make check-antenna-gds``
+     - Runs 43 to 48, ``make check-antenna-gds``
+   * - DR-111
+     - The first builds with the SRAM diodes failed the clock check at the
+       slow corner, with 0.747 ns of skew in run 44 and 0.740 ns on run
+       47's first route, against 0.6. Two mbist capture clusters of the
+       gate copies held flops below ``u_dr_sram0`` and above
+       ``u_dr_sram1`` within 600 um. Their copies were legalized to one
+       side of the pair, and ``u_cell_copy14`` drove 176 fF over 450 um to
+       its subtree's buffer on the other side on run 47's first route
+       (0.927 ns, 1.1 ns slew). The routes round the diodes had grown that
+       wire from 105 fF in run 42 to 150 fF in run 44, in sign-off's slow
+       extraction.
+     - high
+     - A cluster with registers on both sides of an SRAM is split at the
+       macro, one copy for each side (specification, section 9.4).
+     - Runs 47 and 48, ``make check-clock``
 
 The latency budget of the first plan also counted cycle 9 twice. The
 implemented pipeline writes the header at most 20 cycles after trigger

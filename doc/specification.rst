@@ -666,7 +666,11 @@ later than the ungated ones. Before the tree is built each gate is therefore
 copied once for every cluster of at most 64 of its registers within 600 um
 (width plus height), and the copy is placed at the cluster's centre. The
 clusters are found by splitting the registers along the longer side of
-their box, evenly where the split is made for their count. The copies share
+their box, evenly where the split is made for their count. A cluster with
+registers on both sides of an SRAM is split again at the macro, because its
+centre lies on the macro or in the channel between the derandomizer pair,
+and the copy would be legalized to one side with its output crossing the
+macro (0.74 ns of skew at the slow corner on run 47's first route). The copies share
 the gate's clock, enable and test-enable nets. The kit's clock gate
 (``sg13g2_slgcp_1``) has drive 1 only, so no copy drives a register: the
 tree builder puts one buffer at each copy's output and leaf buffers of at
@@ -713,7 +717,7 @@ difference on the ungated branches. Nearly every clock pin is driven by a
 registers that the tree builder hangs on an upper-level net beside leaf
 buffers are driven by its ``sg13g2_buf_16``, moved to the centre of its
 loads. The part of the tree that switches every cycle ends at the clock
-pins of the about 230 copies, the ungated registers and the macros. After the tree on placement parasitics,
+pins of the about 260 copies, the ungated registers and the macros. After the tree on placement parasitics,
 the arrivals at the core tree's register and macro clock pins span 2.157 to
 2.358 ns at the slow corner with 536 delay cells on run 27's build, whose
 leaves were merged within 150 um.
@@ -1066,6 +1070,9 @@ section 10.
 Release 1.6 is release 1.5 laid out with an antenna diode at every SRAM
 input and beside every gate that an SRAM drives, and with a diode beside
 every gate that the post-route stage finds within 10% of an antenna limit
-(section 9.5, DR-110). The RTL, pads, outline, macros and targets are
-release 1.5's (section 14.2). The GDS antenna check of section 11 is a
-target of this release: no gate of the filled GDS over the limit.
+(section 9.5, DR-110). The routes round those diodes lengthened the
+output of a clock-gate copy whose registers lay on both sides of the
+derandomizer pair, so such clusters are now split at the macro (section
+9.4, DR-111). The RTL, pads, outline, macros and targets are release 1.5's
+(section 14.2). The GDS antenna check of section 11 is a target of this
+release: no gate of the filled GDS over the limit.

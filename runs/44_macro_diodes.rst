@@ -47,6 +47,18 @@ It is a hold cell of the post-route stage on a plain standard-cell net, of
 the same kind as run 43's four gates at 200.0 to 201.3, which
 ``check_antennas`` reads just under 200.
 
+Clock check
+-----------
+
+The clock check failed at the slow corner, with a skew of 0.747 ns against
+0.6 (0.426 ns typical and 0.272 ns fast passed). The latest sinks are six
+``u_mbist.capture_q`` flops at 2.94 to 3.084 ns, behind the clock gate
+copy ``capture_clk_copy14``; the next latest flop is at 2.786 ns. The
+tree is run 42's, since the diodes are placed after it, but the router
+took that subtree's nets round the diodes crowded below ``u_dr_sram0``.
+Their extracted capacitance grew from 86 to 120 fF on the first net and
+from 105 to 150 fF on the gate's output.
+
 Run 45
 ------
 
