@@ -13,17 +13,18 @@ on four lanes with a forwarded clock, and is configured over SPI. The ports
 and registers are specified in the interface specification, the pad order
 and bond-pad coordinates in the pad map (``pad_map.rst``).
 
-The hand-off views are those of release 1.5's release run, run 42, built
-from commit ``7c8779b``. Release 1.5 is the 125 MHz grade: a full layout,
+The hand-off views are those of release 1.6's release run, run 48, built
+from commit ``1924f61``. Release 1.6 is the 125 MHz grade: a full layout,
 from synthesis to the filled GDS, with the core clock at 8.0 ns and
-``out_clk`` at 16.0 ns. The part also runs at 117.5 MHz. Its RTL includes
-ECO 1, by which the header of a truncated event carries the pixel and strip
-counts of the event that it stands for (interface specification, section
-4), and keeps an armed error injection through ``core_reset`` and BIST.
-Every figure below was measured in run 42, on its sign-off run and the
-hand-off reports built from it, unless another run is named. The chip is not
-signed off, and section 12 lists what is still open. Release 1.4 (run 40)
-is described in Nufenen-L1DC releases, section 10.
+``out_clk`` at 16.0 ns, and antenna diodes at every SRAM input and beside
+every gate that an SRAM drives. The part also runs at 117.5 MHz. Its RTL
+includes ECO 1, by which the header of a truncated event carries the pixel
+and strip counts of the event that it stands for (interface specification,
+section 4), and keeps an armed error injection through ``core_reset`` and
+BIST. Every figure below was measured in run 48, on its sign-off run and
+the hand-off reports built from it, unless another run is named. The chip
+is not signed off, and section 12 lists what is still open. Release 1.5
+(run 42) is described in Nufenen-L1DC releases, section 11.
 
 1 Supplies and power
 ====================
@@ -48,16 +49,17 @@ All signal pads switch at IOVDD levels.
 1.2 Supply current
 ------------------
 
-The sign-off run of release 1.5 in run 42 computed 40.70 mW for the peak
+The sign-off run of release 1.6 in run 48 computed 40.47 mW for the peak
 workload, the burst of the testbench's workload run (``+test=workload``)
 from 30,175 ns to 40,100 ns, with triggers at the minimum spacing and full
 frames, in ``func`` mode at 8.0 ns and the typical corner, with extracted
 parasitics. Of this, 8.18 mW is dissipated in the pads, almost all of it by
 the five output pads driving 5 pF each, and is drawn from IOVDD. The
-remaining 32.52 mW is the core's, 10.00 mW of it in the clock network, and
+remaining 32.29 mW is the core's, 9.81 mW of it in the clock network, and
 is drawn from VDD. This is the split that the sign-off IR analysis uses.
-Over the whole workload run, buffer fill and drain included, the same
-layout takes 26.86 mW.
+Over the whole workload run, buffer fill and drain included, release 1.5's
+layout took 26.86 mW (run 41), and run 48 was not read over the whole
+run.
 
 The power figures are estimates. They were computed at the typical corner
 only, with activity from a simulation without cell delays, so glitch power
@@ -70,19 +72,20 @@ ring's rail was not analysed.
 Supply   Pads  Current, all      Current, all      Per pad        Per pad
                pads              pads at 1.25 x                   at 1.25 x
 =======  ====  ================  ================  =============  ===============
-VDD      5     27.1 mA           33.9 mA           5.4 mA         6.8 mA
-VSS      5     27.1 mA           33.9 mA           5.4 mA         6.8 mA
+VDD      5     26.9 mA           33.6 mA           5.4 mA         6.7 mA
+VSS      5     26.9 mA           33.6 mA           5.4 mA         6.7 mA
 IOVDD    3     2.5 mA            3.1 mA            0.83 mA        1.03 mA
 IOVSS    3     2.5 mA            3.1 mA            0.83 mA        1.03 mA
 =======  ====  ================  ================  =============  ===============
 
 The 1.25 x column is the margin on which the IR budget of the specification
-(section 10) is set. In run 42 the static drop at the peak workload was
-3.44 mV (0.287%) on VDD and 3.16 mV (0.263%) on VSS against 1.6%, so about
-4.3 mV (0.36%) and 4.0 mV (0.33%) at 1.25 times the power against the 2%
-limit. The worst points are at ``spare_18_tie3`` (1,340.95, 895.76 um) on
-VDD and at ``clkdelay_14726168`` (1,286.47, 892.30 um) on VSS, a tie cell
-of a spare group and a delay cell of the core clock tree. The analysis feeds each rail at the
+(section 10) is set. In run 48 the static drop at the peak workload was
+3.37 mV (0.281%) on VDD and 2.41 mV (0.201%) on VSS against 1.6%, so about
+4.2 mV (0.35%) and 3.0 mV (0.25%) at 1.25 times the power against the 2%
+limit. The worst points are at
+``clkbuf_1_1__f_u_core.u_engine.u_image.g_row[5].gated_clk_copy6``
+(1,350.22, 896.35 um) on VDD and at ``clkbuf_leaf_8_clk_core`` (1,290.48,
+1,247.79 um) on VSS, two leaf buffers of the core clock tree. The analysis feeds each rail at the
 strap of each of its five pads. The drop rests on the estimated core power
 above and is an estimate too.
 
@@ -136,22 +139,22 @@ The requirements below are those of the sign-off constraints (``func`` and
 ``bist`` mode) and of the interface specification (sections 1 and 7.3).
 Every input sees a 0.5 ns transition, and every output drives 5 pF. The
 margin column gives the worst slack at the pins in ``func`` mode over the
-three corners, from the hand-off report ``port_margins.tsv`` of run 42, which
+three corners, from the hand-off report ``port_margins.tsv`` of run 48, which
 times the sign-off run's parasitics and constraints (``bist`` gives the same
 figures). Every margin below is met.
 
 ==========================  ====================  ========================================  ==================================
-Ports                       Reference             Requirement                               Margin in run 42
+Ports                       Reference             Requirement                               Margin in run 48
 ==========================  ====================  ========================================  ==================================
-``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.64 ns (slow corner), hold
-                                                  sampled at the next rising edge           0.27 ns (fast corner)
-``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.62 ns (slow), hold 3.03 ns
+``fe_data``, ``fe_trig``    rising ``fe_clk``     change 0 to 5.6 ns after the edge,        setup 3.52 ns (slow corner), hold
+                                                  sampled at the next rising edge           0.26 ns (fast corner)
+``out_data``                rising ``out_clk``    valid 8.5 ns before the edge, held 0 ns   setup 2.54 ns (slow), hold 2.92 ns
                                                   after it                                  (slow)
-``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 4.51 ns (``spi_mosi``,
-                                                  sampled at the next rising edge           slow), recovery 4.76 ns (slow) and
-                                                                                            removal 0.56 ns (fast, both
+``spi_mosi``, ``spi_cs_n``  falling ``spi_sclk``  changed 0 to 40 ns after the edge,        setup 4.28 ns (``spi_mosi``,
+                                                  sampled at the next rising edge           slow), recovery 5.00 ns (slow) and
+                                                                                            removal 0.46 ns (fast, both
                                                                                             ``spi_cs_n``)
-``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.37 ns (slow), hold 52.9 ns
+``spi_miso``                falling ``spi_sclk``  launched on the edge, valid 40 ns before  setup 1.52 ns (slow), hold 52.9 ns
                                                   the next rising edge, held 0 ns after it  (fast)
 ``rst_n``                   none                  asynchronous, active low                  not a pin requirement
 ``test_mode``, ``scan_en``  none                  static, 0 in operation                    not timed in ``func``
@@ -167,13 +170,13 @@ period.
 The ``fe_data`` margin is that of the lanes other than the four scan
 inputs ``fe_data[0]``, ``[13]``, ``[26]`` and ``[39]``, which the report
 lists apart because they also reach the first flops of chains 0 to 3
-(section 9). In run 42 the paths from the scan inputs met setup by 2.30 ns at
-the slow corner and hold by 0.67 ns at the fast corner in ``func`` mode.
+(section 9). In run 48 the paths from the scan inputs met setup by 2.20 ns at
+the slow corner and hold by 0.60 ns at the fast corner in ``func`` mode.
 
 ``spi_miso`` is timed against the rising edge, valid 40 ns before it at a
-50 ns low time. It met that budget by 1.37 ns at the slow corner in run 42,
+50 ns low time. It met that budget by 1.52 ns at the slow corner in run 48,
 which is the margin for a master that needs 40 ns of setup before its rising
-edge. ``spi_miso`` settles about 8.6 ns after the falling edge there, so a
+edge. ``spi_miso`` settles about 8.5 ns after the falling edge there, so a
 master that samples 40 ns after the falling edge has about 31 ns of margin.
 The SPI frame timing is listed below.
 
@@ -308,7 +311,7 @@ SPI clock roots to ``clk``, bypasses the reset synchronizers so that
 ``rst_n`` acts directly, and puts the chain outputs on ``out_data``.
 ``scan_en`` = 1 shifts the chains and also enables every clock gate. Shift
 runs at 20 MHz at most. The chains below are those of the scan insertion
-report (``scan_chains.rpt``) of run 42. Every chain starts on a front-end
+report (``scan_chains.rpt``) of run 48. Every chain starts on a front-end
 flop. Lockup latches and falling-edge flops add no shift cycle. The 98 scan flops
 of the spare groups are not in any chain, and each of their pins is tied.
 
@@ -324,12 +327,12 @@ Chain  Scan input       Scan output       Flops  Lockups  Shift cycles
 The tester holds the pins as below during shift. Its timing is that of the
 ``shift`` constraints, counted from the rising edge at the ``clk`` pin.
 Inputs, ``rst_n`` included, change 3 to 12 ns after that edge, and outputs
-are valid 10 ns before the next edge and held 0 ns after it. In run 42 the
-scan clock reached the registers 1.08 ns (fast corner) to 2.47 ns (slow
-corner) after the pin on average, and 1.64 ns and 3.34 ns at the latest.
+are valid 10 ns before the next edge and held 0 ns after it. In run 48 the
+scan clock reached the registers 0.99 ns (fast corner) to 2.24 ns (slow
+corner) after the pin on average, and 1.60 ns and 3.18 ns at the latest.
 Inputs that change 3 ns after the edge therefore hold every first flop of a
-chain without delay cells, by 3.30 ns at the fast corner, and the scan
-outputs hold by 2.39 ns (fast).
+chain without delay cells, by 3.25 ns at the fast corner, and the scan
+outputs hold by 2.32 ns (fast).
 
 ===============================================  ==================================================
 Pin                                              During shift
@@ -361,12 +364,12 @@ the outputs after the chain length.
 
 Sign-off checks the chip as one flat level in the ``func``, ``shift`` and
 ``bist`` modes at the corners slow 1.08 V 125 C (max RC), typical 1.20 V
-25 C and fast 1.32 V -40 C (min RC). Release 1.5's sign-off run in run 42
+25 C and fast 1.32 V -40 C (min RC). Release 1.6's sign-off run in run 48
 ended with SIGNOFF OPEN, with 27 checks passed. Its checks are summarized
 below.
 
 ==============================================  ====================================================
-Checks                                          Result in run 42
+Checks                                          Result in run 48
 ==============================================  ====================================================
 lock, design, bench, coverage, mutants,         passed (27 checks)
 gatesim, size, equiv, rtl, structure,
@@ -377,20 +380,22 @@ antenna
 equiv                                           passed: the final netlist equals the synthesized
                                                 one (6,774 registers and 936 macro inputs),
                                                 compared with ``scan_en`` and ``test_mode`` at 0
-slack                                           passed: worst setup +0.078 ns at the slow corner
+slack                                           passed: worst setup +0.084 ns at the slow corner
                                                 and 8.0 ns (``func``, ``bist``), worst hold
-                                                +0.085 ns at the fast corner in every mode
-clocks                                          passed: clock-pin slew 113.9 ps at typical, port
-                                                skew in ``shift`` 0.872 ns
-antenna                                         passed: no net breaks an antenna rule
+                                                +0.082 ns at the fast corner in every mode
+clocks                                          passed: clock-pin slew 111.4 ps at typical, port
+                                                skew in ``shift`` 0.936 ns
+antenna                                         passed: no net breaks an antenna rule in the
+                                                router's view, which reads each SRAM as its
+                                                abstract
 electrical                                      passed: no pin is over its slew, load or fanout
                                                 limit, the SRAM pins included
 power, ir                                       passed, in the burst window of the workload run:
-                                                40.70 mW, static drop 0.287% on VDD
+                                                40.47 mW, static drop 0.281% on VDD
 goals                                           open: 12 of 14 goals met; the power goals, set on
                                                 the whole run's average, are missed in the burst
-                                                window (40.70 mW against 28.5 mW, clock network
-                                                10.00 mW against 8.5 mW), both rows of
+                                                window (40.47 mW against 28.5 mW, clock network
+                                                9.81 mW against 8.5 mW), both rows of
                                                 ``signoff/pending``
 routing                                         open: the top-layer item counts the 55 port nets,
                                                 whose pins are the bond pads on TopMetal2, and its
@@ -402,7 +407,9 @@ frozen, rebuilt, levels, faults, record         not applicable
 A check whose failing items all have a row in ``signoff/pending`` ends open,
 and a row under which nothing fails any more fails its check. The layout
 check's ``top_layer`` item stands in for the open one: no signal or clock
-wire or via above Metal5 on 45,903 routed nets in run 42.
+wire or via above Metal5 on 45,682 routed nets in run 48. The GDS antenna
+check, an own check, reads the filled GDS with the macros' own layout and
+found no gate over a limit in run 48.
 
 The following was not covered by sign-off, or only as an estimate.
 
@@ -436,15 +443,15 @@ checked, with ``make handoff`` after ``make signoff``. The build first
 compares the final database, the GDS and the mode constraints with the
 SHA-256 recorded by the sign-off run, and stops with an error if any differs
 or if a view cannot be written. It also fails when the pad table differs from
-the one in ``doc``, which run 42 found equal. The views are build outputs in
-``build/handoff`` and are not kept in the repository. Release 1.5's views are
-built by ``make handoff`` at main, and those given here were built in run 42
-at ``7c8779b``. Releases 1.3 and 1.4 are rebuilt at ``ecae3ce`` and
-``1baff7e`` in a fresh clone with ``make signoff`` and then ``make
-handoff``. Releases 1.1 and 1.2 are rebuilt at their own commits in a fresh
+the one in ``doc``, which run 48 found equal. The views are build outputs in
+``build/handoff`` and are not kept in the repository. Release 1.6's views are
+built by ``make handoff`` at main, and those given here were built in run 48
+at ``1924f61``. Releases 1.3, 1.4 and 1.5 are rebuilt at ``ecae3ce``,
+``1baff7e`` and ``7c8779b`` in a fresh clone with ``make signoff`` and then
+``make handoff``. Releases 1.1 and 1.2 are rebuilt at their own commits in a fresh
 clone: release 1.2 at ``f6e4d56`` with ``make signoff`` and then ``make
 handoff``, and release 1.1 at ``2465530`` with ``make signoff ECO=1`` and
-then ``make handoff``. Release 1.5's views are listed below.
+then ``make handoff``. Release 1.6's views are listed below.
 
 ==================  ========================================  ============================================================
 View                Files                                     Content
@@ -479,28 +486,31 @@ pad map, ring picture and pad table in ``doc`` from the same database.
 12 Open items
 =============
 
-Release 1.5's release run (run 42) is the latest layout. Its sign-off run
+Release 1.6's release run (run 48) is the latest layout. Its sign-off run
 met every timing, electrical, antenna, DRC, LVS and IR item and every
 target of the specification (section 14) but the two power goals, and ended
 with SIGNOFF OPEN. The items left open are listed below.
 
 ==============================  ==================================================================
-Item                            Figure in run 42
+Item                            Figure in run 48
 ==============================  ==================================================================
 Top-layer item of routing       the 55 port nets on their TopMetal2 bond pads, a limit of the
                                 sign-off command for a padded chip (``tool:`` in
                                 ``signoff/pending``). No signal or clock wire or via lies above
                                 Metal5.
-Power goal                      40.70 mW in the workload's burst against 28.5 mW, a goal set on
-                                the whole run's average (26.86 mW on the same layout)
-Clock network power goal        10.00 mW in the burst against 8.5 mW, set the same way (7.88 mW
-                                over the whole run)
+Power goal                      40.47 mW in the workload's burst against 28.5 mW, a goal set on
+                                the whole run's average (26.86 mW on release 1.5's layout)
+Clock network power goal        9.81 mW in the burst against 8.5 mW, set the same way (7.88 mW
+                                over the whole run on release 1.5's layout)
+SRAM diodes out of reach        4 of the 936 SRAM inputs and 361 gates that the SRAMs drive have
+                                no diode within reach; the GDS antenna check passes their nets
 ==============================  ==================================================================
 
-The smallest margins are setup at the slow corner, +0.078 ns at 8.0 ns into
-an image register (``g_row[14].occupied``) from the window's
-``drain_slot[0]``, and hold at the fast corner, +0.085 ns on a scan input
-of the status counters (``count[20]``). The post-route stage repaired both
+The smallest margins are setup at the slow corner, +0.084 ns at 8.0 ns into
+an image register (``g_row[7].bits[77]``) from the window's
+``drain_slot[0]``, and hold at the fast corner, +0.082 ns from the
+front-end receiver's ``late_data[18]`` into the crossing FIFO
+(``g_entry[3].entry[37]``). The post-route stage repaired both
 on the route it kept, and its figures equal sign-off's in every mode
 (``make check-stage``).
 Release 1.0 (run 15) missed setup, hold, the reset bound in ``shift``, the

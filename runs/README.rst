@@ -57,6 +57,12 @@ Run    Stage reached       WNS (ns)   TNS (ns)    Hold (ns)  Overflow        DRC
 40     GDS, sign-off       +0.065     0.0         +0.084     0 / 0           0         824,325
 41     GDS, sign-off       +0.078     0.0         +0.085     0 / 0           0         832,608
 42     GDS, sign-off       +0.078     0.0         +0.085     0 / 0           0         832,608
+43     GDS                 as run 42  as run 42   as run 42  0 / 0           0         as run 42
+44     GDS, sign-off       not kept   not kept    not kept   0 / 0           0         not kept
+45     detailed route      n/a        n/a         n/a        0 / 0           not run   n/a
+46     GDS, sign-off       +0.106     0.0         +0.082     0 / 0           0         842,631
+47     GDS, sign-off       +0.106     0.0         +0.082     0 / 0           0         842,631
+48     GDS, sign-off       +0.084     0.0         +0.082     0 / 0           0         836,672
 =====  ==================  =========  ==========  =========  ==============  ========  ============
 
 Run 00 was built on a scratch top before the chip RTL existed. The TNS of
@@ -134,4 +140,15 @@ release 1.5's first build from a fresh clone at ``9f84f06``, read like run
 15; it failed sign-off on the power goals alone, read in the workload's
 burst from then on. Run 42 is release 1.5's release run from a fresh clone
 at ``7c8779b``, read like run 15, and the picture ``nufenen_routed.png``
-now shows it.
+now shows it. Run 43 rebuilt release 1.5 to the GDS for the GDS antenna
+check, and printed the same flow lines as run 42. Run 44 is the first
+build with the diodes at the SRAM pins, from a fresh clone at ``6552b59``;
+its sign-off figures were not kept, and its record gives the antenna and
+clock checks. Run 45 tried an option of the antenna repair on the global
+routes and was stopped in detailed routing. Run 46 took run 44's route
+through the post-route stage of ``d3c996b`` and was read like run 15, but
+its own checks were lost. Run 47 rebuilt the same flow from a fresh clone
+at ``e68f8e5``, read like run 15, with figures equal to run 46's; it
+failed the clock check. Run 48 is release 1.6's release run from a fresh
+clone at ``1924f61``, read like run 15, and the picture
+``nufenen_routed.png`` now shows it.

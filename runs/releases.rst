@@ -17,7 +17,9 @@ release run is run 32. Release 1.4 (section 10), the 125 MHz grade, is a
 full layout at 8.0 ns, and its release run is run 40. Release 1.5
 (section 11) keeps an armed error injection through ``core_reset`` and
 BIST and reads power in the workload run's burst, and its release run is
-run 42.
+run 42. Release 1.6 (section 12) adds antenna diodes at the SRAMs and
+splits the clock-gate clusters at the SRAMs, and its release run is run
+48.
 
 1 Rebuilding a release
 ======================
@@ -60,6 +62,10 @@ the two layouts or of their sign-off runs.
      - ``7c8779b``
      - ``make signoff``, then ``make handoff``
      - release 1.5's (run 42)
+   * - 1.6
+     - ``1924f61``
+     - ``make signoff``, then ``make handoff``
+     - release 1.6's (run 48)
 
 At ``f6e4d56``, ``make signoff`` runs the whole flow to GDS, ``signoff run
 --record`` and every own check (``make own-checks``), then ECO 1 and its
@@ -647,3 +653,40 @@ and at 8.51 ns (``make bench-grade``) with the same. Coverage is 100% of
 lines and 98.9% of branches, and the mutant check catches 26 of 30 mutants
 over all modules and 18 of 20 in control logic, as in release 1.4, with the
 same survivors.
+
+12 Release 1.6
+==============
+
+Release 1.6 is release 1.5 laid out anew with antenna diodes for the SRAMs
+(specification, section 16). The router's antenna check reads each SRAM
+as its abstract, so the metal and gates of the macro's own layout on an
+input pin are not in its sums. A copy of the kit's antenna deck that counts
+a driver or diode only from the metal that joins it found six gates over
+the limit on release 1.5's GDS (run 43), the worst at 234.9 against 200 on
+a net into ``u_dr_sram0``. Every SRAM input now has a diode just outside
+its keep-out, every gate that an SRAM drives a diode beside it, and the
+post-route stage gives a diode to every gate within 10% of a limit. The
+first builds with the diodes failed the clock check at the slow corner
+(0.747 ns of skew in run 44, 0.744 ns in run 47), because the routes round
+the diodes lengthened the output of a clock-gate copy whose registers lay
+on both sides of the derandomizer pair. Such clusters are now split at the
+macro. The RTL, pads, outline, macros and targets are release 1.5's, and
+the new GDS antenna check (``make check-antenna-gds``) is among the own
+checks.
+
+Its release run is run 48, at commit ``1924f61``, from a fresh clone with
+an empty build folder, at 8 threads: ``make signoff`` read ``SIGNOFF
+OPEN`` with 27 checks passed, and ``make handoff`` then wrote every view.
+Setup at the slow corner is +0.084 ns at 8.0 ns and hold at the fast
+corner +0.082 ns, with 47,663 placed cells in 836,672 um2, and the stage's
+figures equal sign-off's in every mode. The clock skew at the slow corner
+is 0.363 ns. The GDS antenna check finds no gate over a limit, while four
+SRAM inputs and gates have no diode within reach at the end of the flow.
+The open items are the command's top-layer item and the two power goals
+of release 1.4: in the burst the chip takes 40.47 mW against 28.5 mW and
+its clock network 9.81 mW against 8.5 mW (typical corner, estimates).
+
+The RTL and the locked testbench did not change, and the sign-off run read
+the same bench, coverage and mutant results as release 1.5's: 17 bench
+items, 100% of lines and 98.9% of branches, 26 of 30 mutants over all
+modules and 18 of 20 in control logic, with the same survivors.

@@ -8,7 +8,7 @@ its two neighbours into an event that leaves on four output lanes. The core
 runs at 125 MHz from release 1.4 (117.5 MHz before), configured over SPI,
 with memory BIST and full scan.
 
-![Routed chip, release 1.5, run 42](runs/nufenen_routed.png)
+![Routed chip, release 1.6, run 48](runs/nufenen_routed.png)
 
 ## Releases
 
@@ -24,82 +24,94 @@ figures and its hand-off are given in [Nufenen-L1DC releases](runs/releases.rst)
 | 1.3 | `ecae3ce` | [32](runs/32_release_1_3_release_run.rst) | `SIGNOFF OPEN`, 28 passed | less power and area | top-layer item (`tool:`) | `git checkout ecae3ce`, `make signoff`, `make handoff` |
 | 1.4 | `1baff7e` | [40](runs/40_release_1_4_release_run.rst) | `SIGNOFF OPEN`, 28 passed | 125 MHz grade | top-layer item (`tool:`) | `git checkout 1baff7e`, `make signoff`, `make handoff` |
 | 1.5 | `7c8779b` | [42](runs/42_release_1_5_release_run.rst) | `SIGNOFF OPEN`, 27 passed | error injection kept through soft resets; power read in the burst | top-layer item (`tool:`), both power goals | `git checkout 7c8779b`, `make signoff`, `make handoff` |
+| 1.6 | `1924f61` | [48](runs/48_release_1_6_release_run.rst) | `SIGNOFF OPEN`, 27 passed | antenna diodes at the SRAMs; clock-gate clusters split at the SRAMs | top-layer item (`tool:`), both power goals | `git checkout 1924f61`, `make signoff`, `make handoff` |
 
-## Release 1.5 targets
+## Release 1.6 targets
 
-Release 1.5 (specification, section 15) is the 125 MHz grade with the
-error-injection arm kept through `core_reset` and BIST, laid out anew. Its
-targets are release 1.4's (specification, section 14.2). The table gives
-them against run 42, its release run (commit `7c8779b`), with release 1.4's
-figures from run 40. Power is now read in the workload run's burst of
-triggers at the minimum spacing (specification, section 10), at the typical
+Release 1.6 (specification, section 16) is release 1.5 laid out with an
+antenna diode at every SRAM input, beside every gate that an SRAM drives
+and beside every gate near an antenna limit, and with the clock-gate
+clusters split where their registers lie on both sides of an SRAM. Its
+targets are release 1.4's (specification, section 14.2), and no gate of
+the filled GDS may break an antenna rule when the macros' own layout is
+counted. The table gives them against run 48, its release run (commit
+`1924f61`), with release 1.5's figures from run 42. Power is read in the
+workload run's burst of triggers at the minimum spacing, at the typical
 corner as an estimate. Both power goals, set on the whole run's average,
 are missed there. Every other target is met.
 
-| Figure | Release 1.4 (run 40) | Target | Run 42 |
+| Figure | Release 1.5 (run 42) | Target | Run 48 |
 |---|---|---|---|
 | Core clock period, `func` and `bist` | 8.0 ns | 8.0 ns | 8.0 ns |
-| Worst setup, slow corner, `func` and `bist` / `shift` | +0.065 / +5.811 ns | at least +0.030 ns | +0.078 / +5.777 ns |
-| Worst hold, fast corner, every mode | +0.084 ns | at least +0.069 ns | +0.085 ns |
-| Power, burst of the workload run, 8.0 ns | not read (26.50 mW over the whole run) | at most 28.5 mW | 40.70 mW, missed (26.86 mW over the whole run) |
-| Clock network power, same window | not read (7.64 mW over the whole run) | at most 8.5 mW | 10.00 mW, missed (7.88 mW over the whole run) |
-| Placed standard cells, fill, decap and taps aside | 45,928 | at most 48,322 | 46,427 |
-| Standard cell area | 824,325 um2 | at most 871,674 um2 | 832,608 um2 |
+| Worst setup, slow corner, `func` and `bist` / `shift` | +0.078 / +5.777 ns | at least +0.030 ns | +0.084 / +6.096 ns |
+| Worst hold, fast corner, every mode | +0.085 ns | at least +0.069 ns | +0.082 ns |
+| Power, burst of the workload run, 8.0 ns | 40.70 mW | at most 28.5 mW | 40.47 mW, missed |
+| Clock network power, same window | 10.00 mW | at most 8.5 mW | 9.81 mW, missed |
+| Placed standard cells, fill, decap and taps aside | 46,427 | at most 48,322 | 47,663 |
+| Standard cell area | 832,608 um2 | at most 871,674 um2 | 836,672 um2 |
 | Engine cycles per event / trigger capture to header, 8.0 and 8.51 ns | 10 / 20 | at most 11 / 24 | 10 / 20 at both |
 | Post-route stage against sign-off, setup at slow and hold at fast | 0 ps | within 20 ps | 0 ps in every mode |
+| Gates over an antenna limit in the filled GDS, macros' own layout counted | 6 (run 43, same layout) | none | none |
 
 ## Targets and results
 
-The table gives each target of the specification against release 1.5's
-release run, run 42 (commit `7c8779b`, extracted parasitics). Release
-1.4's figures are in Nufenen-L1DC releases, section 10, release 1.3's in
-section 9 and release 1.2's in section 8.
+The table gives each target of the specification against release 1.6's
+release run, run 48 (commit `1924f61`, extracted parasitics). Release
+1.5's figures are in Nufenen-L1DC releases, section 11, release 1.4's in
+section 10 and release 1.3's in section 9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles per event | at most 11 | 10 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Trigger capture to header write | at most 24 cycles | 20 at 8.0 ns and at 8.51 ns | testbench, `+test=workload`; `make bench-grade` |
 | Starting core utilization | 52% | 52.23% (core 1,481.76 um, die 2,160 um) | `make check-layout` |
-| Final core utilization | reported | 59.64% of the core in cells and macros, fill and decap left out | `make check-layout` |
-| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 46,427 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
-| Core clock setup, slow corner | 8.0 ns period | met, +0.078 ns (`func`, `bist`) | sign-off `slack` |
-| Hold, every corner | met | met: +0.085 ns fast, +0.147 ns typical, +0.244 ns slow; `shift` +0.085 ns fast | sign-off `slack` |
+| Final core utilization | reported | 59.46% of the core in cells and macros, fill and decap left out | `make check-layout` |
+| Placed instances | about 49,000 (corrected from 31,000, specification section 4) | 47,663 standard cells besides fill and decap, 6 macros (31,730 logic cells after synthesis, buffers and ties aside) | sign-off `size` |
+| Core clock setup, slow corner | 8.0 ns period | met, +0.084 ns (`func`, `bist`) | sign-off `slack` |
+| Hold, every corner | met | met: +0.082 ns fast, +0.148 ns typical, +0.242 ns slow; `shift` +0.082 ns fast | sign-off `slack` |
 | Slew, load and fanout limits, SRAM pins included | met | met at every corner and mode | sign-off `electrical` |
 | Reset recovery in `shift` | met | met (tester timing from the `clk` pin) | sign-off `slack` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.760 ns slow, 1.747 ns typical, 1.284 ns fast | `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.421 ns slow, 0.249 ns typical, 0.272 ns fast | `make check-clock` |
-| Clock-pin slew, typical corner | at most 150 ps | 113.9 ps | sign-off `clocks` |
-| Port skew in `shift` | 3% of 50 ns | 0.872 ns | sign-off `clocks` |
-| Global-route overflow | none | 0 | run 42 |
-| Router violations and opens | none | none | run 42, sign-off `routing` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.485 ns slow, 1.657 ns typical, 1.243 ns fast | `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.363 ns slow, 0.299 ns typical, 0.328 ns fast | `make check-clock` |
+| Clock-pin slew, typical corner | at most 150 ps | 111.4 ps | sign-off `clocks` |
+| Port skew in `shift` | 3% of 50 ns | 0.936 ns | sign-off `clocks` |
+| Global-route overflow | none | 0 | run 48 |
+| Router violations and opens | none | none | run 48, sign-off `routing` |
 | Antennas | none | none | sign-off `antenna` |
-| Decap share of the empty sites | at least half | 59.8% | `make check-layout` |
+| Antennas in the filled GDS, macros' own layout counted | none | none over the limit; 4 SRAM inputs and gates without a diode within reach | `make check-antenna-gds`; flow `FLW-0994` |
+| Decap share of the empty sites | at least half | 61.3% | `make check-layout` |
 | Spare groups within 250 um of every cell | yes | 49 groups, worst 156.1 um, all inputs tied | `make check-layout` |
-| Power at the peak workload | (reported) | 40.7 mW in the workload run's burst, 10.0 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
-| Static IR drop | at most 1.6% at the peak workload's power | 0.287% VDD, 0.263% VSS, fed at the ten core pads' straps | sign-off `ir` |
-| DRC | clean | clean (Metal5 density 54.97% against 60%) | sign-off `drc` |
+| Power at the peak workload | (reported) | 40.5 mW in the workload run's burst, 9.8 mW of it in the clock network (typical corner, an estimate) | sign-off `power` |
+| Static IR drop | at most 1.6% at the peak workload's power | 0.281% VDD, 0.201% VSS, fed at the ten core pads' straps | sign-off `ir` |
+| DRC | clean | clean (Metal5 density 55.00% against 60%) | sign-off `drc` |
 | LVS | clean | clean (macros, pads and bond pads as the kit's black boxes) | sign-off `lvs` |
 | Scan chains | four, in placement order | 1,694, 1,693, 1,694, 1,693 flops, each starting on front-end flops; all four shift on the final netlist with `spi_cs_n` toggling and no SRAM enabled while `scan_en` is high | `make scan-shift` |
 | Reset: no unknown control output | yes | control outputs at 0 during reset and never unknown in 800 samples after release, on the final netlist | `make reset-sim` |
 
 ## Open items
 
-Release 1.5's release run (run 42) reads `SIGNOFF OPEN`: every check
+Release 1.6's release run (run 48) reads `SIGNOFF OPEN`: every check
 passes but the top-layer item of `routing` and the two power goals, every
 own check passes, and `make handoff` wrote every view. The chip is not
 signed off, because those items stay open (`signoff/pending`).
 
 - The top-layer item is the command's fault (`tool:`): it counts the 55
   port nets, whose pins are bond pads on TopMetal2. The layout check's
-  `top_layer` item stands in (0 shapes above Metal5 on 45,903 routed nets
-  in run 42, 3 found on a damaged copy).
+  `top_layer` item stands in (0 shapes above Metal5 on 45,682 routed nets
+  in run 48, 3 found on a damaged copy).
 - The power goals of release 1.4 (28.5 mW, clock network 8.5 mW) were set
   on the workload run's whole-run average. Read in its burst, as the
-  requirement's peak workload asks, the chip takes 40.70 mW and 10.00 mW.
-  Over the whole run the same layout takes 26.86 mW and 7.88 mW. The burst
-  raises the macros from 2.57 to 7.13 mW, the sequential cells from 5.72 to
-  10.11 mW and the combinational cells from 1.44 to 5.27 mW. The IR drop
-  at the burst's power is 0.287%, against 1.6%.
+  requirement's peak workload asks, the chip takes 40.47 mW and 9.81 mW.
+  Over the whole run release 1.5's layout took 26.86 mW and 7.88 mW (run
+  41); run 48 was not read over the whole run. The burst raises the
+  macros, the sequential cells and the combinational cells most (7.14,
+  10.12 and 5.22 mW in run 48). The IR drop at the burst's power is
+  0.281%, against 1.6%.
+- Four of the 936 SRAM inputs and 361 gates that the SRAMs drive have no
+  diode within reach at the end of the flow (`u_lb_sram0` `A_BIST_ADDR[7]`
+  and `A_BIST_EN`, `u_lb_sram2` `A_BIST_EN`, `u_lb_ctrl.capture[81]/D`),
+  because legalization moved theirs beyond 30 um and 20 um. The GDS
+  antenna check passes every gate on those nets.
 
 ## Tools
 
@@ -119,13 +131,14 @@ The commands are listed below. CI runs the first, the test command.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | testbench, design description, lock, mutants and coverage through `signoff`, then the flow through placement and scan stitching, the constraint check, the early sign-off run and the floorplan and scan check |
+| `make ci` | testbench, design description, lock, mutants and coverage through `signoff`, then the flow through placement and scan stitching, the constraint check, the early sign-off run, the floorplan and scan check, and the GDS antenna check on its two small damaged layouts |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; a stage reruns when the content of its inputs changes; `eco` is the post-route stage, on unless `ECO=0`; `finish` ends with `nufenen.gds`, seal ring and fill included |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, keep-out, pad-side, scan-flop and scan-chain targets, and the same check on a damaged database, which must fail |
 | `make signoff` | the whole flow to GDS, then `signoff run --record` (`make signoff-run`) and every own check (`make own-checks`), the checks even when the run fails; fails if either did |
-| `make own-checks` | floorplan, layout, clock, scan shift, reset and output-pad antenna checks, the cell count, the stage check and the speed grade check, each with its damaged run |
+| `make own-checks` | floorplan, layout, clock, scan shift, reset, output-pad antenna and GDS antenna checks, the cell count, the stage check and the speed grade check, each with its damaged run |
+| `make check-antenna-gds` | the antenna rules on the filled GDS with the macros' own layout, from a copy of the kit's deck that counts a driver or diode only from the metal that joins it, with each gate over a limit named by cell; about 25 minutes at 8 threads |
 | `make check-stage` | the post-route stage's worst setup at slow and hold at fast in each mode, after its last route, against the sign-off run's, within 20 ps |
 | `make bench-grade` | the testbench's workload run at 8.51 ns (117.5 MHz), held to 11 engine cycles and 24 latency cycles |
 | `make cell-count` | cells, area and power at the workload by kind, from the sign-off run's power table and OpenROAD's own analysis at the same activity, in `build/cell_count.rst` |
